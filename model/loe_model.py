@@ -1,6 +1,6 @@
 from dataclasses import dataclass, field
 
-WINDOW_DEPTH = 48
+WINDOW_DEPTH = 32
 FLUSH_DELAY = 8
 DRAIN_DEPTH = 16
 STAGING_BLOCKS = 64

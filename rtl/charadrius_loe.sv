@@ -1,5 +1,5 @@
 module charadrius_loe #(
-  parameter int WINDOW_DEPTH = 48
+  parameter int WINDOW_DEPTH = 32
 ) (
   input  logic         clk,
   input  logic         rst_n,
