@@ -1,0 +1,42 @@
+SIGNOFF_CONFIG = signoff/charadrius_loe.toml
+THREADS ?= 8
+
+include flow/flow.mk
+
+.PHONY: help vectors test-model model trace bench mutants ci early check-floorplan signoff
+
+help:
+	@echo "targets: vectors test-model model trace bench mutants ci synth place cts route final early check-floorplan signoff"
+
+# reference model and vectors
+vectors:
+	python3 model/gen_vectors.py
+
+test-model:
+	python3 -m pytest -q tests
+
+model:
+	bash scripts/run_models.sh build/model
+
+trace:
+	python3 scripts/trace_compare.py
+
+# sign-off groups while working
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(THREADS)
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants -j $(THREADS)
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/place.odb --out build/signoff/early -j $(THREADS)
+
+check-floorplan: place
+	python3 scripts/check_floorplan.py build/flow/place.odb
+
+# landing checks
+ci: test-model mutants place early check-floorplan
+
+# every level to GDS, then the whole sign-off
+signoff: final trace
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
