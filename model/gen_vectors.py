@@ -139,19 +139,118 @@ def thread_traffic(plan, stores_target, threads, txids, shared_share=0.25, commi
         slot += 1
 
 
+def block_traffic(plan, stores_target, threads, txids, commit_lines=(16, 25), longest=32):
+    rng = plan.rng
+    first = len(plan.stores)
+    rotation = 0
+    last_commit = None
+    warm_lines = {}
+    txns = []
+
+    def new_txn():
+        nonlocal rotation
+        active = {txn["txid"] for txn in txns if txn is not None}
+        while True:
+            txid = txids[rotation % len(txids)]
+            rotation += 1
+            if txid not in active:
+                return dict(txid=txid, lines=warm_lines.pop(txid, 0), fresh=True,
+                            target=rng.randint(*commit_lines))
+
+    def send(kind, txn, lines):
+        block = plan.block(kind)
+        for line in range(lines):
+            plan.add(kind, txn["txid"], block, line)
+        txn["lines"] += lines
+
+    def close(thread, slot):
+        nonlocal last_commit
+        txn = txns[thread]
+        if txn["lines"] < txn["target"]:
+            return
+
+        # a walk takes longer than a slot, so a commit right behind another one waits a round
+        # while its transaction has room for one more log and data block
+        if last_commit == slot - 1 and txn["lines"] + 8 <= longest:
+            return
+        plan.add(COMMIT, txn["txid"], plan.block(COMMIT))
+        last_commit = slot
+        more = len(plan.stores) - first < stores_target
+        txns[thread] = new_txn() if more else None
+
+    # row cache misses first
+    for txid in txids:
+        plan.add(DATA, txid, plan.block(DATA))
+        warm_lines[txid] = 1
+
+    # open all transactions
+    for _ in range(threads):
+        txns.append(new_txn())
+    for txn in txns:
+        send(LOG, txn, 1)
+        txn["fresh"] = False
+    for txn in txns:
+        send(DATA, txn, 4)
+
+    # a one-line opening log waits out FLUSH_DELAY while its data block completes, so the data
+    # issues the cycle after the log. it needs a data block in this slot and in the one before,
+    # or a data block comes too soon after its log and the cache sends later stores first
+    open_logs = [False] * threads
+    carried = True
+    slot = 0
+    while any(txns):
+        thread, previous = slot % threads, (slot - 1) % threads
+        txn = txns[thread]
+        opening = False
+        if txn is not None:
+            opening = txn["fresh"] and carried and open_logs[previous]
+            txn["fresh"] = False
+            send(LOG, txn, 1 if opening else 4)
+            open_logs[thread] = not opening
+
+        carried = open_logs[previous]
+        if carried:
+            send(DATA, txns[previous], 4)
+            open_logs[previous] = False
+        if opening:
+            send(DATA, txn, 4)
+        if carried:
+            close(previous, slot)
+        slot += 1
+
+
+def commit_spacing(plan):
+    lines = {}
+    spacing = []
+    for store in plan.stores:
+        if store.kind == COMMIT:
+            spacing.append(lines.pop(store.txid, 0))
+        elif store.kind in (LOG, DATA):
+            lines[store.txid] = lines.get(store.txid, 0) + 1
+    return spacing
+
+
 def throughput(result, margin_front=400, margin_back=100):
     handshakes = [e["cycle"] for e in result.named("handshake")]
     start, end = handshakes[0] + margin_front, handshakes[-1] - margin_back
     accepted = held = media = 0
+    intake_idle = []
+    media_idle = []
     for cycle, (inputs, outputs) in enumerate(result.rows):
         if not start <= cycle < end:
             continue
         if outputs.rsp_valid:
             accepted += not outputs.rsp_hold
             held += outputs.rsp_hold
-        media += outputs.media_valid and inputs.media_ready
+        if not (outputs.rsp_valid and not outputs.rsp_hold):
+            intake_idle.append(cycle)
+        if outputs.media_valid and inputs.media_ready:
+            media += 1
+        else:
+            media_idle.append(cycle)
     span = end - start
-    return dict(start=start, end=end, accepted=accepted / span, media=media / span, held=held)
+    return dict(start=start, end=end, accepted=accepted / span, media=media / span, held=held,
+                intake_idle=intake_idle, media_idle=media_idle)
 
 
 def dependent_issues(result):
@@ -166,15 +265,23 @@ def dependent_issues(result):
 
 def workload():
     plan = Plan(101)
-    thread_traffic(plan, 3300, threads=10, txids=list(range(1, 17)))
+    block_traffic(plan, 3300, threads=10, txids=list(range(1, 17)))
     result = simulate(plan.stores)
+
+    # steady window
     rates = throughput(result)
     assert rates["held"] == 0, "hold in the steady window"
     assert not any(o.rsp_hold for _, o in result.rows), "hold in the workload"
+    assert not rates["intake_idle"], f"no store accepted in cycles {rates['intake_idle'][:8]}"
+    assert not rates["media_idle"], f"no media write in cycles {rates['media_idle'][:8]}"
     issues = dependent_issues(result)
     assert issues > 0, "no dependent data block issued the cycle after its log"
+    spacing = commit_spacing(plan)
+    assert 16 <= min(spacing) and max(spacing) <= 32, "commit spacing outside 16 to 32 lines"
     summary = (f"steady window {rates['start']}..{rates['end']}: accepted {rates['accepted']:.3f}/cycle, "
-               f"media {rates['media']:.3f}/cycle, data blocks issued the cycle after their log {issues}")
+               f"media {rates['media']:.3f}/cycle, "
+               f"data blocks issued the cycle after their log {issues}, "
+               f"{len(spacing)} commits every {min(spacing)} to {max(spacing)} lines")
     return result, summary
 
 
