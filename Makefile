@@ -2,8 +2,9 @@ SIGNOFF_CONFIG = signoff/charadrius_loe.toml
 THREADS ?= 8
 
 include flow/flow.mk
+include model/model.mk
 
-.PHONY: help vectors test-model model trace bench mutants ci early check-floorplan signoff
+.PHONY: help vectors test-model trace bench mutants ci early check-floorplan signoff
 
 help:
 	@echo "targets: vectors test-model model trace bench mutants ci synth place cts route final early check-floorplan signoff"
@@ -14,9 +15,6 @@ vectors:
 
 test-model:
 	python3 -m pytest -q tests
-
-model:
-	bash scripts/run_models.sh build/model
 
 trace:
 	python3 scripts/trace_compare.py
