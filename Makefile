@@ -30,7 +30,7 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/place.odb --out build/signoff/early -j $(THREADS)
 
 check-floorplan: place
-	python3 scripts/check_floorplan.py build/flow/place.odb
+	openroad -python -no_splash -exit scripts/check_floorplan.py build/flow/place.odb --floorplan build/flow/floorplan.odb
 
 # landing checks
 ci: test-model mutants place early check-floorplan

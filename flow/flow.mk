@@ -1,0 +1,87 @@
+PROJECT_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= $(PROJECT_HOME)/build/flow
+ORFS_WORK = $(FLOW_BUILD)/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/asap7/charadrius_loe/base
+export FLOW_SCRIPTS = $(PROJECT_HOME)/flow/scripts
+
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export FLOW_BUILD
+export NETLIST = $(ORFS_RESULTS)/1_2_yosys.v
+export FUNC_SDC = $(PROJECT_HOME)/constraints/func.sdc
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export SLOW_LIBS = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)) $(MACRO_LIBS)
+export FAST_LIBS = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_FF_nldm_2*.lib*) $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_FF_nldm_2*.lib*)) $(MACRO_LIBS)
+export FLOW_HOME
+export PYTHON_EXE ?= python3
+export KLAYOUT_LAYER_MAP = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# the platform overwrites DONT_USE_CELLS, so the flop without a scan twin is added here
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+OPENROAD = openroad -no_init -no_splash -threads 8 -exit
+
+# a stage runs again only when the hash of its inputs differs from the one in its stamp
+define run_stage
+	@mkdir -p $(FLOW_BUILD)
+	@hash=$$({ cat $(2); echo "$(3)"; } | sha256sum | cut -c1-64); \
+	if [ -f $(or $(5),$(FLOW_BUILD)/$(1).odb) ] && [ "$$hash" = "$$(cat $@ 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $@ && $(4) && echo $$hash > $@; \
+	fi
+endef
+
+stage_command = cd $(FLOW_BUILD) && $(OPENROAD) $(FLOW_SCRIPTS)/$(1).tcl > $(FLOW_BUILD)/$(1).log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1).log; exit 1; }
+
+RTL_FILES = $(or $(VERILOG_FILES),$(sort $(wildcard $(PROJECT_HOME)/rtl/*.sv)))
+
+.PHONY: synth floorplan macros pins pdn scan_swap place cts route final stage_force
+stage_force:
+
+synth: $(FLOW_BUILD)/synth.stamp
+floorplan: $(FLOW_BUILD)/floorplan.stamp
+macros: $(FLOW_BUILD)/macros.stamp
+pins: $(FLOW_BUILD)/pins.stamp
+pdn: $(FLOW_BUILD)/pdn.stamp
+scan_swap: $(FLOW_BUILD)/scan_swap.stamp
+place: $(FLOW_BUILD)/place.stamp
+cts: $(FLOW_BUILD)/cts.stamp
+route: $(FLOW_BUILD)/route.stamp
+final: $(FLOW_BUILD)/final.stamp
+
+$(FLOW_BUILD)/synth.stamp: stage_force
+	$(call run_stage,synth,$(RTL_FILES) $(PROJECT_HOME)/flow/config.mk,$(SYNTH_DONT_USE),\
+	  $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_HOME)/flow/config.mk WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=base \
+	    DONT_USE_CELLS="$(SYNTH_DONT_USE)" clean_synth synth > $(FLOW_BUILD)/synth.log 2>&1 || { tail -20 $(FLOW_BUILD)/synth.log; exit 1; },$(NETLIST))
+
+$(FLOW_BUILD)/floorplan.stamp: $(FLOW_BUILD)/synth.stamp stage_force
+	$(call run_stage,floorplan,$< $(FLOW_SCRIPTS)/floorplan.tcl,,$(call stage_command,floorplan))
+
+$(FLOW_BUILD)/macros.stamp: $(FLOW_BUILD)/floorplan.stamp stage_force
+	$(call run_stage,macros,$< $(FLOW_SCRIPTS)/macros.tcl,,$(call stage_command,macros))
+
+$(FLOW_BUILD)/pins.stamp: $(FLOW_BUILD)/macros.stamp stage_force
+	$(call run_stage,pins,$< $(FLOW_SCRIPTS)/pins.tcl,,$(call stage_command,pins))
+
+$(FLOW_BUILD)/pdn.stamp: $(FLOW_BUILD)/pins.stamp stage_force
+	$(call run_stage,pdn,$< $(FLOW_SCRIPTS)/pdn.tcl,,$(call stage_command,pdn))
+
+$(FLOW_BUILD)/scan_swap.stamp: $(FLOW_BUILD)/pdn.stamp stage_force
+	$(call run_stage,scan_swap,$< $(FLOW_SCRIPTS)/scan_swap.tcl,,$(call stage_command,scan_swap))
+
+$(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/scan_swap.stamp stage_force
+	$(call run_stage,place,$< $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FUNC_SDC),,$(call stage_command,place))
+
+$(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/place.stamp stage_force
+	$(call run_stage,cts,$< $(FLOW_SCRIPTS)/cts.tcl $(FUNC_SDC),,$(call stage_command,cts))
+
+$(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/cts.stamp stage_force
+	$(call run_stage,route,$< $(FLOW_SCRIPTS)/route.tcl $(FUNC_SDC),,$(call stage_command,route))
+
+$(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/route.stamp stage_force
+	$(call run_stage,final,$< $(FLOW_SCRIPTS)/final.tcl $(FUNC_SDC),,$(call stage_command,final))

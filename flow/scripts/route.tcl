@@ -1,0 +1,45 @@
+set_thread_count 8
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* SDFL*}
+
+# signals stay on M2 to M7, since M8 and M9 carry power
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# global route
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file route_congestion.rpt
+estimate_parasitics -global_routing
+
+# repair on global routes
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file route_congestion_repair.rpt
+estimate_parasitics -global_routing
+
+tee -file route.rpt -quiet {report_worst_slack -max -digits 1}
+tee -file route.rpt -append -quiet {report_tns -digits 1}
+tee -file route.rpt -append -quiet {report_worst_slack -min -digits 1}
+tee -file route.rpt -append -quiet {report_design_area}
+write_db global_route.odb
+
+# detailed route
+detailed_route -output_drc route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1
+tee -file route.rpt -append -quiet {puts "detailed route violations [detailed_route_num_drvs]"}
+
+write_db route.odb
