@@ -3,11 +3,11 @@ Charadrius-LOE integration notes
 ================================
 
 Charadrius-LOE is delivered to the controller's top level as one hardened
-block, ``charadrius_loe``, with an L-shaped outline in a 270 x 202 um box. The
-notch in its north-east quarter holds the cache's tag pipeline, and the cache
-port abuts the block on the notch's two inner edges. The block has two clock
-domains, each with a reset, and it synchronizes all crossings between
-them inside.
+block, ``charadrius_loe``, with an L-shaped outline in a 280.80 x 210.60 um
+box. The notch in its north-east quarter (140.40 x 105.30 um) holds the cache's
+tag pipeline, and the cache port abuts the block on the notch's two inner
+edges. The block has two clock domains, each with a reset, and it synchronizes
+all crossings between them inside.
 
 
 Clocks
@@ -165,7 +165,7 @@ mesh, so the top level routes no signal across the block.
 The block is fed at points on the M9 straps of each rail, at a pitch of 50 um
 that matches the controller's bump grid. The points lie on a 50 um grid that
 starts 25 um in from the block's south-west corner, each moved to the nearest
-M9 strap of its rail, which gives 16 points a rail inside the L. The top level
+M9 strap of its rail, which gives 18 points a rail inside the L. The top level
 must connect each rail at these points. The sign-off IR-drop check uses the
 same points as its sources. The block's static drop budget is the whole 3% of
 the supply (21 mV) on each rail, because the share of the controller's grid is

@@ -226,10 +226,7 @@ commit) room in the walk queue are free. An uncontended store is answered in
 exactly three cycles, within the limit of four cycles absent contention in the
 Charadrius-LOE requirements (Fixed latencies).
 
-A row cache miss stalls the store for one cycle when the wanted row is in the
-write-back buffer, for two cycles when the buffer is empty, and for three
-cycles when the buffer holds another row that must first be written to the
-table. A full window, staging buffer or walk queue stalls the store until a
+A row cache miss stalls the store for two cycles. A full window, staging buffer or walk queue stalls the store until a
 grant or a finished walk makes room. The stalls are described in the
 specification (Store intake and responses).
 
@@ -255,6 +252,13 @@ this specification.
    or held, the cache presents the byte as the last accepted store left it.
 3. A store answered hold is sent again later, at a time of the cache's
    choosing.
+
+Earlier means earlier in the cache's program order, in which a held store keeps
+its place. A held data store can therefore be sent again right behind a newer
+undo-log store of its own transaction, before that store is answered. The S2
+log-row bypass of the specification (Coalescing and holds) orders the two. The
+cache may act on a response in the cycle in which the response appears, so a
+store that waits for it can transfer at the edge that ends that cycle.
 
 The engine's outputs then keep the ordering rules and the data rule of the
 specification (Ordering rules). A media write is always a whole line and
@@ -284,14 +288,22 @@ held store has no effect except on the ``HELD`` counter.
    * - Same block, block granted and lines still to be issued from staging
      - Hold.
    * - Same block, last line issued from staging but not yet written to media
-     - The store opens a new entry. The old lines reach media first, because
-       the staging reads, the media buffer and the port keep their order.
+     - The store opens a new entry, a new copy of the block. The old copy's
+       lines reach media first, because the staging reads, the media buffer
+       and the port are first in, first out.
    * - Same block, the earlier store allocates the entry in the cycle before
        (back to back)
      - As the rows above, against the new entry.
-   * - Same line, two accepted stores
-     - The media write carries the opening store's line with the later stores'
-       enabled bytes merged in acceptance order.
+   * - Same line, two accepted stores into one copy of the block
+     - The stores were accepted after the block's previous grant and before
+       its next one. The media write carries the last of them, merged in
+       acceptance order over the opening store's line and the enabled bytes
+       of the stores between. The lines of one copy go out in ascending line
+       order.
+   * - Same line, the block granted between two accepted stores
+     - Each store belongs to its own copy, and each copy's media write of the
+       line carries its own stores. The older copy's write reaches media
+       first.
    * - Same transaction, data after undo-log
      - The data line reaches media after every log line of the transaction
        that was pending when the data store was accepted. Earlier log lines
@@ -322,8 +334,8 @@ held store has no effect except on the ``HELD`` counter.
      - No entry is granted until the drain queue pops. Stores go on until the
        window fills.
    * - Full staging
-     - As a full window. At 48 entries it happens only with both the window
-       and the drain queue full.
+     - As a full window. At 32 entries staging cannot fill, because the
+       window and the drain queue hold at most 48 of its 64 blocks.
    * - Full walk queue (four jobs)
      - A commit that needs a new entry stalls until a walk finishes.
    * - Full record store
@@ -398,8 +410,7 @@ Fields not listed read 0, and writes to them are ignored.
      - ``CTRL``
      - RW
      - 0x0000_0801
-     - [0] ``ENABLE``, [13:8] ``FLUSH_DELAY``. The ECO revision adds [1]
-       ``LOG_FIRST`` (reset 0).
+     - [0] ``ENABLE``, [13:8] ``FLUSH_DELAY``
    * - 0x004
      - ``STATUS``
      - RO, core
@@ -440,14 +451,14 @@ Fields not listed read 0, and writes to them are ignored.
 ``ENABLE`` lets the intake take stores. While it is 0, ``cache_st_ready`` is 0
 and the window drains. ``FLUSH_DELAY`` is the number of cycles after which a
 partly written block becomes eligible, and it should be changed only while
-``ENABLE`` is 0. ``LOG_FIRST``, in the ECO revision only, makes the select
-grant the oldest candidate log entry ahead of any data or commit entry. The
-base revision reads bit 1 as 0. ``CTRL`` is reset by ``presetn`` only.
+``ENABLE`` is 0. Bit 1 of ``CTRL`` reads 0 in this revision. ``CTRL`` is reset
+by ``presetn`` only.
 
 ``INIT_DONE`` is set when table initialization is complete. ``IDLE`` is set
-when the input FIFO, S2, S3, the window, the drain queue, the staging reads,
-the media buffer, the walk queue and the row cache's write-back buffer are all
-empty.
+when the input FIFO, S2, S3, the window, the drain queue, the staging reads and
+the media buffer are all empty. It does not look at the walk queue, so
+``IDLE`` does not include a release-only walk still in progress. Every other
+walk keeps its commit entry in the window until it ends.
 ``VALID_COUNT`` is the number of valid window entries and ``DRAIN_COUNT`` the
 number of drain queue entries.
 

@@ -14,7 +14,7 @@ data line ahead of its transaction's undo log and no commit ahead of its
 transaction's log and data.
 
 The block is one hardened level (top module ``charadrius_loe``) in ASAP7 at
-800 MHz, planned at about 50,000 placed cells and 21 SRAM macros. The ports and
+800 MHz, with a 32-entry flush window and 21 SRAM macros. The ports and
 registers are specified in the interface specification, and the clocks,
 resets, power feeds and hand-off views in the integration notes.
 
@@ -155,12 +155,19 @@ port:
 3. Two accepted stores to one block reach media in acceptance order, and there
    is never more than one pending copy of a block.
 
-The data written for a line equals the merge, in acceptance order, of the
-accepted stores to that line since the line was last written to media. The
-store that opens the line gives all 64 bytes and each later store gives its
-enabled bytes. The cache port contract in the interface specification is part
-of these rules. Without it, a store could carry bytes of another store that the
-engine has not accepted.
+A pending copy of a block is a window entry or a drain queue entry. A block
+leaves the conflict check when the drain issues its last line, so a new copy
+can open while the old copy's last line is still in the staging read path or
+the media buffer. The media path is first in, first out, which keeps rule 3.
+The lines of one copy go out in ascending line order.
+
+The data rule holds for each copy. The media write of a line carries the last
+store to that line accepted after the block's previous grant and before this
+grant, merged in acceptance order over the earlier stores to the line in that
+interval. The store that opens the line gives all 64 bytes and each later store
+gives its enabled bytes. The cache port contract in the interface specification
+is part of these rules. Without it, a store could carry bytes of another store
+that the engine has not accepted.
 
 
 Coalescing and holds
@@ -172,7 +179,7 @@ checking in this order:
 1. A store of the reserved kind is held.
 2. A store whose transaction has a commit in progress is held. A commit is in
    progress when the transaction's ``commit_pending`` flag is set, or when S2
-   holds an accepted commit of the same transaction.
+   holds an accepted commit of the same transaction (the S1 commit bypass).
 3. A store whose block tag matches a drain queue entry is held.
 4. A store whose block tag matches a valid window entry e, or the entry that S2
    allocates in this cycle, coalesces into e when e has the same kind, the kind
@@ -182,7 +189,8 @@ checking in this order:
 
 S2 answers hold for an outcome of hold, and for a coalescing store whose target
 was granted in the S1 cycle, which S2 reads from a registered copy of the grant
-vector (``grant_q``). All other stores are accepted.
+vector (``grant_q``). This is the registered-grant hold. All other stores are
+accepted.
 
 An accepted store that allocates takes the registered free entry and free
 staging block, inserts the entry (see `Flush window`_) and writes its line into
@@ -191,23 +199,32 @@ its line bit in e's line mask and writes its line into e's staging block. The
 write enables all bytes when the line bit was still clear in the S2 cycle,
 because the store then opens the line, and only the store's enabled bytes
 otherwise. A coalescing data store also ORs its log row into e's dependency
-row, and e is kept out of select in the S2 cycle.
+row.
+
+The keep-out is decoded from S2 alone. In every cycle in which S2 holds a
+coalescing outcome into e, e is kept out of select, whether S2 then accepts the
+store or holds it.
 
 The log row L of a data store is the set of valid log entries of the same
 transaction, taken in S1, plus the entry that S2 allocates or coalesces into in
-the same cycle when S2 accepts a log store of the same transaction. L is
-registered with the store, and S2 masks it with the valid vector of the S2
-cycle and with the complement of that cycle's grants before it writes or ORs
-it into a row.
+the same cycle when S2 accepts a log store of the same transaction (the S2
+log-row bypass). L is registered with the store, and S2 masks it with the valid
+vector of the S2 cycle and with the complement of that cycle's grants (the
+grant mask) before it writes or ORs it into a row.
 
 These bypasses and masks cover the two cycles in which S1 and S2 see different
 window state. An entry allocated in S2 becomes visible to the window compare
-only in the next cycle, so S1 also compares with the S2 store. A grant can take
-an entry out of the window between S1 and S2, so S2 holds a store whose target
-has gone, the coalescing target is kept out of select, and rows are masked
-with the grants of both cycles. A line written by S2 is therefore in staging
-before its block can be granted, and the drain reads it at least one cycle after
-the write.
+only in the next cycle, so S1 also compares with the S2 store. The S2 log-row
+bypass orders a data store behind a log store of its transaction that is one
+stage ahead. The cache port contract allows this pairing even for a held data
+store that is sent again right behind a newer log store of its own
+transaction. The S1 commit bypass is needed because the contract lets a store
+that waits for no response, such as a log store, follow its own transaction's
+commit at once. A grant can take an entry out of the window between S1 and S2,
+so S2 holds a store whose target has gone, the coalescing target is kept out of
+select, and rows are masked with the grants of both cycles. A line written by
+S2 is therefore in staging before its block can be granted, and the drain reads
+it at least one cycle after the write.
 
 
 Flush window
@@ -216,8 +233,8 @@ Flush window
 Entries
 -------
 
-The window has ``WINDOW_DEPTH`` entries (planned at 48, legal 32 to 64), each
-with the fields below, a dependency row and an age row.
+The window has ``WINDOW_DEPTH`` entries (32 in this design, legal 32 to 64),
+each with the fields below, a dependency row and an age row.
 
 .. list-table:: Window entry fields
    :header-rows: 1
@@ -269,9 +286,9 @@ Eligibility and closing
 An entry is eligible when it is valid and schedulable, and when its block is
 complete (all four line bits set), or its wait has reached ``FLUSH_DELAY``, or
 the window is near full. The window is near full when its registered valid
-count is at least ``WINDOW_DEPTH`` - 8. ``FLUSH_DELAY`` is a register field
-(reset 8), so a schedulable entry allocated at the end of cycle t is eligible
-from cycle t + 1 + ``FLUSH_DELAY`` at the latest.
+count is at least ``WINDOW_DEPTH`` - 8, which is 24 entries. ``FLUSH_DELAY``
+is a register field (reset 8), so a schedulable entry allocated at the end of
+cycle t is eligible from cycle t + 1 + ``FLUSH_DELAY`` at the latest.
 
 An entry closes when it has been eligible for four cycles (elig_count = 4).
 A closed entry takes no more coalescing stores. Without closing, a line that
@@ -285,17 +302,19 @@ Dependency and age matrices
 
 Bit j of entry i's dependency row means that entry i waits for entry j. A log
 entry is inserted with an empty row. A data entry is inserted with its log row
-L. A commit entry gets its row from the commit walk, or at once in the two
-cases described in `Commit and walk`_. Data stores that coalesce OR their own
-log row into the target's row. When an entry is granted, its column is cleared
-in all rows. The rows form a layered graph (logs wait for nothing, data waits
-for logs, commits wait for logs and data), so the graph has no cycle and each
-dependency clears once its entry is granted.
+L. A commit entry that waits for its walk is inserted with a zero row, and the
+walk writes its row when it ends. In the two other cases described in
+`Commit and walk`_ the commit entry gets its row at insertion. Data stores
+that coalesce OR their own log row into the target's row. When an entry is
+granted, its column is cleared in all rows. The rows form a layered graph
+(logs wait for nothing, data waits for logs, commits wait for logs and data),
+so the graph has no cycle and each dependency clears once its entry is
+granted.
 
 The age matrix orders entries by allocation. At insertion the new entry's row
 marks the entries that are valid and not granted in that cycle as older, and
-the new entry's column is cleared. A commit entry takes its age at allocation,
-although it becomes schedulable only after its walk.
+the new entry's column is cleared. A commit entry takes its age row at
+insertion, also when it becomes schedulable only after its walk.
 
 Select loop
 -----------
@@ -403,24 +422,19 @@ Row cache
 The row cache holds the rows of 16 transactions in flops, fully associative on
 the transaction ID, each slot with a dirty bit. S1 looks up the store's
 transaction and stalls on a miss. S2 always finds its transaction in the cache
-and reads and updates the slot directly. A miss is handled in the cycles
-below, with a one-row write-back buffer between the cache and the table macro:
+and reads and updates the slot directly. A miss takes two cycles. In the first
+the row is read from the table macro. In the second it is installed in the
+victim slot (clean), and the victim's row, when valid and dirty, is written to
+the table in the same cycle, which the read leaves free. The store hits in the
+cycle after that.
 
-- In the first miss cycle, when the write-back buffer holds the wanted row, the
-  row moves into the victim slot at the end of the cycle and the victim's row,
-  when valid and dirty, moves into the buffer. The store hits in the next
-  cycle.
-- Otherwise, when the buffer holds another row, the buffer is written to the
-  table in that cycle and the miss starts again in the next cycle.
-- Otherwise the row is read from the table. In the cycle after the read the row
-  is installed in the victim slot (clean) and the victim's row, when valid and
-  dirty, moves into the buffer. The store hits in the cycle after that.
-
-The victim is the slot at a round-robin pointer, or the next slot when the
-pointer's slot holds the transaction that S2 uses in that cycle. The pointer
-moves to the slot after the victim at each install. The table port serves, in
-order of priority, the initializer, a miss read and a write-back, so the buffer
-drains in any cycle that hits leave free. The store rate is sustained for up to
+The victim is the slot at a round-robin pointer, which moves to the next slot at
+each install. The install cycle always follows a stall, so S2 is empty then and
+never uses the victim. The table port serves the initializer and the miss reads
+and write-backs, and nothing else. Note that a one-row write-back buffer drained
+in the next free cycle, as the reference model keeps it, gives the same cycles
+at the ports, because the next miss can start only after the store that missed
+has left S1. The store rate is sustained for up to
 16 interleaved transactions, and more transactions are handled correctly at a
 lower rate.
 
@@ -479,8 +493,9 @@ row under construction is masked with the grants of that cycle.
 
 - In the first cycle of a job the walker evaluates the unpaired record. A job
   with no words finishes in this cycle. Otherwise it reads the last word when
-  that bank's port is not written by S2 in this cycle, and tries again in the
-  next cycle when it is.
+  that bank's port is not written by S2 in this cycle, and tries again in each
+  following cycle when it is. A retried first cycle only issues the read again
+  and does not evaluate the unpaired record a second time.
 - In the cycle after a read it evaluates both records of the word, frees the
   word and counts it. When words remain, it takes the link straight from the
   macro output and issues the next read in the same cycle if the bank's port is
@@ -496,7 +511,9 @@ The chain is therefore read at one word a cycle when no bank conflict occurs,
 and each word returns to its own bank's bitmap as it is read.
 ``commit_pending`` is cleared at the clock edge at which the commit line's
 media write transfers, so the transaction's stores are held from the cycle in
-which S2 accepts the commit until that edge.
+which S2 accepts the commit until that edge. The flag is therefore set exactly
+while a commit of the transaction has been accepted and not yet written to
+media.
 
 Overflow
 --------
@@ -508,7 +525,9 @@ until its commit. The overflowed commit depends on all log and data entries in
 the window when it is allocated. Each of these is older than the commit and
 none is a commit, so the graph stays layered and rule 2 holds. This keeps a
 full record store from holding all stores until a commit that cannot be
-accepted.
+accepted. The overflowed commit can be written to media before its
+release-only walk has freed the chain's words, because its row does not depend
+on the walk.
 
 
 Staging
@@ -526,7 +545,8 @@ Free blocks are kept in a 64-bit bitmap, reset to all ones. The next free block
 is the lowest free block not allocated in the current cycle, registered for the
 next cycle. A block returns to the pool at the end of the cycle in which the
 drain issues its last line. Its read reaches the macro one cycle later, before
-any new write to the block can arrive.
+any new write to the block can arrive. A staging line is never read in the
+cycle in which it is written.
 
 
 Drain and media
@@ -546,9 +566,9 @@ The read request register drives the bank's read port in the next cycle, and
 the macro output is captured into the media buffer one cycle after that. The
 media buffer has four entries. Entry 0 is the output register that drives
 ``media_wr_*``, and the buffer shifts on each handshake. Blocks reach media in
-grant order and the lines of a block in ascending line order, and only the
-lines whose mask bits are set are written. The media port's ready reaches only
-the media buffer, and the drain through the buffer's count.
+grant order, and only the lines whose mask bits are set are written. The media
+port's ready reaches only the media buffer, and the drain through the buffer's
+count.
 
 
 Registers
@@ -634,84 +654,113 @@ Flops and cells
 ---------------
 
 The flop counts below follow from the field widths of this specification at
-``WINDOW_DEPTH`` = 48. The logic counts are estimates.
+``WINDOW_DEPTH`` = 32, rounded to tens.
 
-.. list-table:: Flops and logic cells at 48 entries
+.. list-table:: Flops at 32 entries
    :header-rows: 1
-   :widths: 34 36 15 15
+   :widths: 36 46 18
 
    * - Part
      - Flops from
      - Flops
-     - Logic cells (estimate)
    * - dependency and age matrices
-     - 2 x 48 x 48
-     - 4,610
-     - 7,000
+     - 2 x 32 x 32
+     - 2,050
    * - window fields and control
-     - 48 x 67, grant copy, counts
-     - 3,280
-     - 2,000
-   * - tag and transaction compares
-     - 48 window and 16 drain tags, 48 transaction IDs
-     -
-     - 3,600
+     - 32 x 67, grant copy, counts
+     - 2,190
    * - drain queue
      - 16 x 52
      - 850
-     - 500
    * - intake
-     - FIFO 2 x 620, S2 680, S3 595
-     - 2,510
-     - 1,500
+     - FIFO 2 x 620, S2 664, S3 595
+     - 2,500
    * - staging read path and media buffer
      - read stages 2 x 52, buffer 4 x 556
      - 2,330
-     - 2,700
    * - staging pool
      - 64-bit bitmap, next block, count
      - 80
-     - 200
    * - transaction table
-     - row cache 16 x 96, write-back buffer, 2 x 256 flags
+     - row cache 16 x 96, 2 x 256 flags
      - 2,160
-     - 2,000
    * - record store
      - 4 x 256 bitmap bits, next words
      - 1,060
-     - 1,600
    * - commit walker
      - queue 4 x 97, row, link, count
-     - 470
-     - 700
+     - 450
    * - registers and crossings
      - snapshot, counters, control and synchronizers
      - 470
-     - 500
-   * - total before repair
+   * - total
      -
-     - 17,820
-     - 22,300
+     - 14,140
 
-The 40,100 cells before repair grow with the clock tree, the hold repair and
-the buffering. The hold repair dominates, because the macros' 2,994 inputs (5 x
-138 and 16 x 144) each need 50 ps of hold at every corner, which is expected to
-take two to five buffers an input. At 48 entries the placed count is therefore
-expected between about 47,000 and 56,000 cells. One window entry moves the
-count by about 650 cells (about 260 flops and 390 logic cells), and the first
-synthesis sets ``WINDOW_DEPTH`` to the legal value nearest 50,000 placed cells.
+The first synthesis used the ORFS flow with the project's configuration
+(``flow/config.mk``), yosys and the ASAP7 slow corner, at 48 and at 32
+entries. ``WINDOW_DEPTH`` is set to 32, the legal depth nearest 50,000 placed
+cells, because the count falls with the depth and 32 is the smallest legal
+depth. The measured figures below come from the flow's synthesis and placement
+reports.
+
+.. list-table:: Synthesis and placement results
+   :header-rows: 1
+   :widths: 56 20 24
+
+   * - Figure
+     - Value
+     - Source
+   * - standard cells at 48 entries
+     - 82,122
+     - synthesis report
+   * - standard-cell area at 48 entries
+     - 11,050 um2
+     - synthesis report
+   * - standard cells at 32 entries
+     - 66,712
+     - synthesis report
+   * - placed instances at 32 entries
+     - 76,029
+     - placement report
+   * - of which tap cells
+     - 8,535
+     - placement report
+   * - of which timing repair buffers
+     - 6,282
+     - placement report
+   * - of which macros
+     - 21
+     - placement report
+   * - placed standard cells without taps and macros
+     - 67,473
+     - placement report
+   * - sequential cells
+     - 13,479
+     - placement report
+   * - clock gates
+     - 149
+     - placement report
+
+The placed figures are taken before clock tree synthesis and hold repair. The
+hold repair is expected to add the most cells of the remaining steps, because
+the macros' 2,994 inputs (5 x 138 and 16 x 144) each need 50 ps of hold at
+every corner.
 
 Area
 ----
 
-The architecture plan estimates about 8,000 um2 of standard cells for 50,000
-placed cells. About 16,000 scan flops (SDFHx1, 1.35 x 0.27 um, 0.36 um2) take
-5,800 um2, and about 34,000 other cells, mostly small gates and buffers at an
-average of about 0.065 um2, take 2,200 um2. The macros take 11,516 um2 (5 x
-1,404 um2 and 16 x 281 um2). At the starting utilization of 48%, the core needs
-(8,000 + 11,516) / 0.48, about 40,700 um2. An L that is three quarters of a 4:3
-box then has a box of about 269 x 202 um, which is rounded to 270 x 202 um with
-a 135 x 101 um notch (40,900 um2 and 47.7% utilization).
+The outline follows from the synthesized area at 32 entries. The standard cells
+take 8,955 um2 and the 21 macros 11,517 um2 (five of 16.72 x 84.0 um and
+sixteen of 8.36 x 33.6 um). At the starting utilization of 48%, the core needs
+(8,955 + 11,517) / 0.48, about 42,650 um2. The die is an L that is three
+quarters of a 4:3 box, and the core is inset by 2.16 um on every edge. The
+flow solves for the box height that gives this core area and rounds half the
+height to a multiple of 1.62 um, which keeps every edge on the row and site
+grid and the ratio at 4:3. The result is a 280.80 x 210.60 um box with a
+140.40 x 105.30 um notch, an L core area of 42,248 um2 and 48.5% utilization,
+as the flow's floorplan step reports them for the first synthesis at 32
+entries.
 
 Period budget
 -------------
@@ -739,18 +788,36 @@ Period budget
    * - margin for skew and estimate error
      - about 200
 
-The select loop has about 11 gate levels. The 48-bit row reduction takes three
-levels of four-input gates, the candidate gate one, the age select (each age
-row ANDed with the candidate vector and reduced over 48 bits) four, the grant
-gate one, and the column clear with the S2 row write in front of the
-dependency flop two. The grant fans out down a 48-row column and each ready bit
-gathers a 48-bit row, so the loop also crosses the window region twice. The
-architecture plan estimates the loop at 700 ps, with both crossings of a region
-about 85 um square.
+The select loop has about 11 gate levels. The 32-bit row reduction takes three
+levels of gates, the candidate gate one, the age select (each age row ANDed
+with the candidate vector and reduced over 32 bits) four, the grant gate one,
+and the column clear with the S2 row write in front of the dependency flop
+two. The grant fans out down a 32-row column and each ready bit gathers a
+32-bit row, so the loop also crosses the window region twice. The architecture
+plan estimates the loop at 700 ps at 48 entries, with both crossings of a
+region about 85 um square, and 32 entries shorten the rows, the columns and
+the crossings.
+
+.. list-table:: Placed timing, ideal clocks, before clock tree and hold repair
+   :header-rows: 1
+   :widths: 56 20 24
+
+   * - Figure
+     - ps
+     - Source
+   * - setup worst slack, slow corner
+     - -11.9
+     - placement report
+   * - setup total negative slack, slow corner
+     - -47.6
+     - placement report
+   * - hold worst slack, fast corner
+     - -10.0
+     - placement report
 
 The ECO adds one gate level to the loop and about 110 gates to the select.
 The 150 ps kept in reserve covers that level and the re-buffering of its
-fanout, and the window region keeps 5% of its area free for the new cells.
+fanout.
 
 Cache inputs go straight into the FIFO, and cache and media outputs leave from
 registers, with only the reset AND after ``cache_st_ready`` and
@@ -765,26 +832,27 @@ Floorplan
 
 .. code-block:: text
 
-    202 +---------------------+
+  210.6 +---------------------+
         | R0 R1   R2 R3   TT  |              notch
         | upright, paired     |      (cache tag pipeline)
         |                     |
-    101 |                   corner - - cache data and byte-enable pins - -+
+  105.3 |                   corner - - cache data and byte-enable pins - -+
         |  APB     [window]   [staging bank 0 | bank 1]                    |
         |          [intake]   [drain, media output]                       |
       0 +-----------------------------------------------------------------+
-        0                    135        media pins                      270
+        0                  140.4        media pins                     280.8
 
-The outline is an L in a 270 x 202 um box, whose north-east quarter
-(135 x 101 um) is notched out for the cache's tag pipeline. The outline is
-fixed from the placed cell area of the first synthesis.
+The outline is an L in a 280.80 x 210.60 um box, whose north-east quarter
+(140.40 x 105.30 um) is notched out for the cache's tag pipeline. The outline
+is fixed from the synthesized cell area of the first synthesis, as derived
+under Area.
 
-The window, the intake registers and the conflict check are placed in the
-corner under the notch, beside the cache address and control pins on the
-notch's vertical inner edge. The window has a soft placement region of about
-85 um square. Its 7,900 flops and 9,000 gates need about 3,700 um2, 51% of the
-region, and the clock, hold and repair buffers bring it to the planned 55 to
-60%, leaving 5% for the ECO.
+The window, the intake's control registers and the conflict check are placed
+in the corner under the notch, beside the cache address and control pins on
+the notch's vertical inner edge. The flow starts their placement from a square
+region in that corner, sized so that their synthesized cells fill 57.5% of it,
+and then lets them move. At 32 entries the window's matrices and fields hold
+about 4,240 of the flops counted above.
 
 The staging banks are placed east of the window under the notch's horizontal
 inner edge, which carries the cache data and byte-enable pins. The staging
@@ -797,25 +865,25 @@ Every macro stands upright (R0 or MY), with its pin edge vertical, because its
 M4 supply stripes must cross the M5 straps and a turned record macro does not
 fit the upper arm. The four record macros stand across the north of the upper
 arm as two mirrored pairs. Each pair shares one pin channel of about 12 um, so
-the pairs take 2 x (2 x 16.72 + 12), about 91 um, of the arm's 132 um core
+the pairs take 2 x (2 x 16.72 + 12), about 91 um, of the arm's 136 um core
 width. The table macro stands upright beside them, nearest the corner, and the
-84 um macros leave about 15 um of the arm's 99 um core height free. APB, scan,
+84 um macros leave about 19 um of the arm's 103 um core height free. APB, scan,
 ``pclk`` and ``presetn`` are on the west edge, and ``clk`` and ``rst_n`` at the
 notch corner.
 
 The pin count fits the edges with room. The notch's horizontal inner edge
-carries 576 data and byte-enable pins on 135 um, and its vertical inner edge 56
-address, control and response pins. The south edge carries 548 media pins on
-270 um, and the west edge 117 APB, scan and clock pins.
+carries 576 data and byte-enable pins on 140.4 um, and its vertical inner edge
+56 address, control and response pins. The south edge carries 548 media pins on
+280.8 um, and the west edge 117 APB, scan and clock pins.
 
 
 Power plan
 ==========
 
 Each of the 21 macros is taken as 6 mW, 126 mW in all. With the logic, the
-architecture plan estimates about 4 W/mm2 over the core, about 160 mW, and
-about 13 W/mm2 over the staging banks, where 96 mW of macro power sits on about
-7,400 um2 with its channels. The grid uses M1 and M2 rails, M5 and M6 straps
+architecture plan estimates about 4 W/mm2 over the core, which comes to about
+170 mW on the core area given under Area, and about 13 W/mm2 over the staging
+banks, where 96 mW of macro power sits on about 7,400 um2 with its channels. The grid uses M1 and M2 rails, M5 and M6 straps
 with macro grids over the SRAM pins, and an M8 and M9 mesh. Signals use M1 to
 M7.
 
@@ -835,12 +903,11 @@ Full resources
 
 A store that needs a new entry waits at the FIFO head while the window, staging
 or (for a commit) the walk queue is full, and the stores behind it wait too.
-At 48 entries, staging fills only when the window and the drain queue are both
-full, because their 48 and 16 blocks add up to the 64 staging blocks. Near
-full, the eligibility rule lets the window drain without waiting for
-``FLUSH_DELAY``. When the drain queue is full,
-grants stop and the window fills. A full record store leads to overflow, as
-described above.
+At 32 entries staging cannot fill, because the window and the drain queue hold
+at most 32 and 16 blocks, 48 of the 64 staging blocks. Near full, the
+eligibility rule lets the window drain without waiting for ``FLUSH_DELAY``.
+When the drain queue is full, grants stop and the window fills. A full record
+store leads to overflow, as described above.
 
 Reused entries
 --------------
@@ -894,11 +961,100 @@ Two Murphi models check the ordering protocol at the smallest size at which
 requests collide: two transactions, three blocks and a four-entry window.
 Three blocks are the fewest at which a commit meets a block that two
 transactions share (the shared block, a log block and the commit's block).
+Both models check the ordering rules, the data rule and freedom from deadlock.
+``make model`` compiles them with Rumur and runs them on two threads.
 
-The message model holds the stores, responses and media writes between the
-cache, the engine and the media port, and treats any message that a state does
-not expect as an error. The pipeline model follows the intake, the window and
-the walker cycle by cycle, with the dependency and age matrices, the row cache,
-the record chains and the flags, and with only the stalls and bypasses that
-this specification states. Both check the ordering rules, the data rule and
-freedom from deadlock.
+The message model (``model/loe_messages.m``) holds the stores, responses and
+media writes between the cache, the engine and the media port, and treats any
+message that a state does not expect as an error. A run has at most three
+stores for each transaction and five in all, and each block has one line. The
+model leaves out the pipeline and its timing, the records, the row cache,
+overflow, staging, the reserved kind, resets, APB and initialization.
+
+The pipeline model (``model/loe_pipeline.m``) follows the intake, the window
+and the walker cycle by cycle, with the dependency and age matrices, the row
+cache, the record chains and the flags, and with only the stalls and bypasses
+that this specification states. It has two transactions, three one-line
+blocks, four entries, a drain queue of two, a media buffer of one, a walk
+queue of one and a record store of two banks of two words. A run has three
+stores and starts from one of three states: an empty record store, a full
+record store, and a chain of one transaction in the record store while the
+other transaction has an unpaired record. The model leaves out runs of more
+than three stores (a run of four stores did not finish within five minutes), a
+second line in a block, partial byte enables, the flush-delay, wait and closing
+counters, row cache eviction and the write-back path, initialization, the
+reserved kind, APB, resets and generation wrap. Eligibility and closing are
+free choices in the model, which covers every timing that the counters allow.
+
+.. list-table:: Model results (``make model``, two threads)
+   :header-rows: 1
+   :widths: 30 25 20 25
+
+   * - Model
+     - States
+     - Time
+     - Result
+   * - message model
+     - 1,383,163
+     - 49 s
+     - pass
+   * - pipeline model
+     - 1,358,404
+     - 53 s
+     - pass
+
+Neither model found a counterexample against this specification. The models
+settled the following points, each stated where it belongs:
+
+- Earlier in the cache port contract means earlier in the cache's program
+  order, so a held data store can be sent again right behind a newer log
+  store of its transaction, and the S2 log-row bypass orders the two. The
+  cache may act on a response in the cycle in which it appears (interface
+  specification, Port contract of the cache).
+- The data rule holds for each copy of a block (`Ordering rules`_).
+- The S1 commit bypass is required, and the keep-out is decoded from S2
+  whenever S2 holds a coalescing outcome (`Coalescing and holds`_).
+- A commit entry that waits for its walk takes its age row at insertion and
+  has a zero dependency row until the walk ends (`Dependency and age
+  matrices`_).
+- A retried first walker cycle only issues the read again, and
+  ``commit_pending`` is set exactly while a commit is accepted and not yet
+  written (`Commit and walk`_).
+- An overflowed commit can be written before its release-only walk has freed
+  the words (`Overflow`_).
+- A staging line is never read in the cycle in which it is written
+  (`Staging`_).
+
+With each of the following faults planted, the models give a counterexample.
+The vector cases ``holds`` and ``commits`` exercise every one of these cases,
+and the bench compares the RTL with their vectors from the reference model
+cycle for cycle.
+
+.. list-table:: Planted faults
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Fault
+     - Counterexample
+     - Vector case
+   * - The walk ignores records in blocks that another transaction opened.
+     - rule 2 broken
+     - ``commits``, coalesced data held back by another transaction's log
+   * - The walk drops the unpaired record.
+     - rule 2 broken
+     - ``commits``, unpaired record
+   * - The S2 log-row bypass is removed.
+     - rule 1 broken
+     - ``holds``, bypasses
+   * - The S1 commit bypass is removed.
+     - a store accepted while its commit is pending
+     - ``holds``, bypasses
+   * - The registered-grant hold is removed.
+     - a line lost
+     - ``holds``, registered-grant hold
+   * - The keep-out is removed.
+     - a line lost
+     - ``holds``, keep-out
+   * - The grant mask on a new data row is removed.
+     - a stale bit that hangs the entry
+     - ``holds``, grant mask
