@@ -19,6 +19,7 @@ class PlannedStore:
     after_delay: int = 0
     label: str = ""
     resend: bool = True
+    retry_delay: int = None
     index: int = -1
     state: str = "new"
     retry_at: int = 0
@@ -112,7 +113,8 @@ class CacheAgent:
 
     def requeue(self, store, cycle):
         store.state = "held"
-        store.retry_at = cycle + self.retry_delay
+        delay = self.retry_delay if store.retry_delay is None else store.retry_delay
+        store.retry_at = cycle + delay
         insort(self.pending, store.index)
         insort(self.unsent_lines[store.addr], store.index)
 

@@ -288,6 +288,12 @@ def workload():
 def many_txns():
     plan = Plan(202)
     thread_traffic(plan, 1500, threads=20, txids=list(range(0x40, 0x40 + 28)))
+
+    # every transaction ID once after reset, a data line and its commit
+    for txid in range(256):
+        plan.add(DATA, txid, plan.block(DATA))
+        plan.add(COMMIT, txid, plan.block(COMMIT))
+
     result = simulate(plan.stores)
     misses = len(result.named("table_read"))
     assert misses > 100, "row cache not contended"
@@ -392,18 +398,60 @@ def holds_plan(times):
     plan.add(LOG, a14, block, 2, label="kind_log", after=owner, after_delay=2)
     plan.add(RESERVED, a14, plan.block(RESERVED), label="reserved", resend=False,
              not_before=base + 40)
-    return plan, aims
+
+    # lines opened by stores with partial enables, their other bytes already on media. other
+    # blocks pass through staging in between, so the opening write must cover every byte
+    base += spacing
+    first, second = plan.block(DATA), plan.block(DATA)
+    for block in (first, second):
+        for line in range(4):
+            plan.add(DATA, a3, block, line, not_before=base)
+    base += spacing
+    for block in (plan.block(DATA), plan.block(DATA)):
+        for line in range(4):
+            plan.add(DATA, a3, block, line, not_before=base)
+    base += spacing
+    opener = plan.add(DATA, a3, first, 0, not_before=base)
+    for line in (1, 2, 3):
+        plan.add(DATA, a4, first, line, be=plan.partial_be(), label=f"partial{line}", after=opener,
+                 after_delay=1)
+    opener = plan.add(DATA, a3, second, 3, not_before=base)
+    plan.add(DATA, a4, second, 0, be=plan.partial_be(), label="partial0", after=opener,
+             after_delay=1)
+
+    # a window filled while media stalls, then kept full. undo-log lines of odd transaction
+    # IDs coalesce into the top entries, and a store two reserved stores behind its block
+    # meets it closed; that store is sent again after the block has drained
+    base += spacing
+    stall = (base, base + 300)
+    odd = (a1, a3, a5, a7, a9, a11, a13)
+    for k in range(100):
+        txid = odd[k % len(odd)]
+        block = plan.block(LOG)
+        for line in range(4):
+            plan.add(LOG, txid, block, line, not_before=base)
+        if k >= 60:
+            for _ in range(2):
+                plan.add(RESERVED, txid, plan.block(RESERVED), resend=False, not_before=base)
+            plan.add(LOG, txid, block, 1, label=f"late{k}", not_before=base, retry_delay=600)
+
+    def media_ready(cycle):
+        if cycle < stall[0]:
+            return 1
+        return int(cycle >= stall[1] and cycle % 2 == 0)
+
+    return plan, aims, media_ready
 
 
 def holds():
-    plan, aims = holds_plan(None)
-    first = simulate(plan.stores)
+    plan, aims, media_ready = holds_plan(None)
+    first = simulate(plan.stores, media_ready=media_ready)
     times = {}
     for label, target, offset in aims:
         grant = grant_of(first, plan.labels[target])
         times[label] = grant["cycle"] + offset - 1
-    plan, _ = holds_plan(times)
-    result = simulate(plan.stores)
+    plan, _, _ = holds_plan(times)
+    result = simulate(plan.stores, media_ready=media_ready)
     s = plan.labels
     notes = []
 
@@ -453,6 +501,18 @@ def holds():
     assert first_response(result, s["kind_data"])["reason"] == "kind"
     assert first_response(result, s["kind_log"])["reason"] == "txid"
     assert s["reserved"].responses == [(s["reserved"].responses[0][0], True)]
+
+    for line in range(4):
+        store = s[f"partial{line}"]
+        assert store.sent_be != ALL_BYTES, f"line {line} opened with all enables"
+        assert s2_events(result)[store.accept_seq]["outcome"] == "coalesce"
+
+    top = [e for e in result.named("s2")
+           if e["outcome"] == "coalesce" and e["accept"] and e["entry"] >= 24]
+    assert top, "no store coalesced into the top of the window"
+    late = [first_response(result, s[f"late{k}"])["reason"] for k in range(60, 100)]
+    assert late == ["closed"] * len(late), "store behind a full window block not held as closed"
+    notes.append(f"coalesced into entries 24 and up {len(top)} times")
     return result, ", ".join(notes)
 
 
@@ -535,14 +595,45 @@ def commits_plan():
         block = plan.block(DATA)
         for line in range(4):
             plan.add(DATA, stream_txid, block, line, after=long_commit, after_delay=1)
-    return plan, cases, stalls
+
+    # a window kept full by slow media turns its entries over in a fixed order. the stream
+    # lengths below put a record in entry 24 and, sixteen allocations of that entry later, an
+    # empty commit in it while the walk of the record's commit waits behind a long chain.
+    # entry 31 then holds a data block of the record's generation, younger than that commit
+    base += 300
+    chain, owner, empty = fresh(), fresh(), fresh()
+    writers = [chain, fresh(), fresh(), fresh()]
+
+    # head start of the long chain
+    for _ in range(30):
+        plan.add(DATA, chain, plan.block(DATA), not_before=base - 150)
+
+    def single_lines(txids, count):
+        for k in range(count):
+            plan.add(DATA, txids[k % len(txids)], plan.block(DATA), not_before=base)
+
+    single_lines(writers, 76)
+    plan.add(DATA, owner, plan.block(DATA), label="wrap_record", not_before=base)
+    single_lines(writers, 480)
+    plan.add(COMMIT, chain, plan.block(COMMIT), label="wrap_chain")
+    plan.add(COMMIT, owner, plan.block(COMMIT), label="wrap_commit")
+    single_lines(writers[1:], 29)
+    plan.add(COMMIT, empty, plan.block(COMMIT), label="wrap_empty")
+    single_lines(writers[1:], 120)
+    for txid in writers[1:]:
+        plan.add(COMMIT, txid, plan.block(COMMIT))
+    stalls.append((base, base + 70))
+    slow = (base + 70, base + 2070)
+    return plan, cases, stalls, slow
 
 
 def commits():
-    plan, cases, stalls = commits_plan()
+    plan, cases, stalls, slow = commits_plan()
 
     def media_ready(cycle):
-        return int(not any(start <= cycle < end for start, end in stalls))
+        if any(start <= cycle < end for start, end in stalls):
+            return 0
+        return int(not slow[0] <= cycle < slow[1] or cycle % 2 == 1)
 
     result = simulate(plan.stores, media_ready=media_ready)
     s = plan.labels
@@ -581,6 +672,26 @@ def commits():
     assert classes[s["empty_commit"].accept_seq] == "empty"
     retries = len(result.named("walk_retry"))
     notes.append(f"walker bank retries {retries}")
+
+    # the record's entry, reused, is read while younger entries of its generation are pending
+    entry, gen, _ = entry_of(result, s["wrap_record"])
+    assert entry == 24, f"record in entry {entry}"
+    commit_entry, _, commit_alloc = entry_of(result, s["wrap_commit"])
+    finish = [e["cycle"] for e in result.named("finish")
+              if e["entry"] == commit_entry and e["cycle"] > commit_alloc][0]
+    commit_grant = grant_of(result, s["wrap_commit"])["cycle"]
+    empty_entry, empty_gen, empty_alloc = entry_of(result, s["wrap_empty"])
+    assert (empty_entry, empty_gen) == (entry, gen), "empty commit elsewhere"
+    assert commit_alloc < empty_alloc < finish
+    assert commit_grant < grant_of(result, s["wrap_empty"])["cycle"]
+    top = [e for e in result.named("s2") if e["accept"] and e["outcome"] == "alloc"
+           and e["entry"] == 31 and e["cycle"] < finish][-1]
+    top_grant = [e for e in result.named("grant")
+                 if e["entry"] == 31 and e["cycle"] > top["cycle"]][0]
+    assert top["cycle"] > commit_alloc and top["gen"] == gen and top_grant["kind"] == DATA
+    assert top_grant["cycle"] > commit_grant
+    notes.append(f"commit walked {finish - commit_alloc} cycles after its allocation")
+
     for store in plan.stores:
         if store.kind == COMMIT:
             media_cycle(result, store)
@@ -592,36 +703,79 @@ def commits():
 def overflow():
     plan = Plan(606)
     txids = list(range(0x21, 0x29))
-    lines_each = 268
+    walker, stream = 0x30, 0x31
+
+    # first cycle after the fill
+    start = 2500
+
+    # four words written before the fill, which then starts again at bank 0
+    plan.add(LOG, walker, plan.block(LOG))
+    for _ in range(2):
+        block = plan.block(DATA)
+        for line in range(4):
+            plan.add(DATA, walker, block, line)
+
+    # two-line blocks in turn give each transaction one word a round, always in the same
+    # bank: 0x21 and 0x25 in bank 0, 0x22 and 0x26 in bank 1, and so on
     for txid in txids:
         plan.add(LOG, txid, plan.block(LOG))
-    blocks = {txid: 0 for txid in txids}
-    for round_number in range(lines_each // 4):
+    for round_number in range(134):
         for txid in txids:
             block = plan.block(DATA)
-            for line in range(4):
+            for line in range(2):
                 plan.add(DATA, txid, block, line)
-            blocks[txid] += 1
-    for txid in txids:
-        plan.add(COMMIT, txid, plan.block(COMMIT), label=f"commit{txid:x}")
-    for txid in range(0x31, 0x35):
+
+    # while bank 0 is released, single-line blocks fill entries 0 to 14 as media stalls. the
+    # commit of 0x30 takes entry 15 and waits behind the release, and the overflowed commit
+    # after it goes first
+    plan.add(COMMIT, 0x21, plan.block(COMMIT), label="commit21", not_before=start)
+    fillers = [plan.add(DATA, 0x24, plan.block(DATA), not_before=start + 4) for _ in range(34)]
+    walking = plan.add(COMMIT, walker, plan.block(COMMIT), label="walking", after=fillers[-1],
+                       after_delay=1)
+    overflowed = plan.add(COMMIT, 0x22, plan.block(COMMIT), label="commit22", after=walking,
+                          after_delay=1)
+
+    # then banks 0 and 1 have free words and bank 3 none, and a record stream meets the bank
+    # choice starting from bank 3
+    released = plan.add(COMMIT, 0x23, plan.block(COMMIT), label="commit23", after=overflowed,
+                        after_delay=1)
+    plan.add(LOG, stream, plan.block(LOG), after=released, after_delay=160)
+    for _ in range(6):
+        block = plan.block(DATA)
+        for line in range(4):
+            plan.add(DATA, stream, block, line)
+    last = plan.add(COMMIT, stream, plan.block(COMMIT), label="commit31")
+
+    for txid in txids[3:]:
+        plan.add(COMMIT, txid, plan.block(COMMIT), label=f"commit{txid:x}", after=last,
+                 after_delay=1)
+    later = list(range(0x32, 0x36))
+    for txid in later:
         plan.add(LOG, txid, plan.block(LOG))
         block = plan.block(DATA)
         for line in range(4):
             plan.add(DATA, txid, block, line)
         plan.add(COMMIT, txid, plan.block(COMMIT), label=f"commit{txid:x}")
 
-    result = simulate(plan.stores, max_cycles=8000)
-    overflowed = {e["txid"] for e in result.named("overflow")}
-    assert overflowed == set(txids), f"overflowed {sorted(overflowed)}"
+    result = simulate(plan.stores, media_ready=lambda cycle: int(not start <= cycle < start + 60),
+                      max_cycles=8000)
+    overflowed_txids = {e["txid"] for e in result.named("overflow")}
+    assert overflowed_txids == set(txids), f"overflowed {sorted(overflowed_txids)}"
     classes = {e["txid"]: e["commit_class"] for e in result.named("commit")}
     assert all(classes[txid] == "overflowed" for txid in txids)
+    assert classes[walker] == "walk"
+
+    entry, _, allocated = entry_of(result, walking)
+    assert entry == 15, f"walking commit in entry {entry}"
+    assert allocated < entry_of(result, overflowed)[2]
+    assert grant_of(result, overflowed)["cycle"] < grant_of(result, walking)["cycle"]
+
     for store in plan.stores:
         if store.kind == COMMIT:
             media_cycle(result, store)
     words = result.model.records.free_words()
     assert words == 1024, f"{words} words free at the end"
-    late = sorted(classes[txid] for txid in range(0x31, 0x35))
+    late = sorted(classes[txid] for txid in later)
     return result, f"overflowed commits {len(txids)}, later commits {late}"
 
 
