@@ -40,7 +40,7 @@ sign-off figures.
      - 20,238 (8,721 cells, 11,517 macros)
      - :doc:`r01_window_depth`
    * - r03 placement, WINDOW_DEPTH 32
-     - 9d1903a
+     - 09a3ed5
      - detailed placement
      - -11.9
      - -47.6
