@@ -34,7 +34,7 @@ no whole `signoff` run has been made. The table says which figure comes from whi
 | signal layers | M1 to M7, M8 and M9 power | signals M2 to M7, straps on M8 and M9 | `make check-floorplan`, r03 |
 | scan | full scan, 15 chains on clk, 1 on pclk | 895 to 896 flops a chain on clk, 47 on pclk | r03 |
 | static IR drop per rail | 3% | not run | |
-| function | bench on RTL, coverage, mutants | 12 of 12 runs pass, coverage 90% met; mutants 23 of 30 and 17 of 20 (bar 26 and 14) | `make mutants`, commit aab6158 |
+| function | bench on RTL, coverage, mutants | 12 of 12 runs pass; coverage 100% of lines and 98.9% of branches (commit aab6158); mutants 30 of 30 over all modules and 18 of 20 in control logic | `make mutants` in the landing checks, commit 606691a |
 
 ## Using the repository
 
@@ -77,5 +77,7 @@ reference model and its vectors, the full RTL at 32 entries, the testbench with 
 under `signoff`, coverage, the grant trace, the Murphi models, constraints for both modes, and the
 flow through placement with timing within 5% of the period.
 
-Open: surviving mutants (listed by `make mutants`), clock tree, routing, GDS, power and IR drop, and
-the whole sign-off run.
+Open: clock tree, routing, GDS, power and IR drop, and the whole sign-off run. Two control mutants
+survive and cannot be seen at the ports: an overflowed transaction never holds an unpaired record
+without words (`loe_txn_table`, job choice), and the row clock gate of a free window entry may tick
+without effect (`loe_window`, entry 3).
