@@ -38,10 +38,10 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
   -sink_clustering_enable -repair_clock_nets
 
 # sram clocks
-# Each SRAM gets a clock buffer of its own beside its clock pin, fed from the net two levels above the
-# nearest register leaf. That clocks the macro about 30 ps ahead of the registers that write it, which
-# covers most of its 50 ps input hold time without hold buffers on every data and mask pin, and keeps
-# the long wire to the pin off the register leaf.
+# Each SRAM clock pin joins the net one level above its nearest register leaf. That clocks the macro about
+# one buffer stage ahead of the registers that write it, which covers much of its 50 ps input hold time
+# without hold buffers on every data and mask pin. A buffer of its own two levels up was tried first, but
+# its input wire crossed half the die and slowed that whole branch.
 proc register_leaves {net} {
   set leaves {}
   set registers 0
@@ -65,52 +65,22 @@ proc register_leaves {net} {
   return $leaves
 }
 
-proc input_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-
-set clock_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set dbu [$block getDbUnitsPerMicron]
-set macro_clock_nets {}
 foreach entry $macro_clocks {
   lassign $entry iterm root
-  set macro [$iterm getInst]
-  if {![dict exists $macro_clock_nets [$macro getName]]} {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set best ""
-    set best_distance -1
-    foreach leaf [register_leaves $root] {
-      lassign [[[$leaf getFirstOutput] getInst] getLocation] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$best_distance < 0 || $distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
-      }
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best $root
+  set best_distance -1
+  foreach leaf [register_leaves $root] {
+    set driver [[$leaf getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best [[$driver findITerm A] getNet]
+      set best_distance $distance
     }
-    set source $root
-    if {$best ne ""} {
-      set source [input_net [[[input_net [[$best getFirstOutput] getInst]] getFirstOutput] getInst]]
-    }
-    set name "macro_clock_[dict size $macro_clock_nets]"
-    set buffer [odb::dbInst_create $block $clock_buffer $name]
-    set side [expr {[$macro getOrient] eq "MY" ? 2 : -3}]
-    $buffer setLocation [expr {round($pin_x + $side * $dbu)}] $pin_y
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm Y] connect $net
-    dict set macro_clock_nets [$macro getName] $net
   }
-  $iterm connect [dict get $macro_clock_nets [$macro getName]]
+  $iterm connect $best
 }
-global_connect
-detailed_placement
 
 # constraints on the built tree
 # Port budgets count from the registers' mean clock arrival, which the SDC measures once the tree is built.

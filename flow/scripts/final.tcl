@@ -29,8 +29,8 @@ write_def final.def
 write_verilog final.v
 
 # gds
-# The KLayout technology is written at run time with absolute LEF paths, because paths in a .lyt count from
-# the DEF's folder and a GDS streamed with broken paths loses its vias with only a warning.
+# The KLayout technology is written at run time with its LEF paths counted from the DEF's folder, where
+# KLayout resolves them. A GDS streamed with broken paths loses its vias with only a warning.
 exec $::env(PYTHON_EXE) $::env(FLOW_HOME)/util/generate_klayout_tech.py --template $::env(KLAYOUT_LAYER_MAP) \
   --output [pwd]/klayout.lyt --lef-files $::env(TECH_LEF) {*}$::env(CELL_LEFS) {*}$::env(MACRO_LEFS) --reference-dir [pwd]
 set ::env(GDS_ALLOW_EMPTY) {fake.*}

@@ -42,6 +42,14 @@ proc bus {name high {low 0}} {
   return $bits
 }
 
+# A lane's pins are centred on their column, but are kept inside the core's span so that the outer lanes
+# don't run past the die corner.
+proc lane_start {center count pitch low high} {
+  set start [expr {$center - $pitch * ($count - 1) / 2}]
+  set start [expr {min($start, $high - $pitch * ($count - 1))}]
+  return [expr {max($start, $low)}]
+}
+
 proc macro_center_x {inst} {
   set box [$inst getBBox]
   return [expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -70,19 +78,19 @@ for {set k 0} {$k < [llength $lanes]} {incr k} {
   for {set byte [expr {8 * $k}]} {$byte < 8 * $k + 8} {incr byte} {
     lappend pins "cache_st_be\[$byte\]" {*}[bus cache_st_data [expr {8 * $byte + 7}] [expr {8 * $byte}]]
   }
-  set center [lindex $lanes $k 0]
-  place_along_x $pins [expr {$center - $pitch * ([llength $pins] - 1) / 2}] $pitch $corner_y -1
+  set start [lane_start [lindex $lanes $k 0] [llength $pins] $pitch [expr {$corner_x + 2.16}] [expr {$width - 2.16}]]
+  place_along_x $pins $start $pitch $corner_y -1
 }
 
 # media data on the south edge, byte lane k below staging column k, and the media control west of lane 0
 for {set k 0} {$k < [llength $lanes]} {incr k} {
   set pins [bus media_wr_data [expr {64 * $k + 63}] [expr {64 * $k}]]
-  set center [lindex $lanes $k 0]
-  place_along_x $pins [expr {$center - $pitch * ([llength $pins] - 1) / 2}] $pitch 0 1
+  set start [lane_start [lindex $lanes $k 0] [llength $pins] $pitch [expr {$corner_x + 2.16}] [expr {$width - 2.16}]]
+  place_along_x $pins $start $pitch 0 1
 }
 set media_control [concat media_wr_valid media_wr_ready [bus media_wr_addr 33]]
-set lane_start [expr {[lindex $lanes 0 0] - $pitch * 32}]
-place_along_x [lreverse $media_control] [expr {$lane_start - 2.0 - $pitch * [llength $media_control]}] $pitch 0 1
+set first_lane [expr {[lindex $lanes 0 0] - $pitch * 32}]
+place_along_x [lreverse $media_control] [expr {$first_lane - 2.0 - $pitch * [llength $media_control]}] $pitch 0 1
 
 # west edge, south to north: scan chains 0 to 6, the apb port with its clock, reset and scan chain,
 # the test controls, and scan chains 7 to 14

@@ -26,7 +26,7 @@ estimate_parasitics -global_routing
 # repair on global routes
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file route_congestion_repair.rpt
@@ -39,7 +39,7 @@ tee -file route.rpt -append -quiet {report_design_area}
 write_db global_route.odb
 
 # detailed route
-detailed_route -output_drc route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1
+detailed_route -output_drc route_drc.rpt -droute_end_iter 64 -verbose 1
 tee -file route.rpt -append -quiet {puts "detailed route violations [detailed_route_num_drvs]"}
 
 write_db route.odb
