@@ -28,7 +28,7 @@ sign-off figures.
      - n/a
      - n/a
      - 22,567 (11,050 cells, 11,517 macros)
-     - :doc:`r01_window_depth`
+     - ``r01_window_depth.rst``
    * - r02 synthesis, WINDOW_DEPTH 32
      - 9d1903a
      - synthesis
@@ -38,7 +38,7 @@ sign-off figures.
      - n/a
      - n/a
      - 20,238 (8,721 cells, 11,517 macros)
-     - :doc:`r01_window_depth`
+     - ``r01_window_depth.rst``
    * - r03 placement, WINDOW_DEPTH 32
      - 09a3ed5
      - detailed placement
@@ -48,4 +48,24 @@ sign-off figures.
      - not routed
      - not run
      - 21,818 (51.6% of the L core)
-     - :doc:`r03_placement`
+     - ``r03_placement.rst``
+   * - r04 clock tree
+     - 39d3986 (see record)
+     - clock tree, repaired at SS and FF
+     - -3.1
+     - -6.0
+     - 5.8
+     - not routed
+     - not run
+     - 23,417
+     - ``r04_clock_tree.rst``
+   * - r05 route, first attempt
+     - 39d3986 (see record)
+     - global route and repair; stopped at detailed routing (DRT-0509)
+     - -34.7
+     - -593.6
+     - -53.4
+     - not recorded
+     - not run
+     - 23,483
+     - ``r04_clock_tree.rst``
