@@ -14,15 +14,15 @@ red, the conflict check orange, the intake yellow, staging blue, drain and media
 transaction table violet, the record store pink, the walker green. The northeast notch is left for
 the cache's tag pipeline.
 
-**Status: not signed off.** The design is placed; clock tree, routing and GDS are not finished, so
-no whole `signoff` run has been made. The table says which figure comes from which run.
+**Status: not signed off.** The design is placed and has a clock tree; detailed routing and GDS are
+not finished, so no whole `signoff` run has been made. The table says which figure comes from which run.
 
 ## Targets and results
 
 | target | specification | result | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | 800 MHz | setup WNS -11.9 ps, TNS -47.6 ps after placement (within 5% of the period; not routed) | r03, commit 09a3ed5 |
-| hold at FF, 8 ps uncertainty | met | not yet measured with a clock tree | |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | 800 MHz | setup WNS -11.9 ps, TNS -47.6 ps after placement (within 5% of the period); -3.1 ps after the clock tree; -34.7 ps on global routes; not detail-routed | r03, commit 09a3ed5; r04 and r05, commit 39d3986 |
+| hold at FF, 8 ps uncertainty | met | +5.8 ps after the clock tree; -53.4 ps on global routes | r04 and r05, commit 39d3986 |
 | sustained intake | 51.2 GB/s | 51.20 GB/s | bench `test=workload`, commit aab6158 |
 | sustained media writes | 51.2 GB/s | 51.20 GB/s | bench `test=workload`, commit aab6158 |
 | data line after its log line | next cycle | 81 data grants the cycle after their log in the workload | `make trace`, commit aab6158 |
@@ -77,7 +77,8 @@ reference model and its vectors, the full RTL at 32 entries, the testbench with 
 under `signoff`, coverage, the grant trace, the Murphi models, constraints for both modes, and the
 flow through placement with timing within 5% of the period.
 
-Open: clock tree, routing, GDS, power and IR drop, and the whole sign-off run. Two control mutants
+Open: timing on global routes, detailed routing, GDS, power and IR drop, the scan-shift and
+four-state simulations, and the whole sign-off run. Two control mutants
 survive and cannot be seen at the ports: an overflowed transaction never holds an unpaired record
 without words (`loe_txn_table`, job choice), and the row clock gate of a free window entry may tick
 without effect (`loe_window`, entry 3).
