@@ -29,6 +29,45 @@ was set to 32, the legal value nearest the target. The reference model ran every
 both depths with the same sustained rate, and the RTL's grants equal the model's at 32
 (``make trace``).
 
+The cells by unit at 32 entries, from the same report (macros counted at their wrappers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - area (um2)
+   * - ``loe_window``
+     - 17,688
+     - 2,529
+   * - ``loe_txn_table``
+     - 12,913
+     - 1,552
+   * - ``loe_record_store``
+     - 10,520
+     - 1,209
+   * - ``loe_media``
+     - 9,507
+     - 1,483
+   * - ``loe_intake``
+     - 7,032
+     - 992
+   * - ``loe_staging``
+     - 3,018
+     - 378
+   * - ``loe_lookup``
+     - 2,986
+     - 416
+   * - ``loe_commit_walk``
+     - 1,778
+     - 229
+   * - top level (synchronizers, status, registers)
+     - 1,249
+     - 167
+   * - macros
+     - 21
+     - 11,517
+
 Lines from the synthesis report at 48::
 
      32043 4.69E+03 cells
