@@ -66,7 +66,7 @@ are read from the flow's platform folder and never copied here.
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | synthesis settings and the Tcl stages from floorplan to GDS |
 | `signoff/` | sign-off configuration and the locked limits |
-| `scripts/` | the project's own checks and helpers |
+| `scripts/` | the project's own checks, the grant trace and the layout picture |
 | `doc/` | specification, interface, integration notes and the plan's review |
 | `runs/` | the table of flow runs and their records |
 
