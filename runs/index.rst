@@ -69,3 +69,13 @@ sign-off figures.
      - not run
      - 23,483
      - ``r04_clock_tree.rst``
+   * - r06 placement, pins inside the die
+     - 39d3986
+     - detailed placement (landing checks from a clean clone)
+     - +4.9
+     - 0.0
+     - -10.0 (ideal clocks)
+     - not routed
+     - not run
+     - see record
+     - ``r03_placement.rst``

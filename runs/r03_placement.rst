@@ -50,3 +50,27 @@ figure here only shows that repair is needed.
      - 6,282
    * - SLVT share of standard cells
      - 11.6%
+
+After the media and cache data pins at the lane ends were moved inside the die (commit 39d3986), the
+landing checks placed the design again from a clean clone. The report::
+
+   window region 75.0 x 75.0 um, 51% of 3231 um2 of members inside
+   worst slack max 4.9
+   tns max 0.0
+   worst slack min -10.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - commit 09a3ed5
+     - commit 39d3986
+   * - setup WNS at SS (ps)
+     - -11.9
+     - +4.9
+   * - setup TNS at SS (ps)
+     - -47.6
+     - 0.0
+   * - placed standard cells without taps
+     - 67,473
+     - 67,421

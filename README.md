@@ -21,7 +21,7 @@ not finished, so no whole `signoff` run has been made. The table says which figu
 
 | target | specification | result | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | 800 MHz | setup WNS -11.9 ps, TNS -47.6 ps after placement (within 5% of the period); -3.1 ps after the clock tree; -34.7 ps on global routes; not detail-routed | r03, commit 09a3ed5; r04 and r05, commit 39d3986 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | 800 MHz | setup WNS +4.9 ps after placement (r06, commit 39d3986; -11.9 ps in r03); -3.1 ps after the clock tree and -34.7 ps on global routes (r04, r05, placement of r03); not detail-routed | runs/index.rst |
 | hold at FF, 8 ps uncertainty | met | +5.8 ps after the clock tree; -53.4 ps on global routes | r04 and r05, commit 39d3986 |
 | sustained intake | 51.2 GB/s | 51.20 GB/s | bench `test=workload`, commit aab6158 |
 | sustained media writes | 51.2 GB/s | 51.20 GB/s | bench `test=workload`, commit aab6158 |
