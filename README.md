@@ -82,3 +82,16 @@ four-state simulations, and the whole sign-off run. Two control mutants
 survive and cannot be seen at the ports: an overflowed transaction never holds an unpaired record
 without words (`loe_txn_table`, job choice), and the row clock gate of a free window entry may tick
 without effect (`loe_window`, entry 3).
+
+Known weaknesses, found by the checks or by reasoning, and not yet closed:
+
+- The reference model keeps a one-row write-back buffer in the row cache that the RTL does not have.
+  The two give the same cycles at the ports because a new miss can only start after the store that
+  missed has left S1, and every vector case agrees, but the buffer's reinstall path is never reached.
+- The testbench checks the exact three-cycle response only where the ports prove that no stall was
+  possible, and checks rule 3 by block and line write order rather than by tracking block copies.
+- The window's placement region is a seed for the global placer, not a fence. About half of the
+  window, lookup and intake control cells end inside its 75 um square.
+- Rule 3 and the per-copy data rule with several lines in a block are checked by the testbench and the
+  vector cases, but not by the Murphi models, which use one line a block.
+
