@@ -28,3 +28,23 @@ Global-route parasitics cost about 30 ps of setup against the clock-tree stage, 
 not converge at a 20 ps margin. The layers are now given by ``set_routing_layers``, the hold margin was
 lowered to 10 ps, and the route stage is being run again. Routing, GDS and the sign-off run have not
 been reached, so no routed figure exists yet.
+
+Later runs on the placement of r06 (clock-tree script as committed with this record):
+
+- Clock tree with the SRAM clock pins on a far register leaf: setup +1.1 ps, but hold repair stopped at
+  its buffer limit (RSZ-0060) after 15,869 buffers. Joining the SRAM clock pins straight to a parent
+  clock net then put about 100 um of wire on that net, one leaf reached 335 ps, hold started at
+  -378 ps and detailed placement failed (DPL-0036). One BUFx8 per SRAM placed beside the parent net's
+  driver replaced both.
+- Clock tree with those drivers and a 10 ps hold margin: setup +0.5 ps, TNS 0, hold +6.2 ps, with
+  15,181 hold buffers (85,954 standard cells plus 8,535 taps, 9.4% SLVT).
+- Route: global route finished without overflow. After repair and the incremental re-route, setup
+  -16.7 ps, TNS -98.1 ps, hold -28.9 ps. Detailed routing was stopped at 30.5 GB of memory with
+  8 threads, and again at 21 GB with 4 threads when it was 30% done with 6,380 interim violations,
+  so no routed database exists.
+
+The worst path at every stage runs from ``u_intake/insert_valid`` through the window's target-granted
+logic, the intake's accept, the record append and the record store's search of a 256-bit free map to
+``u_record_store/next_word``, 29 to 31 cells deep. The 15,000 hold buffers come from the SRAMs' 50 ps
+input hold and from scan paths between clock-gated branches, and they are the likely cause of the
+router's memory. Both are the next work.

@@ -1,6 +1,5 @@
-"""Hold the placed design and the flow settings to the floorplan and scan targets.
+"""Run as: openroad -python scripts/check_floorplan.py [DATABASE] [--floorplan FLOORPLAN_ODB]
 
-Run as: openroad -python scripts/check_floorplan.py [DATABASE] [--floorplan FLOORPLAN_ODB]
 DATABASE is an .odb or a .def (read with the kit's LEFs), by default build/flow/place.odb.
 """
 

@@ -38,10 +38,10 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
   -sink_clustering_enable -repair_clock_nets
 
 # sram clocks
-# Each SRAM clock pin joins the net one level above its nearest register leaf. That clocks the macro about
-# one buffer stage ahead of the registers that write it, which covers much of its 50 ps input hold time
-# without hold buffers on every data and mask pin. A buffer of its own two levels up was tried first, but
-# its input wire crossed half the die and slowed that whole branch.
+# Each SRAM gets a clock buffer of its own, fed from the net one level above its nearest register leaf and
+# placed beside that net's driver, so the macro is clocked like the registers around it. Joining the macro
+# pins straight to a leaf or its parent put up to 100 um of wire on that net, and its registers then saw
+# 100 to 330 ps of extra latency at the fast corner.
 proc register_leaves {net} {
   set leaves {}
   set registers 0
@@ -65,22 +65,43 @@ proc register_leaves {net} {
   return $leaves
 }
 
+set clock_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set macro_clock_nets {}
 foreach entry $macro_clocks {
   lassign $entry iterm root
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set best $root
-  set best_distance -1
-  foreach leaf [register_leaves $root] {
-    set driver [[$leaf getFirstOutput] getInst]
-    lassign [$driver getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best_distance < 0 || $distance < $best_distance} {
-      set best [[$driver findITerm A] getNet]
-      set best_distance $distance
+  set macro [$iterm getInst]
+  if {![dict exists $macro_clock_nets [$macro getName]]} {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set source $root
+    set best_distance -1
+    foreach leaf [register_leaves $root] {
+      set driver [[$leaf getFirstOutput] getInst]
+      lassign [$driver getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set source [[$driver findITerm A] getNet]
+        set best_distance $distance
+      }
     }
+    set name "macro_clock_[dict size $macro_clock_nets]"
+    set buffer [odb::dbInst_create $block $clock_buffer $name]
+    set source_driver [$source getFirstOutput]
+    if {$source_driver ne "NULL"} {
+      $buffer setLocation {*}[[$source_driver getInst] getLocation]
+    } else {
+      $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+    }
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    dict set macro_clock_nets [$macro getName] $net
   }
-  $iterm connect $best
+  $iterm connect [dict get $macro_clock_nets [$macro getName]]
 }
+global_connect
+detailed_placement
 
 # constraints on the built tree
 # Port budgets count from the registers' mean clock arrival, which the SDC measures once the tree is built.

@@ -52,8 +52,8 @@ initialize_floorplan -die_area $die -core_area $core -site asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # notch keep-out
-# Rows follow the polygon, but the router and the grid work on the die's bounding box, so the notch is
-# closed to wires on every layer as well as to cells.
+# Rows follow the polygon, but the global router's grid and the power grid span the die's bounding box,
+# so the notch is also closed to wires on every layer and to cells.
 set notch [list [expr {round($half_width * $dbu)}] [expr {round($half_height * $dbu)}] [expr {round($width * $dbu)}] [expr {round($height * $dbu)}]]
 odb::dbBlockage_create $block {*}$notch
 foreach layer [[ord::get_db_tech] getLayers] {
