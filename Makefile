@@ -4,7 +4,7 @@ THREADS ?= 8
 include flow/flow.mk
 include model/model.mk
 
-.PHONY: help vectors test-model trace bench mutants ci early check-floorplan signoff
+.PHONY: help vectors test-model trace bench mutants ci early check-floorplan power-sources check-final signoff
 
 help:
 	@echo "targets: vectors test-model model trace bench mutants ci synth place cts route final early check-floorplan signoff"
@@ -35,6 +35,14 @@ check-floorplan: place
 # landing checks
 ci: test-model mutants place early check-floorplan
 
+# feed points against the grid as built
+power-sources: pdn
+	openroad -python -no_splash -exit scripts/power_sources.py build/flow/pdn.odb build/power_sources.toml
+	diff signoff/power_sources.toml build/power_sources.toml
+
+check-final: final
+	openroad -python -no_splash -exit scripts/check_floorplan.py build/flow/final.odb --floorplan build/flow/floorplan.odb
+
 # every level to GDS, then the whole sign-off
-signoff: final trace
+signoff: final trace power-sources check-final
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)

@@ -40,7 +40,7 @@ stage_command = cd $(FLOW_BUILD) && $(OPENROAD) $(FLOW_SCRIPTS)/$(1).tcl > $(FLO
 
 RTL_FILES = $(or $(VERILOG_FILES),$(sort $(wildcard $(PROJECT_HOME)/rtl/*.sv)))
 
-.PHONY: synth floorplan macros pins pdn scan_swap place cts route final stage_force
+.PHONY: synth floorplan macros pins pdn scan_swap place cts groute droute eco route final stage_force
 stage_force:
 
 synth: $(FLOW_BUILD)/synth.stamp
@@ -51,7 +51,10 @@ pdn: $(FLOW_BUILD)/pdn.stamp
 scan_swap: $(FLOW_BUILD)/scan_swap.stamp
 place: $(FLOW_BUILD)/place.stamp
 cts: $(FLOW_BUILD)/cts.stamp
-route: $(FLOW_BUILD)/route.stamp
+groute: $(FLOW_BUILD)/groute.stamp
+droute: $(FLOW_BUILD)/droute.stamp
+eco: $(FLOW_BUILD)/eco.stamp
+route: eco
 final: $(FLOW_BUILD)/final.stamp
 
 $(FLOW_BUILD)/synth.stamp: stage_force
@@ -80,8 +83,22 @@ $(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/scan_swap.stamp stage_force
 $(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/place.stamp stage_force
 	$(call run_stage,cts,$< $(FLOW_SCRIPTS)/cts.tcl $(FUNC_SDC),,$(call stage_command,cts))
 
-$(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/cts.stamp stage_force
-	$(call run_stage,route,$< $(FLOW_SCRIPTS)/route.tcl $(FUNC_SDC),,$(call stage_command,route))
+$(FLOW_BUILD)/groute.stamp: $(FLOW_BUILD)/cts.stamp stage_force
+	$(call run_stage,groute,$< $(FLOW_SCRIPTS)/groute.tcl $(FUNC_SDC),,$(call stage_command,groute))
 
-$(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/route.stamp stage_force
+$(FLOW_BUILD)/droute.stamp: $(FLOW_BUILD)/groute.stamp stage_force
+	$(call run_stage,droute,$< $(FLOW_SCRIPTS)/droute.tcl $(FUNC_SDC),,$(call stage_command,droute))
+
+$(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/droute.stamp stage_force
+	$(call run_stage,eco,$< $(FLOW_SCRIPTS)/eco.tcl $(FUNC_SDC),,$(call stage_command,eco))
+
+$(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.stamp
+	cp $(NETLIST) $@
+
+$(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/eco.stamp $(FLOW_BUILD)/synth.v stage_force
 	$(call run_stage,final,$< $(FLOW_SCRIPTS)/final.tcl $(FUNC_SDC),,$(call stage_command,final))
+
+# one stage alone from the database that the stage before it saved, without checking the stages upstream
+# (a restart; the stamp is left as it was)
+stage-only-%:
+	$(call stage_command,$*)

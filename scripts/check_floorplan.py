@@ -222,7 +222,7 @@ check("scan chains", min(lengths.values()) > 0 and chained == scan_flops
       f"{len(scan_flops - chained)} unchained, chains ending on a first stage {bad_ends}")
 
 # routing layers
-signal = setting("route.tcl", r"set_routing_layers -signal (M\d+)-(M\d+)")
+signal = setting("groute.tcl", r"set_routing_layers -signal (M\d+)-(M\d+)")
 supply = {layer for layer in SUPPLY_LAYERS if re.search(rf"-layer {layer} ", open(os.path.join(ROOT, "flow", "scripts", "pdn.tcl")).read())}
 wrong = []
 for net in block.getNets():

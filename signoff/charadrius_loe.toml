@@ -1,4 +1,4 @@
-include = "signoff/charadrius_loe.limits.toml"
+include = ["signoff/charadrius_loe.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 

@@ -92,7 +92,7 @@ foreach entry $macro_clocks {
       $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
     }
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "${name}_clock"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net

@@ -32,14 +32,8 @@ detailed_placement
 global_route -end_incremental -congestion_report_file route_congestion_repair.rpt
 estimate_parasitics -global_routing
 
-tee -file route.rpt -quiet {report_worst_slack -max -digits 1}
-tee -file route.rpt -append -quiet {report_tns -digits 1}
-tee -file route.rpt -append -quiet {report_worst_slack -min -digits 1}
-tee -file route.rpt -append -quiet {report_design_area}
-write_db global_route.odb
-
-# detailed route
-detailed_route -output_drc route_drc.rpt -droute_end_iter 64 -verbose 1
-tee -file route.rpt -append -quiet {puts "detailed route violations [detailed_route_num_drvs]"}
-
-write_db route.odb
+tee -file groute.rpt -quiet {report_worst_slack -max -digits 1}
+tee -file groute.rpt -append -quiet {report_tns -digits 1}
+tee -file groute.rpt -append -quiet {report_worst_slack -min -digits 1}
+tee -file groute.rpt -append -quiet {report_design_area}
+write_db groute.odb

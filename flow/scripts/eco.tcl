@@ -1,0 +1,108 @@
+set_thread_count 8
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db droute.odb
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* SDFL*}
+set_routing_layers -signal M2-M7 -clock M4-M7
+set block [ord::get_db_block]
+
+# a net named as an instance cannot be written as Verilog
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_clock"
+  }
+}
+
+# extracted timing of the routed block
+# The SPEF is read once for each corner, since one read leaves the fast corner on the slow values.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef eco_before.spef
+read_spef -corner slow eco_before.spef
+read_spef -corner fast eco_before.spef
+tee -file eco.rpt -quiet {puts "before the eco"}
+tee -file eco.rpt -append -quiet {report_worst_slack -max -digits 1}
+tee -file eco.rpt -append -quiet {report_tns -digits 1}
+tee -file eco.rpt -append -quiet {report_worst_slack -min -digits 1}
+tee -file eco_before_paths.rpt -quiet {report_checks -path_delay max -corner slow -group_path_count 10 -digits 1}
+tee -file eco_before_paths.rpt -append -quiet {report_checks -path_delay min -corner fast -group_path_count 10 -digits 1}
+
+# cells before the eco
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# repair on extracted parasitics
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -setup_margin 5
+repair_timing -hold -hold_margin 8
+
+# only new and resized cells move
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# The router keeps old wires, so every net on a new, resized or moved cell loses its wire and is
+# routed again.
+set nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set moved [expr {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]}]
+  if {$moved} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+}
+foreach net [dict values $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+tee -file eco.rpt -append -quiet {puts "changed cells [llength $changed], nets routed again [dict size $nets]"}
+global_route -end_incremental -congestion_report_file eco_congestion.rpt
+
+detailed_route -output_drc eco_drc.rpt -droute_end_iter 64 -verbose 1
+set violations [detailed_route_num_drvs]
+tee -file eco.rpt -append -quiet {puts "detailed route violations $violations"}
+write_db eco.odb
+
+# extracted timing after the eco
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef eco_after.spef
+read_spef -corner slow eco_after.spef
+read_spef -corner fast eco_after.spef
+tee -file eco.rpt -append -quiet {puts "after the eco"}
+tee -file eco.rpt -append -quiet {report_worst_slack -max -digits 1}
+tee -file eco.rpt -append -quiet {report_tns -digits 1}
+tee -file eco.rpt -append -quiet {report_worst_slack -min -digits 1}
+tee -file eco_paths.rpt -quiet {report_checks -path_delay max -corner slow -group_path_count 10 -digits 1}
+tee -file eco_paths.rpt -append -quiet {report_checks -path_delay min -corner fast -group_path_count 10 -digits 1}
