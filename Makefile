@@ -4,7 +4,7 @@ THREADS ?= 8
 include flow/flow.mk
 include model/model.mk
 
-.PHONY: help vectors test-model trace bench mutants ci early check-floorplan power-sources check-final signoff
+.PHONY: help vectors test-model trace bench mutants ci early check-floorplan power-sources check-final clock-tree clock-tree-broken signoff
 
 help:
 	@echo "targets: vectors test-model model trace bench mutants ci synth place cts route final early check-floorplan signoff"
@@ -32,6 +32,30 @@ early: place
 check-floorplan: place
 	openroad -python -no_splash -exit scripts/check_floorplan.py build/flow/place.odb --floorplan build/flow/floorplan.odb
 
+# reset x-check in icarus, and the same check on copies with a reset removed
+.PHONY: xcheck xcheck-broken
+
+xcheck:
+	scripts/xcheck.sh
+
+xcheck-broken:
+	scripts/xcheck.sh --broken
+
+# scan shift through every chain of a gate-level netlist
+# The flow runs first only for the default netlist, so that another netlist can be checked without it.
+SCAN_NETLIST ?= build/flow/final.v
+scan_shift_needs = $(if $(filter build/flow/final.v,$(SCAN_NETLIST)),final)
+.PHONY: scan-shift scan-shift-broken
+
+scan-shift: $(scan_shift_needs)
+	python3 scripts/scan_shift.py $(SCAN_NETLIST) --out build/scan_shift
+
+# the same netlist with one scan enable on chain 3 tied low must fail on that chain alone
+scan-shift-broken: $(scan_shift_needs)
+	python3 scripts/scan_shift.py $(SCAN_NETLIST) --out build/scan_shift/broken --break-chain 3; \
+	  test $$? -eq 1 || { echo "scan-shift-broken: the check did not fail on the broken netlist"; exit 1; }
+	grep -qx 'failed chains: 3' build/scan_shift/broken/summary.txt
+
 # landing checks
 ci: test-model mutants place early check-floorplan
 
@@ -43,6 +67,24 @@ power-sources: pdn
 check-final: final
 	openroad -python -no_splash -exit scripts/check_floorplan.py build/flow/final.odb --floorplan build/flow/floorplan.odb
 
+# skew and insertion delay at the registers, one corner a session
+CLOCK_TREE_LIMITS_slow = CLOCK_TREE_SKEW_PS=150 CLOCK_TREE_INSERTION_PS=600
+CLOCK_TREE_LIMITS_fast = CLOCK_TREE_SKEW_PS=100 CLOCK_TREE_INSERTION_PS=400
+clock_tree_run = env CLOCK_TREE_DB=build/flow/final.odb CLOCK_TREE_SPEF=build/flow/final.spef CLOCK_TREE_CORNER=$(1) \
+	  CLOCK_TREE_REPORT=build/flow/clock_tree_$(1).rpt $(CLOCK_TREE_LIMITS_$(1)) \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/clock_tree.tcl > build/flow/clock_tree_$(1).log 2>&1 \
+	  || { tail -4 build/flow/clock_tree_$(1).log; exit 1; }
+clock-tree: final
+	$(call clock_tree_run,slow)
+	$(call clock_tree_run,fast)
+	cat build/flow/clock_tree_slow.rpt build/flow/clock_tree_fast.rpt
+
+# the same measure on the placed database, which has no tree, must fail
+clock-tree-broken: place
+	! env CLOCK_TREE_DB=build/flow/place.odb CLOCK_TREE_SPEF= CLOCK_TREE_CORNER=slow CLOCK_TREE_REPORT=build/flow/clock_tree_broken.rpt \
+	  $(CLOCK_TREE_LIMITS_slow) openroad -no_init -no_splash -threads $(THREADS) -exit scripts/clock_tree.tcl > build/flow/clock_tree_broken.log 2>&1
+	grep FAIL build/flow/clock_tree_broken.rpt
+
 # every level to GDS, then the whole sign-off
-signoff: final trace power-sources check-final
+signoff: final trace power-sources check-final clock-tree clock-tree-broken
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
