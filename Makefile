@@ -53,7 +53,7 @@ scan-shift: $(scan_shift_needs)
 # the same netlist with one scan enable on chain 3 tied low must fail on that chain alone
 scan-shift-broken: $(scan_shift_needs)
 	python3 scripts/scan_shift.py $(SCAN_NETLIST) --out build/scan_shift/broken --break-chain 3; \
-	  test $$? -eq 1 || { echo "scan-shift-broken: the check did not fail on the broken netlist"; exit 1; }
+	  status=$$?; test $$status -eq 1 || { echo "scan-shift-broken: status $$status, where a failed chain gives 1"; exit 1; }
 	grep -qx 'failed chains: 3' build/scan_shift/broken/summary.txt
 
 # landing checks
@@ -86,5 +86,5 @@ clock-tree-broken: place
 	grep FAIL build/flow/clock_tree_broken.rpt
 
 # every level to GDS, then the whole sign-off
-signoff: final trace power-sources check-final clock-tree clock-tree-broken
+signoff: final trace power-sources check-final clock-tree clock-tree-broken scan-shift scan-shift-broken xcheck xcheck-broken
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
