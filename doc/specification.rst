@@ -612,6 +612,26 @@ to all ones and need no initialization cycles.
 Scan uses 15 chains on ``clk`` and one on ``pclk``, stitched by location. No
 chain ends on the first stage of a synchronizer.
 
+The clock tree is held to the limits below at the registers' clock pins, with
+extracted parasitics. Skew is the spread of the flops' arrivals. The skew limit
+at SS keeps the tree inside the 200 ps that the period budget leaves for skew
+and estimate error. The SRAM clock pins are reported as their largest offset
+from the flops' mean arrival.
+
+.. list-table:: Clock tree limits
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - SS
+     - FF
+   * - skew between register clock pins
+     - 150 ps
+     - 100 ps
+   * - largest insertion delay
+     - 600 ps
+     - 400 ps
+
 
 Memories
 ========

@@ -102,3 +102,11 @@ $(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/eco.stamp $(FLOW_BUILD)/synth.v stage_f
 # (a restart; the stamp is left as it was)
 stage-only-%:
 	$(call stage_command,$*)
+
+# hand-off views, a corner a session, since a session with both corners loaded gives the fast model the slow
+# clock-to-output
+.PHONY: views
+views: $(FLOW_BUILD)/final.stamp
+	cd $(FLOW_BUILD) && VIEW_CORNER=slow $(OPENROAD) $(FLOW_SCRIPTS)/views.tcl > views_slow.log 2>&1 || { tail -20 views_slow.log; exit 1; }
+	cd $(FLOW_BUILD) && VIEW_CORNER=fast $(OPENROAD) $(FLOW_SCRIPTS)/views.tcl > views_fast.log 2>&1 || { tail -20 views_fast.log; exit 1; }
+	ls -l $(FLOW_BUILD)/views

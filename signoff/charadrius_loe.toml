@@ -35,6 +35,22 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "outside resets, asserted asynchronously and released through their own synchronizers"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.ctrl_enable", "u_apb_regs.ctrl_flush_delay", "u_apb_regs.snapshot_req", "u_apb_regs.snapshot_ack", "u_txn_table.init_done"]
+reason = "CTRL bits into the core, the snapshot request and acknowledge, and the core's initialization flag into the APB domain, each through a two-flop synchronizer; FLUSH_DELAY bits cross separately, and a mixed value for one cycle only moves an eligibility cycle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.snapshot_status", "u_apb_regs.snapshot_accepted", "u_apb_regs.snapshot_held", "u_apb_regs.snapshot_coalesced", "u_apb_regs.snapshot_media_lines", "u_apb_regs.snapshot_commits", "u_apb_regs.snapshot_overflows"]
+to = ["u_apb_regs.apb_prdata"]
+reason = "the snapshot is captured in the core before the acknowledge rises and holds until the request falls; the APB side loads the read data only on the synchronized acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata"]
+reason = "CTRL uses write data bits 0 and 13 to 8; the other bits are reserved and the counters are read only"
+
 # The specification budgets the scan ports in shift and the functional ports in func only. Each mode's SDC
 # also constrains the other group, so that no endpoint is left untimed, and these entries state those budgets.
 [[timing.port]]

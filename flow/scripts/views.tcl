@@ -1,0 +1,24 @@
+set corner $::env(VIEW_CORNER)
+set libraries [expr {$corner eq "slow" ? $::env(SLOW_LIBS) : $::env(FAST_LIBS)}]
+foreach lib $libraries {
+  read_liberty $lib
+}
+read_db final.odb
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+read_spef final.spef
+
+# The timing model would carry the driving cell's delay into every arc, so the inputs are driven ideally
+# here and the integrator's own drivers are added at the top level.
+set_drive 0 [all_inputs]
+file mkdir views
+write_timing_model -library_name charadrius_loe_$corner views/charadrius_loe_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers views/charadrius_loe.lef
+  write_verilog views/charadrius_loe.v
+  file copy -force final.gds views/charadrius_loe.gds
+  file copy -force final.spef views/charadrius_loe.spef
+  file copy -force $::env(FUNC_SDC) views/charadrius_loe.sdc
+}
