@@ -92,7 +92,8 @@ foreach entry $macro_clocks {
       $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
     }
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "${name}_clock"]
+    # the net shares its driver's name until the post-route stage renames it for the netlist writer
+    set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net
