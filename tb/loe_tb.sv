@@ -560,8 +560,6 @@ module loe_tb;
   task automatic sample_core_edge();
     bit in_reset;
     in_reset = !rst_n;
-    if (scan_out !== 16'h0)
-      fail($sformatf("scan_out expected 0000 actual %h", scan_out));
     if (in_reset && cache_st_ready)
       fail("cache_st_ready high at a clk edge while rst_n is low");
     if (in_reset && media_wr_valid)

@@ -17,7 +17,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc droute_drc.rpt -droute_end_iter 64 -drc_report_iter_step 8 -verbose 1
 set violations [detailed_route_num_drvs]
-tee -file droute.rpt -quiet {puts "detailed route violations $violations"}
+exec echo "detailed route violations $violations" > droute.rpt
 write_db droute.odb
 if {$violations > 0} {
   puts "detailed route left $violations violations"

@@ -25,11 +25,12 @@ foreach net [$block getNets] {
 
 # extracted timing of the routed block
 # The SPEF is read once for each corner, since one read leaves the fast corner on the slow values.
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef eco_before.spef
 read_spef -corner slow eco_before.spef
 read_spef -corner fast eco_before.spef
-tee -file eco.rpt -quiet {puts "before the eco"}
+exec echo "before the eco" > eco.rpt
 tee -file eco.rpt -append -quiet {report_worst_slack -max -digits 1}
 tee -file eco.rpt -append -quiet {report_tns -digits 1}
 tee -file eco.rpt -append -quiet {report_worst_slack -min -digits 1}
@@ -87,12 +88,12 @@ foreach net [dict values $nets] {
     odb::dbWire_destroy $wire
   }
 }
-tee -file eco.rpt -append -quiet {puts "changed cells [llength $changed], nets routed again [dict size $nets]"}
+exec echo "changed cells [llength $changed], nets routed again [dict size $nets]" >> eco.rpt
 global_route -end_incremental -congestion_report_file eco_congestion.rpt
 
 detailed_route -output_drc eco_drc.rpt -droute_end_iter 64 -verbose 1
 set violations [detailed_route_num_drvs]
-tee -file eco.rpt -append -quiet {puts "detailed route violations $violations"}
+exec echo "detailed route violations $violations" >> eco.rpt
 write_db eco.odb
 
 # extracted timing after the eco
@@ -100,7 +101,7 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef eco_after.spef
 read_spef -corner slow eco_after.spef
 read_spef -corner fast eco_after.spef
-tee -file eco.rpt -append -quiet {puts "after the eco"}
+exec echo "after the eco" >> eco.rpt
 tee -file eco.rpt -append -quiet {report_worst_slack -max -digits 1}
 tee -file eco.rpt -append -quiet {report_tns -digits 1}
 tee -file eco.rpt -append -quiet {report_worst_slack -min -digits 1}

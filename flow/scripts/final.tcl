@@ -39,6 +39,7 @@ exec klayout -zz -rd design_name=charadrius_loe -rd in_def=[pwd]/final.def -rd i
   -r $::env(FLOW_HOME)/util/def2stream.py >& gds.log
 
 # extracted timing at each corner
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef final.spef
 read_spef -corner slow final.spef
