@@ -54,7 +54,7 @@ cts: $(FLOW_BUILD)/cts.stamp
 groute: $(FLOW_BUILD)/groute.stamp
 droute: $(FLOW_BUILD)/droute.stamp
 eco: $(FLOW_BUILD)/eco.stamp
-route: eco
+route: droute
 final: $(FLOW_BUILD)/final.stamp
 
 $(FLOW_BUILD)/synth.stamp: stage_force
@@ -90,18 +90,26 @@ $(FLOW_BUILD)/droute.stamp: $(FLOW_BUILD)/groute.stamp stage_force
 	$(call run_stage,droute,$< $(FLOW_SCRIPTS)/droute.tcl $(FUNC_SDC),,$(call stage_command,droute))
 
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/droute.stamp stage_force
-	$(call run_stage,eco,$< $(FLOW_SCRIPTS)/eco.tcl $(FUNC_SDC),,$(call stage_command,eco))
+	$(call run_stage,eco,$< $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco.tcl $(FUNC_SDC),,\
+	  cd $(FLOW_BUILD) && EXTRACT_DB=droute.odb EXTRACT_SPEF=droute.spef $(OPENROAD) $(FLOW_SCRIPTS)/extract.tcl > extract.log 2>&1 \
+	    || { tail -20 extract.log; exit 1; } && $(call stage_command,eco))
 
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.stamp
 	cp $(NETLIST) $@
 
-$(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/eco.stamp $(FLOW_BUILD)/synth.v stage_force
+# The ECO stage is left out of the chain until its detailed route runs through (DRT-1231), so the final
+# stage starts from the detailed route.
+$(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/droute.stamp $(FLOW_BUILD)/synth.v stage_force
 	$(call run_stage,final,$< $(FLOW_SCRIPTS)/final.tcl $(FUNC_SDC),,$(call stage_command,final))
 
 # one stage alone from the database that the stage before it saved, without checking the stages upstream
 # (a restart; the stamp is left as it was)
 stage-only-%:
 	$(call stage_command,$*)
+
+stage-only-eco:
+	cd $(FLOW_BUILD) && EXTRACT_DB=droute.odb EXTRACT_SPEF=droute.spef $(OPENROAD) $(FLOW_SCRIPTS)/extract.tcl > extract.log 2>&1
+	$(call stage_command,eco)
 
 # hand-off views, a corner a session, since a session with both corners loaded gives the fast model the slow
 # clock-to-output

@@ -25,11 +25,8 @@ foreach net [$block getNets] {
 
 # extracted timing of the routed block
 # The SPEF is read once for each corner, since one read leaves the fast corner on the slow values.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef eco_before.spef
-read_spef -corner slow eco_before.spef
-read_spef -corner fast eco_before.spef
+read_spef -corner slow droute.spef
+read_spef -corner fast droute.spef
 exec echo "before the eco" > eco.rpt
 tee -file eco.rpt -append -quiet {report_worst_slack -max -digits 1}
 tee -file eco.rpt -append -quiet {report_tns -digits 1}
@@ -68,12 +65,34 @@ foreach inst [$block getInsts] {
 }
 
 # The router keeps old wires, so every net on a new, resized or moved cell loses its wire and is
-# routed again.
-set nets [dict create]
+# routed again. A new neighbour can also take a pin's only access point (DRT-1231 on an untouched
+# net), so the nets of every cell within 2 um of a changed one are routed again as well.
+set moved_boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set moved [expr {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]}]
-  if {$moved} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    set box [$inst getBBox]
+    lappend moved_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {2 * $dbu}]
+set row_reach [expr {round(0.27 * $dbu)}]
+set nets [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set near 0
+  foreach moved $moved_boxes {
+    lassign $moved x0 y0 x1 y1
+    if {[$box xMin] < $x1 + $reach && [$box xMax] > $x0 - $reach && [$box yMin] < $y1 + $row_reach && [$box yMax] > $y0 - $row_reach} {
+      set near 1
+      break
+    }
+  }
+  if {$near} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -95,15 +114,3 @@ detailed_route -output_drc eco_drc.rpt -droute_end_iter 64 -verbose 1
 set violations [detailed_route_num_drvs]
 exec echo "detailed route violations $violations" >> eco.rpt
 write_db eco.odb
-
-# extracted timing after the eco
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef eco_after.spef
-read_spef -corner slow eco_after.spef
-read_spef -corner fast eco_after.spef
-exec echo "after the eco" >> eco.rpt
-tee -file eco.rpt -append -quiet {report_worst_slack -max -digits 1}
-tee -file eco.rpt -append -quiet {report_tns -digits 1}
-tee -file eco.rpt -append -quiet {report_worst_slack -min -digits 1}
-tee -file eco_paths.rpt -quiet {report_checks -path_delay max -corner slow -group_path_count 10 -digits 1}
-tee -file eco_paths.rpt -append -quiet {report_checks -path_delay min -corner fast -group_path_count 10 -digits 1}

@@ -7,11 +7,19 @@ foreach lib $::env(SLOW_LIBS) {
 foreach lib $::env(FAST_LIBS) {
   read_liberty -corner fast $lib
 }
-read_db eco.odb
+read_db droute.odb
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+# a net named as an instance cannot be written as Verilog
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_clock"
+  }
+}
 
 # The platform gives M8 and M9 no resistance, which stops the grid analysis, so they take the extraction
 # rules' sheet values.
@@ -20,7 +28,7 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 
 # fill
 # Decap cells carry M1 shapes that can break spacing to routed wires, so the routed block gets plain filler.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
