@@ -8,6 +8,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
+# The tester holds both resets released while it shifts. With the bypass on, a reset would otherwise
+# reach every register's data input straight from its port.
+set_case_analysis 1 [get_ports {rst_n presetn}]
+
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -47,9 +51,6 @@ set_input_delay {*}$outside -min 0 $media_inputs
 set_output_delay {*}$outside -max 625 $media_outputs
 set_output_delay {*}$outside -min 0 $media_outputs
 
-# clk: core reset
-set_input_delay {*}$outside 0 [get_ports rst_n]
-
 # pclk: scan chain 15
 set outside [at_mean_arrival pclk]
 set_input_delay {*}$outside -max 5000 [get_ports {scan_in[15]}]
@@ -65,21 +66,9 @@ set_input_delay {*}$outside -min 0 $apb_inputs
 set_output_delay {*}$outside -max 5000 $apb_outputs
 set_output_delay {*}$outside -min 0 $apb_outputs
 
-# pclk: apb reset
-set_input_delay {*}$outside 0 [get_ports presetn]
-
 # clk and pclk stay asynchronous in shift, and every functional crossing goes through a synchronizer or a
 # four-phase handshake, so the crossing keeps the functional bound of one core period and has no hold relation
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-
-# rst_n and presetn assert asynchronously and, with the bypass on, reach every register directly,
-# so they are bounded to one core period like a crossing and carry no hold relation
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-set_false_path -hold -from [get_ports {rst_n presetn}]
-
-# presetn forces apb_pready low asynchronously while the apb master is itself in reset, so this
-# port-to-port arc has no sampling edge, and the 5 ns port budget leaves nothing for a one-period bound
-set_false_path -from [get_ports presetn] -to [get_ports apb_pready]

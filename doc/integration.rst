@@ -150,8 +150,8 @@ The block has 16 scan chains, stitched by location. Chains 0 to 14 are on
 ``clk`` and chain 15 on ``pclk``, on ``scan_in[15:0]`` and ``scan_out[15:0]``.
 In shift mode both clocks run at 100 MHz with ``scan_en`` = 1 and
 ``scan_mode`` = 1. ``scan_en`` is also the test enable of the clock gates, so
-all gated clocks run during shift. No chain ends on the first stage of a
-synchronizer. In functional mode the top level holds ``scan_en`` and
+all gated clocks run during shift, and ``rst_n`` and ``presetn`` must be held
+high. No chain ends on the first stage of a synchronizer. In functional mode the top level holds ``scan_en`` and
 ``scan_mode`` at 0.
 
 

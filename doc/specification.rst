@@ -782,6 +782,41 @@ grid and the ratio at 4:3. The result is a 280.80 x 210.60 um box with a
 as the flow's floorplan step reports them for the first synthesis at 32
 entries.
 
+The same rule applied to the frozen RTL's placed cell area gives a larger
+outline, because placement adds repair buffers and the clock tree and hold
+repair add more. The table gives the outline at 48% for each area. The block is
+built with the first row, which is the starting utilization that the
+requirements set, and at the frozen RTL the placed cells fill 51.0% of its L
+core and the routed cells 55.2%.
+
+.. list-table:: Outline at 48% utilization of the L core
+   :header-rows: 1
+   :widths: 34 16 20 18 12
+
+   * - Standard-cell area taken
+     - um2
+     - die (um)
+     - notch (um)
+     - core (um2)
+   * - synthesized (built)
+     - 8,955
+     - 280.80 x 210.60
+     - 140.40 x 105.30
+     - 42,248
+   * - placed, before the clock tree
+     - 10,044
+     - 289.44 x 217.08
+     - 144.72 x 108.54
+     - 44,954
+   * - routed, with tree and hold repair
+     - 11,824
+     - 302.40 x 226.80
+     - 151.20 x 113.40
+     - 49,171
+
+Taps and fill are not counted. The placed and routed areas are those of the
+flow run recorded in the runs table as r07.
+
 Period budget
 -------------
 

@@ -89,13 +89,12 @@ $(FLOW_BUILD)/groute.stamp: $(FLOW_BUILD)/cts.stamp stage_force
 $(FLOW_BUILD)/droute.stamp: $(FLOW_BUILD)/groute.stamp stage_force
 	$(call run_stage,droute,$< $(FLOW_SCRIPTS)/droute.tcl $(FUNC_SDC),,$(call stage_command,droute))
 
+# the ECO stage repairs on the parasitics of the last sign-off run of the final database
+ECO_SPEF_DIR ?= $(PROJECT_HOME)/build/signoff/charadrius_loe/parasitics
+export ECO_SPEF_SLOW = $(ECO_SPEF_DIR)/SS.spef
+export ECO_SPEF_FAST = $(ECO_SPEF_DIR)/FF.spef
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/droute.stamp stage_force
-	$(call run_stage,eco,$< $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco.tcl $(FUNC_SDC),,\
-	  cd $(FLOW_BUILD) && EXTRACT_DB=droute.odb EXTRACT_SPEF=droute.spef $(OPENROAD) $(FLOW_SCRIPTS)/extract.tcl > extract.log 2>&1 \
-	    || { tail -20 extract.log; exit 1; } && $(call stage_command,eco))
-
-$(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.stamp
-	cp $(NETLIST) $@
+	$(call run_stage,eco,$< $(FLOW_SCRIPTS)/eco.tcl $(FUNC_SDC) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST),,$(call stage_command,eco))
 
 # The ECO stage is left out of the chain until its detailed route runs through (DRT-1231), so the final
 # stage starts from the detailed route.
@@ -107,9 +106,6 @@ $(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/droute.stamp $(FLOW_BUILD)/synth.v stag
 stage-only-%:
 	$(call stage_command,$*)
 
-stage-only-eco:
-	cd $(FLOW_BUILD) && EXTRACT_DB=droute.odb EXTRACT_SPEF=droute.spef $(OPENROAD) $(FLOW_SCRIPTS)/extract.tcl > extract.log 2>&1
-	$(call stage_command,eco)
 
 # hand-off views, a corner a session, since a session with both corners loaded gives the fast model the slow
 # clock-to-output

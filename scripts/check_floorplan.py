@@ -54,6 +54,21 @@ def overlaps(box, x0, y0, x1, y1):
     return box.xMin() < x1 and box.xMax() > x0 and box.yMin() < y1 and box.yMax() > y0
 
 
+def wire_points(wire):
+    """(layer, x, y) of each point of a routed wire, read with the wire decoder."""
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    points = []
+    while True:
+        op = decoder.next()
+        if op == odb.dbWireDecoder.END_DECODE:
+            break
+        if op in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            point = decoder.getPoint()
+            points.append((decoder.getLayer().getName(), point[0], point[1]))
+    return points
+
+
 parser = argparse.ArgumentParser()
 parser.add_argument("database", nargs="?", default=os.path.join(ROOT, "build", "flow", "place.odb"))
 parser.add_argument("--floorplan", default=None)
@@ -81,6 +96,18 @@ target = 100.0 * float(setting("floorplan.tcl", r"^set utilization ([0-9.]+)")[0
 check("floorplan utilization", target == UTILIZATION and abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
       f"{utilization:.1f}% of the L core from synthesized area, flow setting {target:.0f}%")
 
+# utilization of the database itself, reported only
+placed_area = 0
+placed_macros = 0
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if master.isBlock():
+        placed_macros += master.getWidth() * master.getHeight()
+    elif not PHYSICAL_ONLY.match(master.getName()):
+        placed_area += master.getWidth() * master.getHeight()
+print(f"figure utilization: {100.0 * (placed_area + placed_macros) / core_area:.1f}% of the L core in this database, "
+      f"{placed_area / dbu / dbu:.0f} um2 of standard cells without taps and fill, {placed_macros / dbu / dbu:.0f} um2 of macros")
+
 # notch
 points = [(point.getX(), point.getY()) for point in block.getDieAreaPolygon().getPoints()]
 if len(points) > 1 and points[0] == points[-1]:
@@ -96,7 +123,7 @@ for net in block.getNets():
         in_notch += [net.getName() for box in swire.getWires() if overlaps(box, *notch)]
     wire = net.getWire()
     if wire is not None:
-        in_notch += [net.getName() for box in wire.getGeometry() if overlaps(box, *notch)]
+        in_notch += [net.getName() for _, x, y in wire_points(wire) if overlaps(odb.Rect(x, y, x + 1, y + 1), *notch)]
 for term in block.getBTerms():
     in_notch += [term.getName() for pin in term.getBPins() for box in pin.getBoxes() if overlaps(box, *notch)]
 check("notch empty", not in_notch, f"{len(in_notch)} objects in the notch {sorted(set(in_notch))[:5]}")
@@ -232,8 +259,7 @@ for net in block.getNets():
                   if box.getTechLayer() is not None and box.getTechLayer().getName() in SUPPLY_LAYERS and not power]
     wire = net.getWire()
     if wire is not None and not power:
-        wrong += [net.getName() for box in wire.getGeometry()
-                  if box.getTechLayer() is not None and box.getTechLayer().getName() not in SIGNAL_LAYERS + ["V1", "V2", "V3", "V4", "V5", "V6", "M1"]]
+        wrong += [net.getName() for layer, _, _ in wire_points(wire) if layer not in SIGNAL_LAYERS + ["M1"]]
 for term in signal_terms:
     wrong += [term.getName() for pin in term.getBPins() for box in pin.getBoxes()
               if box.getTechLayer().getName() not in SIGNAL_LAYERS]

@@ -24,9 +24,11 @@ foreach net [$block getNets] {
 }
 
 # extracted timing of the routed block
-# The SPEF is read once for each corner, since one read leaves the fast corner on the slow values.
-read_spef -corner slow droute.spef
-read_spef -corner fast droute.spef
+# The repair reads the parasitics that sign-off extracted from the final database at each corner. A
+# SPEF written from this database in a session without the timing libraries read 12 ps better hold at
+# the SRAM data inputs than sign-off did.
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
 exec echo "before the eco" > eco.rpt
 tee -file eco.rpt -append -quiet {report_worst_slack -max -digits 1}
 tee -file eco.rpt -append -quiet {report_tns -digits 1}
@@ -42,6 +44,7 @@ foreach inst [$block getInsts] {
 
 # repair on extracted parasitics
 global_route -start_incremental
+repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 5
 repair_timing -hold -hold_margin 8
 
@@ -110,7 +113,45 @@ foreach net [dict values $nets] {
 exec echo "changed cells [llength $changed], nets routed again [dict size $nets]" >> eco.rpt
 global_route -end_incremental -congestion_report_file eco_congestion.rpt
 
-detailed_route -output_drc eco_drc.rpt -droute_end_iter 64 -verbose 1
+# A pin that loses its access point stops the router (DRT-1231). Its cell's nets and those of its
+# neighbours then lose their wires too, and the router runs again.
+proc unroute_around {block inst reach} {
+  set box [$inst getBBox]
+  set count 0
+  foreach other [$block getInsts] {
+    set near [$other getBBox]
+    if {[$near xMin] < [$box xMax] + $reach && [$near xMax] > [$box xMin] - $reach
+        && [$near yMin] < [$box yMax] + $reach && [$near yMax] > [$box yMin] - $reach} {
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr count
+        }
+      }
+    }
+  }
+  return $count
+}
+
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {tee -file eco_droute_$attempt.log {detailed_route -output_drc eco_drc.rpt -droute_end_iter 64 -verbose 1}} message]} {
+    break
+  }
+  set text [exec cat eco_droute_$attempt.log]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {$attempt >= 4 || ![llength $pins]} {
+    error "detailed route failed after $attempt attempts: $message"
+  }
+  foreach {line pin} $pins {
+    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "no instance $inst_name for the pin without access"
+    }
+    exec echo "attempt $attempt: $pin has no access point, [unroute_around $block $inst $reach] wires removed around it" >> eco.rpt
+  }
+}
 set violations [detailed_route_num_drvs]
 exec echo "detailed route violations $violations" >> eco.rpt
 write_db eco.odb
