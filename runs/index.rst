@@ -79,3 +79,13 @@ sign-off figures.
      - not run
      - see record
      - ``r03_placement.rst``
+   * - r07 route, from the clock tree of r04
+     - 63ea1cd
+     - global route, detailed route, fill and GDS (no post-route ECO)
+     - +8.1 (extracted)
+     - 0.0
+     - -13.1 (extracted)
+     - none
+     - 0 router violations
+     - 23,589 (55.2% of the L core)
+     - ``r07_route.rst``
