@@ -4,7 +4,7 @@ THREADS ?= 8
 include flow/flow.mk
 include model/model.mk
 
-.PHONY: help vectors test-model trace bench mutants ci early check-floorplan power-sources check-final clock-tree clock-tree-broken signoff
+.PHONY: help vectors test-model trace trace-broken bench mutants ci early check-floorplan power-sources check-final clock-tree clock-tree-broken signoff
 
 help:
 	@echo "targets: vectors test-model model trace bench mutants ci synth place cts route final early check-floorplan signoff"
@@ -18,6 +18,12 @@ test-model:
 
 trace:
 	python3 scripts/trace_compare.py
+
+# the same comparison against a copy of the workload grants with one grant a cycle late must fail
+trace-broken:
+	mkdir -p build/trace_broken
+	awk '!/^#/ && !done { $$1 = $$1 + 1; done = 1 } { print }' tests/cases/workload.grants > build/trace_broken/workload.grants
+	! python3 scripts/trace_compare.py --cases workload --grants-dir build/trace_broken
 
 # sign-off groups while working
 bench:
@@ -86,5 +92,5 @@ clock-tree-broken: place
 	grep FAIL build/flow/clock_tree_broken.rpt
 
 # every level to GDS, then the whole sign-off
-signoff: final trace power-sources check-final clock-tree clock-tree-broken scan-shift scan-shift-broken xcheck xcheck-broken
+signoff: final trace trace-broken power-sources check-final clock-tree clock-tree-broken scan-shift scan-shift-broken xcheck xcheck-broken
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)

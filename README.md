@@ -7,34 +7,74 @@ blocks to the media controller in an order that keeps every transaction recovera
 before its undo log, no commit before its transaction's lines. It is one hardened block in ASAP7 at
 800 MHz with 21 SRAM macros.
 
-![placed block](doc/layout.png)
+![routed block](doc/layout.png)
 
-The picture is the placed database of run r03 (`scripts/layout_picture.py`): macros dark, the window
-red, the conflict check orange, the intake yellow, staging blue, drain and media cyan, the
-transaction table violet, the record store pink, the walker green. The northeast notch is left for
-the cache's tag pipeline.
+The picture is the routed database of run r07 (`scripts/layout_picture.py`, cells only, wires not
+drawn): macros dark, the window red, the conflict check orange, the intake yellow, staging blue, drain
+and media cyan, the transaction table violet, the record store pink, the walker green. The northeast
+notch is left for the cache's tag pipeline.
 
-**Status: not signed off.** The design is placed and has a clock tree; detailed routing and GDS are
-not finished, so no whole `signoff` run has been made. The table says which figure comes from which run.
+**Status: not signed off.** The block is routed to GDS with no router violations, and one whole
+`signoff run signoff/charadrius_loe.toml` has been made on it in both modes at every corner (run r07,
+database of commit 63ea1cd, 37 minutes on 6 parallel checks). 23 checks pass, among them drc, lvs,
+routing, grid, gatesim, equiv, crossings, clocks, sdc, constrained and power. Five fail and stand in
+`signoff/pending` with their figures and causes: slack (hold at FF -13.1 ps on 24 SRAM data inputs),
+electrical (24 pins over the slew limit), ir (18.3% drop against 3%), rtl (register names lost in
+synthesis) and exceptions (four shift-mode exceptions without their own reason). Its figures are in
+`runs/signoff.csv`.
+
+**RTL freeze** is declared at commit 5041801. The RTL (`rtl/`, `sram/`) has not changed since commit
+9d1903a, and the sign-off run called for no RTL change: setup is met at SS (+1.2 ps), and the rtl
+failure comes from synthesis naming. Any later RTL change needs a reason from a report, a review or a
+failing test.
+
+**Outline.** The block is built at 280.80 x 210.60 um with a 140.40 x 105.30 um notch, which is 48% of
+the L core for the synthesized cell area (48.5% as built). The frozen RTL's placed cell area
+(10,044 um2 before the clock tree) gives 289.44 x 217.08 um with a 144.72 x 108.54 um notch at 48%,
+and its routed cell area (11,824 um2) gives 302.40 x 226.80 um with a 151.20 x 113.40 um notch. The
+routed cells fill 55.2% of the built L core. The specification (Area) derives all three.
 
 ## Targets and results
 
 | target | specification | result | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | 800 MHz | setup WNS +4.9 ps after placement (r06, commit 39d3986; -11.9 ps in r03); -3.1 ps after the clock tree and -34.7 ps on global routes (r04, r05, placement of r03); not detail-routed | runs/index.rst |
-| hold at FF, 8 ps uncertainty | met | +5.8 ps after the clock tree; -53.4 ps on global routes | r04 and r05, commit 39d3986 |
-| sustained intake | 51.2 GB/s | 51.20 GB/s | bench `test=workload`, commit aab6158 |
-| sustained media writes | 51.2 GB/s | 51.20 GB/s | bench `test=workload`, commit aab6158 |
-| data line after its log line | next cycle | 81 data grants the cycle after their log in the workload | `make trace`, commit aab6158 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | 800 MHz | setup slack +1.2 ps at SS in func, extracted | `signoff` run r07 |
+| hold at FF, 8 ps uncertainty | met | -13.1 ps on 24 record-store SRAM data inputs (pending) | `signoff` run r07 |
+| scan shift at 100 MHz | met | shift-mode setup -281.7 ps on reset paths through the bypass (pending); both resets are held released in shift since | `signoff` run r07 |
+| sustained intake | 51.2 GB/s | 51.20 GB/s | bench `test=workload` under `signoff` |
+| sustained media writes | 51.2 GB/s | 51.20 GB/s | bench `test=workload` under `signoff` |
+| data line after its log line | next cycle | 81 data grants the cycle after their log in the workload | `make trace` |
 | response to an uncontended store | at most 4 cycles | 3 cycles | bench, all runs |
-| window depth | 32 to 64, nearest 50,000 placed cells | 32 (66,712 synthesized cells; 82,122 at 48) | r01, r02 |
-| placed standard cells | about 50,000 | 67,473 without taps and macros | r03 |
-| SLVT share of cells | at most 28% | 11.6% | `make check-floorplan`, r03 |
-| starting utilization | 48% | 48.5% of the L core | r03 floorplan |
-| signal layers | M1 to M7, M8 and M9 power | signals M2 to M7, straps on M8 and M9 | `make check-floorplan`, r03 |
-| scan | full scan, 15 chains on clk, 1 on pclk | 895 to 896 flops a chain on clk, 47 on pclk | r03 |
-| static IR drop per rail | 3% | not run | |
-| function | bench on RTL, coverage, mutants | 12 of 12 runs pass; coverage 100% of lines and 98.9% of branches (commit aab6158); mutants 30 of 30 over all modules and 18 of 20 in control logic | `make mutants` in the landing checks, commit 606691a |
+| window depth | 32 to 64, nearest 50,000 placed cells | 32 (66,691 synthesized cells; 82,122 at 48) | r01, r02, `signoff` size |
+| placed standard cells | about 50,000 | 87,109 without taps and fill after the clock tree and hold repair (67,473 at placement) | `signoff` placement, r07 |
+| SLVT share of cells | at most 28% | 9.3% of 87,109 | `make check-final` |
+| starting utilization | 48% | 48.5% of the L core | floorplan, `make check-final` |
+| signal layers | M1 to M7, M8 and M9 power | signals M2 to M7, nothing routed on M8 or M9 | `signoff` routing, `make check-final` |
+| scan | full scan, 15 chains on clk, 1 on pclk | 895 to 896 flops a chain on clk, 47 on pclk; all 16 shift on the final netlist | `make check-final`, `make scan-shift` |
+| static IR drop per rail, macros at 6 mW | 3% | 18.3% VDD, 16.9% VSS at 236 mW (pending) | `signoff` ir, run r07 |
+| DRC and LVS | clean | no DRC violation beyond the stock markers, LVS 7 of 7 | `signoff` drc, lvs |
+| clock tree | skew 150 ps SS, 100 ps FF; insertion 600 ps SS, 400 ps FF | skew 78.2 and 64.3 ps, insertion 419.1 and 267.5 ps | `make clock-tree` |
+| function | bench on RTL and netlists, coverage, mutants | 12 of 12 runs on RTL, 24 of 24 on the synthesized and final netlists; coverage 100% of lines and 98.9% of branches; mutants 30 of 30 over all modules and 18 of 20 in control logic | `signoff` bench, gatesim, coverage, mutants |
+
+## Own checks
+
+These run in `make signoff` after the flow. Each was seen to fail on a bad input.
+
+| command | checks | result on r07 | seen to fail on |
+|---|---|---|---|
+| `make scan-shift` | a pseudo-random sequence through every chain of `build/flow/final.v` in Verilator, delayed by the traced flop count with the traced polarity | 16 of 16 chains pass | `make scan-shift-broken`: one scan enable on chain 3 tied low |
+| `make xcheck` | four-state Icarus run of the RTL: no control output unknown after either reset, alone or together | pass | `make xcheck-broken`: five copies each without one control reset |
+| `make clock-tree` | skew and insertion delay at the registers, one corner a session, against the limits above | pass | `make clock-tree-broken`: the placed database, which has no tree |
+| `make check-final` | floorplan, keep-outs, pin sides, macro orientation, chains, routing layers and SLVT share on the final database | pass | a macro turned R90 in a DEF |
+| `make power-sources` | the committed feed points equal those generated from the grid | pass | the floorplan database, which has no M9 straps |
+| `make trace` | window grants against the reference model in every vector case | 6 of 6 | `make trace-broken`: the workload grants with the first one a cycle late |
+
+`make signoff` has not yet been run as one command from a clean checkout. A clean clone rebuilt the
+flow through global routing in 28 minutes on 8 threads (synthesis and placement reused from an
+earlier clean clone, which took 21 minutes to placement); detailed routing then took 1 h 45 min,
+the final stage 6 minutes, the own checks about 15 minutes and the sign-off run 37 minutes. Placement
+repeats byte for byte, but the clock tree and global route repeat only within 0.1 ps of WNS, so a
+clean rebuild reaches a database equivalent to this one rather than the same one (runs/r07).
 
 ## Using the repository
 
