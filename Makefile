@@ -91,6 +91,10 @@ clock-tree-broken: place
 	  $(CLOCK_TREE_LIMITS_slow) openroad -no_init -no_splash -threads $(THREADS) -exit scripts/clock_tree.tcl > build/flow/clock_tree_broken.log 2>&1
 	grep FAIL build/flow/clock_tree_broken.rpt
 
-# every level to GDS, then the whole sign-off
-signoff: final trace trace-broken power-sources check-final clock-tree clock-tree-broken scan-shift scan-shift-broken xcheck xcheck-broken
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+# The ECO stage repairs on the parasitics that sign-off extracts from the routed block.
+$(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) &: $(FLOW_BUILD)/final.stamp
+	signoff run $(SIGNOFF_CONFIG) --only parasitics --out build/signoff/charadrius_loe -j $(THREADS)
+
+# every level to GDS through the ECO, the own checks, then the whole sign-off
+signoff: eco_final trace trace-broken power-sources check-final clock-tree clock-tree-broken scan-shift scan-shift-broken xcheck xcheck-broken
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/final -j $(THREADS)

@@ -40,7 +40,7 @@ stage_command = cd $(FLOW_BUILD) && $(OPENROAD) $(FLOW_SCRIPTS)/$(1).tcl > $(FLO
 
 RTL_FILES = $(or $(VERILOG_FILES),$(sort $(wildcard $(PROJECT_HOME)/rtl/*.sv)))
 
-.PHONY: synth floorplan macros pins pdn scan_swap place cts groute droute eco route final stage_force
+.PHONY: synth floorplan macros pins pdn scan_swap place cts groute droute eco route final eco_final stage_force
 stage_force:
 
 synth: $(FLOW_BUILD)/synth.stamp
@@ -93,13 +93,16 @@ $(FLOW_BUILD)/droute.stamp: $(FLOW_BUILD)/groute.stamp stage_force
 ECO_SPEF_DIR ?= $(PROJECT_HOME)/build/signoff/charadrius_loe/parasitics
 export ECO_SPEF_SLOW = $(ECO_SPEF_DIR)/SS.spef
 export ECO_SPEF_FAST = $(ECO_SPEF_DIR)/FF.spef
-$(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/droute.stamp stage_force
+$(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/droute.stamp $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) stage_force
 	$(call run_stage,eco,$< $(FLOW_SCRIPTS)/eco.tcl $(FUNC_SDC) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST),,$(call stage_command,eco))
 
-# The ECO stage is left out of the chain until its detailed route runs through (DRT-1231), so the final
-# stage starts from the detailed route.
 $(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/droute.stamp $(FLOW_BUILD)/synth.v stage_force
-	$(call run_stage,final,$< $(FLOW_SCRIPTS)/final.tcl $(FUNC_SDC),,$(call stage_command,final))
+	$(call run_stage,final,$< $(FLOW_SCRIPTS)/final.tcl $(FUNC_SDC),,export FINAL_INPUT=droute.odb && $(call stage_command,final))
+
+# the final stage again, from the ECO's database; its files replace those of the first final stage
+eco_final: $(FLOW_BUILD)/eco_final.stamp
+$(FLOW_BUILD)/eco_final.stamp: $(FLOW_BUILD)/eco.stamp stage_force
+	$(call run_stage,eco_final,$< $(FLOW_SCRIPTS)/final.tcl $(FUNC_SDC),,export FINAL_INPUT=eco.odb && $(call stage_command,final),$(FLOW_BUILD)/final.odb)
 
 # one stage alone from the database that the stage before it saved, without checking the stages upstream
 # (a restart; the stamp is left as it was)

@@ -42,11 +42,27 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Scan enable nets are left as routed, since sign-off finds no hold miss on them and a new net on a
+# flop's SE pin found no access point among the routed wires (DRT-1231).
+set scan_nets 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    foreach pin {SE} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL" && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        incr scan_nets
+      }
+    }
+  }
+}
+exec echo "scan enable nets kept as routed $scan_nets" >> eco.rpt
+
 # repair on extracted parasitics
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 5
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 5
 
 # only new and resized cells move
 set changed {}
