@@ -72,7 +72,9 @@ These run in `make signoff` after the flow. Each was seen to fail on a bad input
 `make signoff` has not yet been run as one command from a clean checkout. A clean clone rebuilt the
 flow through global routing in 28 minutes on 8 threads (synthesis and placement reused from an
 earlier clean clone, which took 21 minutes to placement); detailed routing then took 1 h 45 min,
-the final stage 6 minutes, the own checks about 15 minutes and the sign-off run 37 minutes. Placement
+the final stage 6 minutes, the own checks about 15 minutes and the sign-off run 37 minutes with 6
+checks at a time. The ECO stage, its sign-off extraction and the second final stage, which
+`make signoff` now also runs, have not run through. Placement
 repeats byte for byte, but the clock tree and global route repeat only within 0.1 ps of WNS, so a
 clean rebuild reaches a database equivalent to this one rather than the same one (runs/r07).
 
@@ -115,15 +117,29 @@ are read from the flow's platform folder and never copied here.
 ## Closed and open
 
 Closed: the specification and interface, the integration notes, the plan's review table, the
-reference model and its vectors, the full RTL at 32 entries, the testbench with twelve runs passing
-under `signoff`, coverage, the grant trace, the Murphi models, constraints for both modes, and the
-flow through placement with timing within 5% of the period.
+reference model and its vectors, the full RTL at 32 entries (frozen), the testbench with twelve runs
+passing on the RTL and on both netlists, coverage, the grant trace, the Murphi models, constraints for
+both modes, full scan stitched by location, the clock tree, global and detailed routing with no
+violation, fill, a GDS that passes drc and lvs, the whole sign-off run in both modes with its pending
+list and `runs/signoff.csv`, and the own checks above in `make signoff`.
 
-Open: timing on global routes, detailed routing, GDS, power and IR drop, the scan-shift and
-four-state simulations, and the whole sign-off run. Two control mutants
-survive and cannot be seen at the ports: an overflowed transaction never holds an unpaired record
-without words (`loe_txn_table`, job choice), and the row clock gate of a free window entry may tick
-without effect (`loe_window`, entry 3).
+Open, each with its row in `signoff/pending` where sign-off judges it:
+
+- Hold at FF (-13.1 ps on 24 SRAM data inputs) and 24 slew misses. The post-route ECO stage that
+  repairs both has not yet routed through: its detailed route stopped twice on pins without an access
+  point (DRT-1231), and the attempt that keeps the scan enable nets as routed is not finished.
+- Static IR drop of 18.3% against 3%. The M8 and M9 straps must be widened and the flow rerun from the
+  power grid stage.
+- The rtl check, which pairs registers by name: synthesis packs the window's per-entry arrays into
+  words. Synthesis must keep one name a register bit.
+- Four shift-mode exceptions had no reason of their own in the run; the shift SDC has changed since and
+  has not been through sign-off again, nor has the shift-mode setup fix.
+- `make signoff` as one command from a clean checkout, and the hand-off views of a signed-off
+  database (`make views` runs on the current one).
+
+Two control mutants survive and cannot be seen at the ports: an overflowed transaction never holds an
+unpaired record without words (`loe_txn_table`, job choice), and the row clock gate of a free window
+entry may tick without effect (`loe_window`, entry 3).
 
 Known weaknesses, found by the checks or by reasoning, and not yet closed:
 
@@ -134,6 +150,14 @@ Known weaknesses, found by the checks or by reasoning, and not yet closed:
   possible, and checks rule 3 by block and line write order rather than by tracking block copies.
 - The window's placement region is a seed for the global placer, not a fence. About half of the
   window, lookup and intake control cells end inside its 75 um square.
+- The clock tree and global route do not repeat bit for bit at 8 threads (within 0.1 ps of WNS and
+  35 ps of TNS in a clean clone), so a clean rebuild gives an equivalent routed database, not this one.
+- Hold repair after the tree adds about 15,000 buffers, most on scan paths between clock-gated branches
+  and on SRAM inputs, which brings the placed count to 87,109 against the planned 50,000 and makes
+  detailed routing take 1 h 45 min and 33 GB.
+- The worst setup path at SS (+1.2 ps) runs from the `scan_en` port, with its 625 ps budget, to a
+  window clock gate's test enable. The select loop's own margin, against the 150 ps that the period
+  budget keeps for the functional ECO, has not been read from the reports.
 - Rule 3 and the per-copy data rule with several lines in a block are checked by the testbench and the
   vector cases, but not by the Murphi models, which use one line a block.
 
