@@ -89,3 +89,13 @@ sign-off figures.
      - 0 router violations
      - 23,589 (55.2% of the L core)
      - ``r07_route.rst``
+   * - r08 grid trial on r07
+     - see record
+     - M8 and M9 straps rebuilt at 2.0 um and 5.4 um pitch; power and ir only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
+     - ``r08_grid_trial.rst``

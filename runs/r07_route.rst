@@ -88,13 +88,20 @@ Three attempts failed before the fourth:
 
 On sign-off's parasitics the repair changed 282 cells and 6,934 nets lost their wires. The router got
 past the first pin but stopped 25 minutes later at 70% of its first pass with DRT-1231 on another
-flop's SE pin (``u_intake/write_data[482]``), and was stopped. Both pins are scan enables, whose nets
-the repair had split. The next attempt keeps every scan enable net as routed and repairs hold with a
-5 ps margin in place of 8.
+flop's SE pin (``u_intake/write_data[482]``), and was stopped. Two more attempts kept every scan
+enable net as routed, the second also keeping its wires, and repaired hold at a 5 ps margin (145 cells
+changed, 3,485 nets rerouted). Both reported DRT-1231 again on the first pin,
+``u_record_store/bitmap[0][164]/SE``, whose net had not been touched, and were stopped.
+
+Each attempt spends about 25 minutes in the router's first pass over the whole block before the error,
+so a cell-swap repair that needs no new wires was looked at instead. The worst hold path runs from
+``u_txn_table/slot_unpaired[3][19]`` through OA22x2, AND4x1 (SLVT), INVx2 and a BUFx24 that drives four
+banks' ``wd_in[19]``. Only the AND4x1 has a slower flavour in the kit's L and SL libraries, which is
+worth a few picoseconds against the 13.1 ps miss, so this was not tried.
 
 The routed and signed-off database of this run is therefore the one before the ECO, with the hold and
 slew misses above.
 
-Not done in this run: the post-route ECO through detailed routing, a drop analysis of a wider grid,
-and ``make signoff`` as one command from a clean checkout. The clean clone of ``.ci/run`` passed in
+Not done in this run: the post-route ECO through detailed routing, and ``make signoff`` as one
+command from a clean checkout. A trial of a wider grid is in r08. The clean clone of ``.ci/run`` passed in
 1,126 s.

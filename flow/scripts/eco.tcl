@@ -42,8 +42,8 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Scan enable nets are left as routed, since sign-off finds no hold miss on them and a new net on a
-# flop's SE pin found no access point among the routed wires (DRT-1231).
+# Scan enable nets are left as routed and keep their wires, since sign-off finds no hold miss on them
+# and a rerouted net on a flop's SE pin found no access point among the routed wires (DRT-1231).
 set scan_nets 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -114,7 +114,7 @@ foreach inst [$block getInsts] {
   if {$near} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
+      if {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch]} {
         dict set nets [$net getName] $net
       }
     }
@@ -140,7 +140,7 @@ proc unroute_around {block inst reach} {
         && [$near yMin] < [$box yMax] + $reach && [$near yMax] > [$box yMin] - $reach} {
       foreach iterm [$other getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        if {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch] && [$net getWire] ne "NULL"} {
           odb::dbWire_destroy [$net getWire]
           incr count
         }
