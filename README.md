@@ -126,10 +126,12 @@ list and `runs/signoff.csv`, and the own checks above in `make signoff`.
 Open, each with its row in `signoff/pending` where sign-off judges it:
 
 - Hold at FF (-13.1 ps on 24 SRAM data inputs) and 24 slew misses. The post-route ECO stage that
-  repairs both has not yet routed through: its detailed route stopped twice on pins without an access
-  point (DRT-1231), and the attempt that keeps the scan enable nets as routed is not finished.
-- Static IR drop of 18.3% against 3%. The M8 and M9 straps must be widened and the flow rerun from the
-  power grid stage.
+  repairs both has not routed through: in five attempts its detailed route either reported over a
+  million violations (extraction in the same session) or stopped on scan-enable pins without an
+  access point (DRT-1231), also with every scan enable net kept as routed (runs/r07).
+- Static IR drop of 18.3% against 3%. A trial with the widest M8 and M9 straps at four times the
+  density gave 4.5% and 5.5% (runs/r08), so M7 and the straps over the staging macros must be denser
+  too, in a rerun from the power grid stage.
 - The rtl check, which pairs registers by name: synthesis packs the window's per-entry arrays into
   words. Synthesis must keep one name a register bit.
 - Four shift-mode exceptions had no reason of their own in the run; the shift SDC has changed since and
