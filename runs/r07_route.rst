@@ -91,7 +91,9 @@ past the first pin but stopped 25 minutes later at 70% of its first pass with DR
 flop's SE pin (``u_intake/write_data[482]``), and was stopped. Two more attempts kept every scan
 enable net as routed, the second also keeping its wires, and repaired hold at a 5 ps margin (145 cells
 changed, 3,485 nets rerouted). Both reported DRT-1231 again on the first pin,
-``u_record_store/bitmap[0][164]/SE``, whose net had not been touched, and were stopped.
+``u_record_store/bitmap[0][164]/SE``, whose net had not been touched, and were stopped. A sixth
+attempt ran ``pin_access`` before the router, which again found access points for only 3,708 pins,
+and stopped on the same pin.
 
 Each attempt spends about 25 minutes in the router's first pass over the whole block before the error,
 so a cell-swap repair that needs no new wires was looked at instead. The worst hold path runs from

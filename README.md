@@ -126,7 +126,7 @@ list and `runs/signoff.csv`, and the own checks above in `make signoff`.
 Open, each with its row in `signoff/pending` where sign-off judges it:
 
 - Hold at FF (-13.1 ps on 24 SRAM data inputs) and 24 slew misses. The post-route ECO stage that
-  repairs both has not routed through: in five attempts its detailed route either reported over a
+  repairs both has not routed through: in six attempts its detailed route either reported over a
   million violations (extraction in the same session) or stopped on scan-enable pins without an
   access point (DRT-1231), also with every scan enable net kept as routed (runs/r07).
 - Static IR drop of 18.3% against 3%. A trial with the widest M8 and M9 straps at four times the
