@@ -70,6 +70,11 @@ The rtl failure is a naming one: synthesis packs the window's per-entry arrays i
 netlist's ``u_window.eligible_count[1][0]`` is another bit than the RTL's. Equivalence between the
 synthesized and final netlists passes, and the bench passes on both.
 
+A second run of the timing checks alone (``--only corners,parasitics,slack,clocks,electrical,sdc,
+constrained,exceptions``, 23 minutes) on the same database with the new shift SDC left only the hold
+and slew misses; the exceptions row of the pending list was then the only failure, because nothing
+failed under it any more, and was removed.
+
 Post-route ECO
 --------------
 

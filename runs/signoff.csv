@@ -10,7 +10,7 @@ charadrius_loe,hold_slack_ns,-0.013085
 charadrius_loe,max_delays_ns,1.25
 charadrius_loe,period_ns,1.25
 charadrius_loe,power_mw,236.147
-charadrius_loe,setup_slack_ns,-0.281717
+charadrius_loe,setup_slack_ns,0.00121
 charadrius_loe,synth_cells,66691
 charadrius_loe,timed_endpoints,74720
 charadrius_loe,wire_length_um,684191

@@ -17,11 +17,16 @@ notch is left for the cache's tag pipeline.
 **Status: not signed off.** The block is routed to GDS with no router violations, and one whole
 `signoff run signoff/charadrius_loe.toml` has been made on it in both modes at every corner (run r07,
 database of commit 63ea1cd, 37 minutes on 6 parallel checks). 23 checks pass, among them drc, lvs,
-routing, grid, gatesim, equiv, crossings, clocks, sdc, constrained and power. Five fail and stand in
-`signoff/pending` with their figures and causes: slack (hold at FF -13.1 ps on 24 SRAM data inputs),
+routing, grid, gatesim, equiv, crossings, clocks, sdc, constrained and power. Five failed: slack
+(hold at FF -13.1 ps on 24 SRAM data inputs, and shift-mode setup through the reset bypass),
 electrical (24 pins over the slew limit), ir (18.3% drop against 3%), rtl (register names lost in
-synthesis) and exceptions (four shift-mode exceptions without their own reason). Its figures are in
-`runs/signoff.csv`.
+synthesis) and exceptions (four shift-mode exceptions without their own reason). After the run, the
+shift SDC holds both resets released and its exceptions follow the functional SDC. A later
+`signoff run --only` of the timing checks (corners, parasitics, slack, clocks, electrical, sdc,
+constrained, exceptions) on the same database passes all but the hold and slew misses, so exceptions
+and the shift-mode setup are closed. The four open checks stand in `signoff/pending` with their
+figures and causes. `runs/signoff.csv` holds the whole run's figures, with the slack figures renewed
+from a `--record` run of the slack check on the current SDC.
 
 **RTL freeze** is declared at commit 5041801. The RTL (`rtl/`, `sram/`) has not changed since commit
 9d1903a, and the sign-off run called for no RTL change: setup is met at SS (+1.2 ps), and the rtl
@@ -40,7 +45,7 @@ routed cells fill 55.2% of the built L core. The specification (Area) derives al
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | 800 MHz | setup slack +1.2 ps at SS in func, extracted | `signoff` run r07 |
 | hold at FF, 8 ps uncertainty | met | -13.1 ps on 24 record-store SRAM data inputs (pending) | `signoff` run r07 |
-| scan shift at 100 MHz | met | shift-mode setup -281.7 ps on reset paths through the bypass (pending); both resets are held released in shift since | `signoff` run r07 |
+| scan shift at 100 MHz | met | setup met in shift at every corner after both resets are held released (-281.7 ps through the reset bypass in r07); hold as in func | `signoff run --only` timing checks, after r07 |
 | sustained intake | 51.2 GB/s | 51.20 GB/s | bench `test=workload` under `signoff` |
 | sustained media writes | 51.2 GB/s | 51.20 GB/s | bench `test=workload` under `signoff` |
 | data line after its log line | next cycle | 81 data grants the cycle after their log in the workload | `make trace` |
@@ -134,8 +139,6 @@ Open, each with its row in `signoff/pending` where sign-off judges it:
   too, in a rerun from the power grid stage.
 - The rtl check, which pairs registers by name: synthesis packs the window's per-entry arrays into
   words. Synthesis must keep one name a register bit.
-- Four shift-mode exceptions had no reason of their own in the run; the shift SDC has changed since and
-  has not been through sign-off again, nor has the shift-mode setup fix.
 - `make signoff` as one command from a clean checkout, and the hand-off views of a signed-off
   database (`make views` runs on the current one).
 
