@@ -610,7 +610,10 @@ the intake is not ready before it. The record-store and staging bitmaps reset
 to all ones and need no initialization cycles.
 
 Scan uses 15 chains on ``clk`` and one on ``pclk``, stitched by location. No
-chain ends on the first stage of a synchronizer.
+chain ends on the first stage of a synchronizer. Every flop is a scan flop
+except the four flops of the two reset synchronizers (``u_core_reset`` and
+``u_apb_reset``, two stages each). They need an asynchronous reset, which no
+ASAP7 scan flop has, and ``scan_mode`` bypasses them.
 
 The clock tree is held to the limits below at the registers' clock pins, with
 extracted parasitics. Skew is the spread of the flops' arrivals. The skew limit

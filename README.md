@@ -160,6 +160,8 @@ Known weaknesses, found by the checks or by reasoning, and not yet closed:
 - Hold repair after the tree adds about 15,000 buffers, most on scan paths between clock-gated branches
   and on SRAM inputs, which brings the placed count to 87,109 against the planned 50,000 and makes
   detailed routing take 1 h 45 min and 33 GB.
+- `make check-final` was seen to fail on a turned macro, but its utilization and SLVT-share items have
+  not themselves been seen to fail on a bad input.
 - The worst setup path at SS (+1.2 ps) runs from the `scan_en` port, with its 625 ps budget, to a
   window clock gate's test enable. The select loop's own margin, against the 150 ps that the period
   budget keeps for the functional ECO, has not been read from the reports.
