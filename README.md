@@ -26,7 +26,7 @@ shift SDC holds both resets released and its exceptions follow the functional SD
 constrained, exceptions) on the same database passes all but the hold and slew misses, so exceptions
 and the shift-mode setup are closed. The four open checks stand in `signoff/pending` with their
 figures and causes. `runs/signoff.csv` holds the whole run's figures, with the slack figures renewed
-from a `--record` run of the slack check on the current SDC.
+from `--record` runs of the slack, sdc, constrained and exceptions checks on the current SDC.
 
 **RTL freeze** is declared at commit 5041801. The RTL (`rtl/`, `sram/`) has not changed since commit
 9d1903a, and the sign-off run called for no RTL change: setup is met at SS (+1.2 ps), and the rtl
