@@ -4,8 +4,7 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# The reset bypass is on throughout a test. The enable is timed as an input of the test clock, since the
-# tester drops it for the capture cycle and raises it again for the next shift.
+# The reset bypass is on throughout a test.
 set_case_analysis 1 [get_ports scan_mode]
 
 # The tester holds both resets released while it shifts. With the bypass on, a reset would otherwise
@@ -26,9 +25,9 @@ set_load 8 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# clk: scan chains 0 to 14 and the test controls
+# clk: scan chains 0 to 14 and the test mode
 set outside [at_mean_arrival clk]
-set core_scan_inputs [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_scan_inputs [get_ports {scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_input_delay {*}$outside -max 5000 $core_scan_inputs
 set_input_delay {*}$outside -min 0 $core_scan_inputs
@@ -72,3 +71,10 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# scan_en is a static test control. The tester changes it only while both test clocks are stopped, between
+# the last shift edge and the capture edge and back, so it has no timing relation to either clock and is an
+# asynchronous input of both domains. Like a crossing it keeps a bound of one core period from the port to
+# every scan enable and clock-gate test enable, and it has no hold check.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]

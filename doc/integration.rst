@@ -151,7 +151,11 @@ The block has 16 scan chains, stitched by location. Chains 0 to 14 are on
 In shift mode both clocks run at 100 MHz with ``scan_en`` = 1 and
 ``scan_mode`` = 1. ``scan_en`` is also the test enable of the clock gates, so
 all gated clocks run during shift, and ``rst_n`` and ``presetn`` must be held
-high. No chain ends on the first stage of a synchronizer. In functional mode the top level holds ``scan_en`` and
+high. The tester changes ``scan_en`` only while both test clocks are stopped,
+between the last shift edge and the capture edge and back, and no sooner
+than 1.25 ns before the next rising edge of either clock: the block is
+timed to bring the enable to every scan flop and clock gate within one core
+period of the port, with no relation to either clock. No chain ends on the first stage of a synchronizer. In functional mode the top level holds ``scan_en`` and
 ``scan_mode`` at 0.
 
 

@@ -152,3 +152,52 @@ Sign-off, in part
 
 Not yet run on r10: the rest of sign-off, the closure ECO, the own checks, the
 select loop on extracted parasitics and the functional ECO on the routed database.
+
+Shift-mode scan enable
+----------------------
+
+A first change timed ``scan_en`` on both test clocks (a second input delay on ``pclk``) and cut the two
+cross references with ``set_false_path -from CLOCK -through scan_en -to OTHER``. Sign-off
+(``--only corners,parasitics,slack,sdc,constrained,exceptions``) then failed constrained ("clk to pclk:
+no bound on the paths to u_apb_regs.apb_prdata[0]/SE ... and 45 more; pclk to clk: no bound ... and 13727
+more") and exceptions ("2 of 16 exceptions match no path in any mode"). A bound on that crossing must
+be at most 1.25 ns and counts the 5 ns input delay, so no bound can be met while ``scan_en`` is timed
+against one clock and read in the other.
+
+The shift SDC now takes ``scan_en`` as what the test protocol makes it: a static control that the tester
+changes only while both test clocks are stopped. It has no input delay in shift, a bound of 1250 ps from
+the port to every register (``set_max_delay -ignore_clock_latency``) and no hold check; the integration
+notes state the tester's side. The same partial sign-off on r10's final database then passed sdc (23
+items), constrained (19) and exceptions, with setup in shift met at every corner (+711.4 ps at SS, the
+worst path now a clk-to-pclk synchronizer input). Functional setup at SS still missed by 0.4 ps.
+
+Select loop on extracted parasitics
+-----------------------------------
+
+``make select-loop`` on r10's final database with sign-off's SPEF: 107.4 ps against the 150 ps that the
+specification keeps for the ECO (r07: 96.9 ps). The worst loop path runs from
+``u_window/g_entry[8].mask_q[2]`` to ``u_window/g_entry[17].row_q[30]`` through 17 cells; its launch
+clock arrives at 400.8 ps and its capture clock at 311.9 ps, so 89 ps of the loop go to skew between two
+gated window branches. The tree is frozen for the ECO, so this stays open for the base.
+
+Closure ECO
+-----------
+
+The first run of the stage on r10, with sizing, buffering and hold repair, changed 5 cells (11 setup
+endpoints at SS, one slew and one hold buffer) and removed the wires of 204 nets around them. The
+detailed router swept the whole block in every pass: the first took 24 min and left 2,558 violations
+(330 of them M1 spacing that the next pass kept), the second 22 min and 1,021 violations, at 37 GB.
+The third pass stopped with ``[ERROR DRT-1231] Pin u_window/g_entry\[8\].row_q\[22\]$_DFF_P_/SI does
+not have access point``, a flop that the repair had not touched. The stage removed the wires of 172 nets
+around it and started the same sweep again, and was stopped then: each attempt costs most of a full
+route.
+
+The miss needs no new cell. The stage now swaps cells on the worst setup path from the L to the SL
+library (``flow/scripts/vt_swap.tcl``), which have the same pins and the same obstructions on every
+routing and cut layer (the script compares them before each swap), so no wire changes and nothing is
+routed. On sign-off's parasitics of the final database, 17 swaps took setup at SS from -0.4 to +4.8 ps;
+hold at FF stayed at +3.1 ps in the stage's own timing.
+
+The functional ECO does need routing. Its stage now removes every signal wire and routes the block again
+on the kept global routes, in one detailed route of the flow's own length, rather than the incremental
+route above.

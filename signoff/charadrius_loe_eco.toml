@@ -7,13 +7,14 @@ synth = "build/eco/flow/synth.v"
 odb = "build/eco/flow/final.odb"
 gds = "build/eco/flow/final.gds"
 
-# The ECO is a script on the base routed database. Placement freezes every start cell, the macros
-# with them, and M8, M9 and their vias hold the power mesh, which no signal uses.
+# The ECO is a script on the base's routed database after its closure ECO and before fill, which the final
+# stage places again. Placement freezes every start cell, the macros with them, and M8, M9 and their vias
+# hold the power mesh, which no signal uses.
 [frozen]
-start = "build/flow/final.odb"
+start = "build/flow/eco.odb"
 keep = ["clock_tree", "pins", "outline", "ports", "placement"]
 layers = ["M8", "V7", "V8", "M9"]
-except = ["u_apb_regs.ctrl_log_first*", "u_apb_regs.u_log_first_sync.stage1*", "u_apb_regs.u_log_first_sync.stage2*"]
+except = ["u_apb_regs.ctrl_log_first*", "u_apb_regs.u_log_first_sync.stage1*", "u_apb_regs.u_log_first_sync.q*"]
 reason = "the CTRL.LOG_FIRST flop joins a pclk leaf and its two synchronizer stages a clk leaf of the existing tree"
 
 [[mode]]

@@ -1,3 +1,9 @@
+# Closure ECO on the routed block: setup repair by threshold swaps, which keep every wire.
+# r10's first attempt at this stage repaired with sizing and buffers as well (5 cells) and rerouted their
+# nets. Each pass of the detailed router then swept the whole block (24 and 22 minutes, 37 GB), and the
+# third pass stopped with DRT-1231 on the scan input of a flop that the repair had not touched. The one
+# setup miss (0.4 ps) needs no new cell, so this stage now swaps thresholds only and routes nothing.
+# Hold is met at every corner at sign-off, so the stage does not repair hold.
 set_thread_count 8
 
 define_corners slow fast
@@ -9,18 +15,21 @@ foreach lib $::env(FAST_LIBS) {
 }
 read_db droute.odb
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* SDFL*}
-set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
-# a net named as an instance cannot be written as Verilog
+# a net named as an instance cannot be written as Verilog, and the final stage's names are the SPEF's
 foreach net [$block getNets] {
   if {[$block findInst [$net getName]] ne "NULL"} {
     $net rename "[$net getName]_clock"
   }
+}
+
+# worst slack (ps) of one corner
+proc worst_slack {corner side} {
+  set paths [find_timing_paths -path_delay $side -corner $corner -group_path_count 1 -sort_by_slack]
+  return [get_property [lindex $paths 0] slack]
 }
 
 # extracted timing of the routed block
@@ -29,43 +38,24 @@ foreach net [$block getNets] {
 # the SRAM data inputs than sign-off did.
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
-exec echo "before the eco" > eco.rpt
-tee -file eco.rpt -append -quiet {report_worst_slack -max -digits 1}
-tee -file eco.rpt -append -quiet {report_tns -digits 1}
-tee -file eco.rpt -append -quiet {report_worst_slack -min -digits 1}
+set report [open eco.rpt w]
+puts $report "before the eco"
+puts $report [format "worst setup slack at SS %.1f ps" [worst_slack slow max]]
+puts $report [format "worst hold slack at FF %.1f ps" [worst_slack fast min]]
 tee -file eco_before_paths.rpt -quiet {report_checks -path_delay max -corner slow -group_path_count 10 -digits 1}
-tee -file eco_before_paths.rpt -append -quiet {report_checks -path_delay min -corner fast -group_path_count 10 -digits 1}
 
-# cells before the eco
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+# swaps until the worst setup path at SS has 3 ps, at most 100 cells
+source $::env(FLOW_SCRIPTS)/vt_swap.tcl
+set swapped [vt_swap_repair 3.0 100 $report]
+
+puts $report "after the eco: [llength $swapped] cells swapped from L to SL, no wire changed"
+set setup [worst_slack slow max]
+set hold [worst_slack fast min]
+puts $report [format "worst setup slack at SS %.1f ps" $setup]
+puts $report [format "worst hold slack at FF %.1f ps" $hold]
+tee -file eco_after_paths.rpt -quiet {report_checks -path_delay max -corner slow -group_path_count 10 -digits 1}
+close $report
+if {$hold < 0} {
+  error "the swaps leave hold at FF at $hold ps"
 }
-
-# Scan enable nets are left as routed and keep their wires, since sign-off finds no hold miss on them
-# and a rerouted net on a flop's SE pin found no access point among the routed wires (DRT-1231).
-set scan_nets 0
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    foreach pin {SE} {
-      set net [[$inst findITerm $pin] getNet]
-      if {$net ne "NULL" && ![$net isDoNotTouch]} {
-        $net setDoNotTouch 1
-        incr scan_nets
-      }
-    }
-  }
-}
-exec echo "scan enable nets kept as routed $scan_nets" >> eco.rpt
-
-# repair on extracted parasitics
-global_route -start_incremental
-repair_design -slew_margin 10
-repair_timing -setup -repair_tns 100 -setup_margin 5
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 5
-set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-
-set eco_report eco.rpt
-set eco_output eco.odb
-source $::env(FLOW_SCRIPTS)/eco_route.tcl
+write_db eco.odb

@@ -24,8 +24,16 @@ foreach net [$block getNets] {
   }
 }
 
-# The nets kept for this ECO, and the scan enables that the closure ECO kept as routed, are dont_touch in
-# the base; the ECO connects to them, so the mark is taken off here.
+# The base's nets keep the parasitics that sign-off extracted from the routed base before its closure
+# ECO, so that the repair below sees the routed block as sign-off does. With placement estimates the
+# whole routed block read -33.7 ps of hold at FF and the repair added 662 buffers to base nets in a
+# trial on r10. The new nets, which that SPEF does not hold, are timed without wire parasitics until
+# sign-off extracts them.
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+
+# The nets kept for this ECO are dont_touch in the base; the ECO connects to them, so the mark is taken
+# off here.
 foreach net [$block getNets] {
   if {[$net isDoNotTouch]} {
     $net setDoNotTouch 0
@@ -112,7 +120,7 @@ set write_ctrl [add_cell AND5x1_ASAP7_75t_L eco_ctrl_write $ctrl_enable [list \
   A [port_net apb_psel] B [port_net apb_penable] C [port_net apb_pwrite] \
   D [named_net u_apb_regs.ctrl_select] E $pready Y new]]
 set write_ctrl_n [add_cell INVx1_ASAP7_75t_L eco_ctrl_write_n $ctrl_enable [list A [output_of $write_ctrl] Y new]]
-set log_first_apb [add_cell SDFHx1_ASAP7_75t_L u_apb_regs.ctrl_log_first $ctrl_enable [list \
+set log_first_apb [add_cell SDFHx1_ASAP7_75t_L {u_apb_regs.ctrl_log_first$_SDFFE_PN0P_} $ctrl_enable [list \
   CLK [[$ctrl_enable findITerm CLK] getNet] SE [[$ctrl_enable findITerm SE] getNet] QN new]]
 set log_first_value [add_cell INVx1_ASAP7_75t_L eco_ctrl_value $ctrl_enable [list A [inverted_output $log_first_apb] Y new]]
 set ctrl_next [add_cell AO22x1_ASAP7_75t_L eco_ctrl_next $ctrl_enable [list \
@@ -233,11 +241,11 @@ foreach inst [$block getInsts] {
 set core_clock [[$neighbour findITerm CLK] getNet]
 set core_scan_enable [[$neighbour findITerm SE] getNet]
 set stage1_next [add_cell AND2x2_ASAP7_75t_L eco_sync_next_1 $neighbour [list A [named_net rst_core_n] B [output_of $log_first_value] Y new]]
-set stage1 [add_cell SDFHx1_ASAP7_75t_L u_apb_regs.u_log_first_sync.stage1 $neighbour [list \
+set stage1 [add_cell SDFHx1_ASAP7_75t_L {u_apb_regs.u_log_first_sync.stage1$_SDFF_PN0_} $neighbour [list \
   CLK $core_clock SE $core_scan_enable D [output_of $stage1_next] QN new]]
 set stage1_value [add_cell INVx1_ASAP7_75t_L eco_sync_value_1 $neighbour [list A [inverted_output $stage1] Y new]]
 set stage2_next [add_cell AND2x2_ASAP7_75t_L eco_sync_next_2 $neighbour [list A [named_net rst_core_n] B [output_of $stage1_value] Y new]]
-set stage2 [add_cell SDFHx1_ASAP7_75t_L u_apb_regs.u_log_first_sync.q $neighbour [list \
+set stage2 [add_cell SDFHx1_ASAP7_75t_L {u_apb_regs.u_log_first_sync.q$_SDFF_PN0_} $neighbour [list \
   CLK $core_clock SE $core_scan_enable D [output_of $stage2_next] QN new]]
 
 set log_first [add_cell INVx1_ASAP7_75t_L eco_log_first $any [list A [inverted_output $stage2] Y new]]
@@ -296,7 +304,6 @@ foreach net [list $core_clock [[$ctrl_enable findITerm CLK] getNet] $core_scan_e
 
 # repair of the new nets
 global_connect
-estimate_parasitics -placement
 repair_design -slew_margin 10
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin 5
