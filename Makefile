@@ -91,11 +91,13 @@ CLOCK_TREE_LIMITS_fast = CLOCK_TREE_SKEW_PS=100 CLOCK_TREE_INSERTION_PS=400 CLOC
 clock_tree_run = env CLOCK_TREE_DB=build/flow/final.odb CLOCK_TREE_SPEF=build/flow/final.spef CLOCK_TREE_CORNER=$(1) \
 	  CLOCK_TREE_REPORT=build/flow/clock_tree_$(1).rpt $(CLOCK_TREE_LIMITS_$(1)) \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/clock_tree.tcl > build/flow/clock_tree_$(1).log 2>&1 \
-	  || { tail -4 build/flow/clock_tree_$(1).log; exit 1; }
+	  || { tail -4 build/flow/clock_tree_$(1).log; false; }
 clock-tree: final
-	$(call clock_tree_run,slow)
-	$(call clock_tree_run,fast)
-	cat build/flow/clock_tree_slow.rpt build/flow/clock_tree_fast.rpt
+	rm -f build/flow/clock_tree_slow.rpt build/flow/clock_tree_fast.rpt
+	status=0; \
+	$(call clock_tree_run,slow) || status=1; \
+	$(call clock_tree_run,fast) || status=1; \
+	cat build/flow/clock_tree_slow.rpt build/flow/clock_tree_fast.rpt; exit $$status
 
 # the same measure on the placed database, which has no tree, must fail
 clock-tree-broken: place
@@ -129,6 +131,12 @@ base-signoff: eco_final trace trace-broken power-sources check-final clock-tree 
 
 # both revisions to GDS, their own checks and their sign-off, then the hand-off views of each
 signoff: base-signoff eco-signoff views eco-views
+
+# the release bars on both revisions, once both are signed off: nothing may be open
+.PHONY: release
+release:
+	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/final -j $(THREADS)
+	signoff run $(ECO_CONFIG) --release --out build/signoff/eco -j $(THREADS)
 
 # ECO revision (CTRL.LOG_FIRST): the patch applied to copies of rtl/ and tb/, which stay frozen
 ECO_SOURCE = build/eco/source

@@ -119,16 +119,19 @@ stage-only-%:
 # hand-off views, a corner a session, since a session with both corners loaded gives the fast model the slow
 # clock-to-output
 export SHIFT_SDC = $(PROJECT_HOME)/constraints/shift.sdc
+# The views read the parasitics that the revision's sign-off run extracted (its folder is the second argument).
 view_commands = mkdir -p $(1)/views && sed '/set_driving_cell/d' $(FUNC_SDC) > $(1)/views/timing_model.sdc && \
-	cd $(1) && VIEW_SDC=$(1)/views/timing_model.sdc VIEW_CORNER=slow $(OPENROAD) $(FLOW_SCRIPTS)/views.tcl > views_slow.log 2>&1 && \
-	VIEW_SDC=$(1)/views/timing_model.sdc VIEW_CORNER=fast $(OPENROAD) $(FLOW_SCRIPTS)/views.tcl > views_fast.log 2>&1 \
+	cd $(1) && VIEW_SDC=$(1)/views/timing_model.sdc VIEW_CORNER=slow VIEW_SPEF=$(2)/parasitics/SS.spef \
+	  $(OPENROAD) $(FLOW_SCRIPTS)/views.tcl > views_slow.log 2>&1 && \
+	VIEW_SDC=$(1)/views/timing_model.sdc VIEW_CORNER=fast VIEW_SPEF=$(2)/parasitics/FF.spef \
+	  $(OPENROAD) $(FLOW_SCRIPTS)/views.tcl > views_fast.log 2>&1 \
 	|| { tail -20 $(1)/views_*.log; exit 1; }
 .PHONY: views eco-views
 views: $(FLOW_BUILD)/eco_final.stamp
-	$(call view_commands,$(FLOW_BUILD))
+	$(call view_commands,$(FLOW_BUILD),$(PROJECT_HOME)/build/signoff/final)
 	ls -l $(FLOW_BUILD)/views
 eco-views: $(ECO_BUILD)/final.stamp
-	$(call view_commands,$(ECO_BUILD))
+	$(call view_commands,$(ECO_BUILD),$(PROJECT_HOME)/build/signoff/eco)
 	ls -l $(ECO_BUILD)/views
 
 # functional ECO revision

@@ -197,7 +197,7 @@ plain = [inst.getName() for inst in block.getInsts() if inst.getMaster().getName
 check("scan flops", not plain, f"{len(plain)} plain DFFHQN left")
 
 def scan_sinks(net):
-    """SI pins fed by a net, through any buffers that repair put on it."""
+    """SI pins fed by a net, through any buffers or hold delay cells (HB*) that repair put on it."""
     sinks = []
     for iterm in net.getITerms():
         if not iterm.isInputSignal():
@@ -205,7 +205,7 @@ def scan_sinks(net):
         inst = iterm.getInst()
         if iterm.getMTerm().getName() == "SI":
             sinks.append(inst)
-        elif inst.getMaster().getName().startswith("BUF"):
+        elif inst.getMaster().getName().startswith(("BUF", "HB")):
             output = [pin for pin in inst.getITerms() if pin.isOutputSignal()][0].getNet()
             if output is not None:
                 sinks += scan_sinks(output)
@@ -217,7 +217,7 @@ def drives_port(net, port):
         return True
     for iterm in net.getITerms():
         inst = iterm.getInst()
-        if iterm.isInputSignal() and inst.getMaster().getName().startswith("BUF"):
+        if iterm.isInputSignal() and inst.getMaster().getName().startswith(("BUF", "HB")):
             output = [pin for pin in inst.getITerms() if pin.isOutputSignal()][0].getNet()
             if output is not None and drives_port(output, port):
                 return True

@@ -10,7 +10,7 @@ set ::clock_tree_built 1
 # top level.
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-read_spef final.spef
+read_spef $::env(VIEW_SPEF)
 file mkdir views
 write_timing_model -library_name charadrius_loe_$corner views/charadrius_loe_$corner.lib
 
@@ -18,7 +18,7 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers views/charadrius_loe.lef
   write_verilog views/charadrius_loe.v
   file copy -force final.gds views/charadrius_loe.gds
-  file copy -force final.spef views/charadrius_loe.spef
+  file copy -force $::env(VIEW_SPEF) views/charadrius_loe.spef
   file copy -force $::env(FUNC_SDC) views/charadrius_loe_func.sdc
   file copy -force $::env(SHIFT_SDC) views/charadrius_loe_shift.sdc
 }
