@@ -241,7 +241,9 @@ and the slack of the select paths at SS, and it has not been run yet.
        intake, so the recount gives 14 levels from registers through
        ``first`` against 12 in the base. This is not closed by the design.
        The ECO fails on a negative slack.
-     - ECO stage report, select path slack at SS, not yet run
+     - ECO revision's final stage on r10: setup at SS misses by 220.2 ps on
+       the path through ``first`` (eligible count, counted-log OR tree,
+       ``first`` driving 32 keep gates, pick, grant, column clear), open
    * - E2
      - The wait-32 exemption contradicts the requirement's "over any data
        line", and commit entries are masked as well.
@@ -266,7 +268,8 @@ and the slack of the select paths at SS, and it has not been run yet.
      - The limit is a budget on added, moved and resized cells, counted by
        the ECO script. 119 cells are added, 81 remain, and the nets that the
        script taps are kept by name in synthesis.
-     - ECO stage report, cell count against 200, not yet run
+     - ECO stage report on r10: 169 cells added, none resized or moved,
+       pass; the repair that E1 needs must fit in the 31 left
    * - E5
      - ``log`` is defined as kind = undo-log and as kind bit 0, which differ
        for the reserved kind in an equivalence check.

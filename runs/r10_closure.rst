@@ -201,3 +201,25 @@ hold at FF stayed at +3.1 ps in the stage's own timing.
 The functional ECO does need routing. Its stage now removes every signal wire and routes the block again
 on the kept global routes, in one detailed route of the flow's own length, rather than the incremental
 route above.
+
+Functional ECO (LOG_FIRST) on the routed base
+---------------------------------------------
+
+``make eco_log_first`` ran ``flow/scripts/eco_log_first.tcl`` on ``build/flow/eco.odb``, the base after
+its closure ECO. A trial of its edits on ``droute.odb`` with placement estimates had read -33.7 ps of hold
+at FF over the routed block and inserted 662 hold buffers on base nets; the stage now times the base's
+nets on sign-off's extracted parasitics, and the new nets without wire parasitics. On eco.odb it added
+169 cells: the ECO logic and three scan flops, 3 buffers for two slew misses and 2 hold buffers, with no
+base cell resized or moved ("cells added 169, resized 0, moved 0, total 169 of at most 200"). Every
+signal wire (75,868 nets) was then removed and the block routed again on the kept global routes:
+31,182, 4,997, 3,995, 135, 6 and 0 violations after the passes, 2 h 09 min on 8 threads, 37.8 GB at its
+peak.
+
+Out of memory
+-------------
+
+The base's first whole sign-off run (``--record``, 4 checks at a time) ran beside that route. With the
+own checks also running, the machine's 47 GB ran out at 17:48 and the kernel ended the sign-off
+process (7.0 GB; its score had been raised so that the router would be kept). A second, partial run of
+the remaining checks met the same end at 18:35 (8.3 GB). On this design a sign-off run cannot share
+the machine with a detailed route, so the two now run one after the other.
