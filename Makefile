@@ -135,8 +135,8 @@ signoff: base-signoff eco-signoff views eco-views
 # the release bars on both revisions, once both are signed off: nothing may be open
 .PHONY: release
 release:
-	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/final -j $(THREADS)
-	signoff run $(ECO_CONFIG) --release --out build/signoff/eco -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/release -j $(THREADS)
+	signoff run $(ECO_CONFIG) --release --out build/signoff/eco_release -j $(THREADS)
 
 # ECO revision (CTRL.LOG_FIRST): the patch applied to copies of rtl/ and tb/, which stay frozen
 ECO_SOURCE = build/eco/source

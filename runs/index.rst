@@ -110,12 +110,32 @@ sign-off figures.
      - n/a
      - ``r09_grid_design.rst``
    * - r10 closure, rebuilt from synthesis
-     - this landing
-     - detailed route, no sign-off yet
+     - 1dc0e71
+     - detailed route
      - -15.0 (global route, flow SDC)
      - -453.3 (global route, flow SDC)
      - +6.7 (global route)
      - 0
      - 0 (router)
      - 22,857 at global route
+     - ``r10_closure.rst``
+   * - r10 closure ECO, threshold swaps
+     - f96f2ca
+     - sign-off
+     - +4.8 (sign-off, SS)
+     - 0.0
+     - +5.6 (sign-off, FF)
+     - n/a
+     - 0 (no wire changed)
+     - 22,857
+     - ``r10_closure.rst``
+   * - r10 ECO revision LOG_FIRST
+     - f96f2ca
+     - final stage
+     - -220.2 (final stage, SS)
+     - -255,338 (final stage)
+     - +5.8 (final stage)
+     - 0
+     - 0 (router)
+     - 169 cells added
      - ``r10_closure.rst``

@@ -14,32 +14,34 @@ drawn): macros dark, the window red, the conflict check orange, the intake yello
 and media cyan, the transaction table violet, the record store pink, the walker green. The northeast
 notch is left for the cache's tag pipeline.
 
-**Status: not signed off.** The last whole `signoff run signoff/charadrius_loe.toml` was made on
-the database of run r07 (commit 63ea1cd): 23 checks passed, and slack (hold at FF -13.1 ps on 24 SRAM
-data inputs), electrical (24 slew misses), ir (18.3% against 3%) and rtl (register names lost in
-synthesis) stay open in `signoff/pending` with their r07 figures. The table below and
-`runs/signoff.csv` are of that run.
+**Status: the base revision is signed off.** A whole `signoff run
+signoff/charadrius_loe.toml --record` on the final database of run r10 after its closure ECO ended in
+SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable)
+with an empty pending list, at commit 1159e48; the tables below and `runs/signoff.csv` are of that run.
+The run judged files that the parts of `make signoff` built at the current scripts, not one `make
+signoff` from a clean checkout, two own checks (clock-tree and select-loop) fail, and the release bars
+had not yet passed when this was written. The ECO revision is not signed off (see Closed and open).
 
-Run r10 (commits up to this landing) rebuilt the block from synthesis with the fix for each of those
-misses: register names kept through synthesis (the rtl check passed on its synthesized netlist), the
-grid of run r09 (2.30% and 1.90% drop in trial on r07, with the 16 um pads of the integration notes),
-SRAM clocks tapped ahead of the registers, scan chains ordered again after the tree, a buffer beside
-each bank for shared SRAM data bits, and hold and slew margins measured on r07. Hold repair inserted
-2,600 buffers against 16,290 in r07, and detailed routing ended with no violation (1 h 47 min, 35.8 GB
-peak on 8 threads). A `signoff run --only corners,parasitics,slack,electrical,rtl` on r10's final database passed
-rtl (every register paired and proved) and electrical, so both rows left the pending list, and hold is
-met at FF. Slack stays open: setup at SS misses by 0.4 ps on one functional endpoint, and shift-mode
-setup misses on 47 pclk scan-enable pins because the shift SDC's clk-to-pclk bound also takes
-`scan_en`. ir has not yet run on r10. runs/r10_closure.rst records the run.
+Run r10 (commits up to this landing) rebuilt the block from synthesis with a fix for each of r07's
+misses: register names kept through synthesis, the grid of run r09, SRAM clocks tapped ahead of the
+registers, scan chains ordered again after the tree, a buffer beside each bank for shared SRAM data
+bits, and hold and slew margins measured on r07. Hold repair inserted 2,600 buffers against 16,290 in
+r07, and detailed routing ended with no violation (1 h 47 min, 35.8 GB peak on 8 threads). The closure
+ECO then took setup at SS from -0.4 to +4.8 ps by 17 threshold swaps from L to SL, which keep every
+wire, so nothing was routed again. The shift SDC now takes `scan_en` as a static test control with a
+1.25 ns bound from its port, which sign-off's sdc, constrained and exceptions checks accept. A first
+whole sign-off run of r10 was ended by the out-of-memory killer while the ECO revision's detailed
+route ran beside it; the checks that had finished all passed (lock, size, design, structure, crossings,
+equiv, placement, lvs, grid, electrical, parasitics, slack, corners, bench, coverage).
+runs/r10_closure.rst records the run.
 
 **RTL freeze** is declared at commit 5041801. The sign-off run met setup at SS by only +1.2 ps, and
 a route-stage report named the path from the S2 accept through the record append to the record
 store's free-word search as the worst functional path, with no margin. Commits 4a95b8f and 52d2967
 therefore register the window's keep-out row as a store enters S2, hold each record-store bank's next
 free word also as one-hot vectors and register the walker's read bank one-hot, with the ports
-unchanged cycle for cycle. The r07 database and the figures below are of the RTL of commit 9d1903a; r10 is of the
-current RTL. Any later RTL change needs a reason from a report, a
-review or a failing test.
+unchanged cycle for cycle. The r07 database was of the RTL of commit 9d1903a; r10 and the figures below
+are of the current RTL. Any later RTL change needs a reason from a report, a review or a failing test.
 
 **Outline.** The block is built at 280.80 x 210.60 um with a 140.40 x 105.30 um notch, which is 48% of
 the L core for the synthesized cell area (48.5% as built). The frozen RTL's placed cell area
@@ -51,35 +53,38 @@ routed cells fill 55.2% of the built L core. The specification (Area) derives al
 
 | target | specification | result | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | 800 MHz | setup slack +1.2 ps at SS in func, extracted | `signoff` run r07 |
-| hold at FF, 8 ps uncertainty | met | -13.1 ps on 24 record-store SRAM data inputs (pending) | `signoff` run r07 |
-| scan shift at 100 MHz | met | setup met in shift at every corner after both resets are held released (-281.7 ps through the reset bypass in r07); hold as in func | `signoff run --only` timing checks, after r07 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | 800 MHz | setup slack +4.8 ps at SS in func, extracted (-0.4 ps before the closure ECO) | `signoff` slack, r10 |
+| hold at FF, 8 ps uncertainty | met | +5.6 ps at FF, +27.3 ps at SS | `signoff` slack, r10 |
+| scan shift at 100 MHz | met | setup +711.4 ps at SS in shift; hold as in func | `signoff` slack, r10 |
 | sustained intake | 51.2 GB/s | 51.20 GB/s | bench `test=workload` under `signoff` |
 | sustained media writes | 51.2 GB/s | 51.20 GB/s | bench `test=workload` under `signoff` |
 | data line after its log line | next cycle | 81 data grants the cycle after their log in the workload | `make trace` |
 | response to an uncontended store | at most 4 cycles | 3 cycles | bench, all runs |
 | window depth | 32 to 64, nearest 50,000 placed cells | 32, the smallest legal depth (66,712 synthesized cells at first synthesis, 67,117 for the current RTL; 82,122 at 48) | r01, r02, synthesis report |
-| placed standard cells | about 50,000 estimated; planned 66,712 synthesized at 32 entries (specification, Flops and cells), since the flops of the specified fields alone are 14,140 | 87,109 without taps and fill after the clock tree and hold repair in r07 (67,473 at placement); r10 has 2,600 hold buffers against 16,290 | `signoff` placement, r07; `scripts/hold_buffers.tcl`, r10 |
-| SLVT share of cells | at most 28% | 9.3% of 87,109 | `make check-final` |
-| starting utilization | 48% | 48.5% of the L core | floorplan, `make check-final` |
-| signal layers | M1 to M7, M8 and M9 power | signals M2 to M7, nothing routed on M8 or M9 | `signoff` routing, `make check-final` |
-| scan | full scan, 15 chains on clk, 1 on pclk | 895 to 896 flops a chain on clk, 47 on pclk; all 16 shift on the final netlist | `make check-final`, `make scan-shift` |
-| static IR drop per rail, macros at 6 mW | 3% | 18.3% VDD, 16.9% VSS at 236 mW (pending) | `signoff` ir, run r07 |
-| DRC and LVS | clean | no DRC violation beyond the stock markers, LVS 7 of 7 | `signoff` drc, lvs |
-| clock tree | skew 150 ps SS, 100 ps FF; insertion 600 ps SS, 400 ps FF | skew 78.2 and 64.3 ps, insertion 419.1 and 267.5 ps | `make clock-tree` |
-| function | bench on RTL and netlists, coverage, mutants | 12 of 12 runs on RTL, 24 of 24 on the synthesized and final netlists; coverage 100% of lines and 98.9% of branches; mutants 30 of 30 over all modules and 18 of 20 in control logic | `signoff` bench, gatesim, coverage, mutants |
+| placed standard cells | about 50,000 estimated; planned 66,712 synthesized at 32 entries (specification, Flops and cells), since the flops of the specified fields alone are 14,140 | 75,280 without fill in the final database, 2,600 of them hold buffers (r07: 87,109 with 16,290) | `make check-final`, `make hold-buffers`, r10 |
+| SLVT share of cells | at most 28% | 11.3% of 75,280 | `make check-final`, r10 |
+| starting utilization | 48% | 48.7% of the L core | floorplan, `make check-final` |
+| signal layers | M1 to M7, M8 and M9 power | signals M2 to M7, nothing routed on M8 or M9 | `make check-final`, r10 |
+| scan | full scan, 15 chains on clk, 1 on pclk | 905 to 906 flops a chain on clk, 47 on pclk; all 16 shift on the final netlist | `make check-final`, `make scan-shift`, r10 |
+| static IR drop per rail, macros at 6 mW | 3% | 1.59% VDD, 1.60% VSS at 234 mW (TT, workload run), fed at the 16 um pads of the integration notes | `signoff` ir |
+| DRC and LVS | clean | drc passes (258 rules, GDS equal to the database); LVS 7 of 7 | `signoff` drc, lvs, r10 |
+| clock tree | skew 150 ps SS, 100 ps FF; insertion 600 ps SS, 400 ps FF | skew 90.8 and 55.0 ps, insertion at most 431.2 and 258.7 ps; SRAM clock pins -71.4 to +53.6 ps (SS) and -43.5 to +31.0 ps (FF) from the registers' mean, outside the own check's ranges of -110 to +30 and -80 to +20 | `make clock-tree`, r10 |
+| select loop reserve for the ECO | 150 ps | 107.4 ps at SS on sign-off's parasitics (r07: 96.9) | `make select-loop`, r10 |
+| function | bench on RTL and netlists, coverage, mutants | 16 of 16 bench items on the RTL, 24 of 24 gate-simulation items on the synthesized and final netlists; coverage 100% of lines and 98.9% of branches; mutants 30 of 30 over all modules and 19 of 20 in control logic | `signoff` bench, gatesim, coverage, mutants |
 
 ## Own checks
 
-These run in `make signoff` after the flow. Each was seen to fail on a bad input.
+These run in `make signoff` after the flow. Each was seen to fail on a bad input. Results are on r10's
+final database after its closure ECO.
 
-| command | checks | result on r07 | seen to fail on |
+| command | checks | result on r10 | seen to fail on |
 |---|---|---|---|
 | `make scan-shift` | a pseudo-random sequence through every chain of `build/flow/final.v` in Verilator, delayed by the traced flop count with the traced polarity | 16 of 16 chains pass | `make scan-shift-broken`: one scan enable on chain 3 tied low |
 | `make xcheck` | four-state Icarus run of the RTL: no control output unknown after either reset, alone or together | pass | `make xcheck-broken`: five copies each without one control reset |
-| `make clock-tree` | skew and insertion delay at the registers, one corner a session, against the limits above | pass | `make clock-tree-broken`: the placed database, which has no tree |
-| `make check-final` | floorplan, keep-outs, pin sides, macro orientation, chains, routing layers and SLVT share on the final database | pass | a macro turned R90 in a DEF |
+| `make clock-tree` | skew and insertion delay at the registers, and the SRAM clock pins' offset from the registers' mean, one corner a session, against the limits above | **fails**: skew and insertion pass at both corners, but SRAM clock pins lie up to +53.6 ps (SS) and +31.0 ps (FF) after the registers' mean, against +30 and +20 | `make clock-tree-broken`: the placed database, which has no tree |
+| `make check-final` | floorplan, keep-outs, pin sides, macro orientation, chains, routing layers and SLVT share on the final database | pass (chains are now traced through hold delay cells too; before that fix the check failed on r10 with every chain broken at an HB cell) | a macro turned R90 in a DEF |
 | `make power-sources` | the committed feed points equal those generated from the grid | pass | the floorplan database, which has no M9 straps |
+| `make select-loop` | the select loop's slack at SS on sign-off's parasitics against the 150 ps that the specification keeps for the ECO | **fails**: 107.4 ps | `make select-loop-broken`: the period cut to 1000 ps |
 | `make trace` | window grants against the reference model in every vector case | 6 of 6 | `make trace-broken`: the workload grants with the first one a cycle late |
 | `make eco-trace` | window grants of the patched RTL against the reference model in the base and ECO vector cases, and a grant with every drain push | 9 of 9 | `make eco-trace-broken`: the `eco_log_first` grants with the first one a cycle late. A copy of the patched RTL with the drain push from `\|cand` fails `eco_lost_cycle` alone |
 
@@ -87,8 +92,10 @@ These run in `make signoff` after the flow. Each was seen to fail on a bad input
 flow through global routing in 28 minutes on 8 threads (synthesis and placement reused from an
 earlier clean clone, which took 21 minutes to placement); detailed routing then took 1 h 45 min,
 the final stage 6 minutes, the own checks about 15 minutes and the sign-off run 37 minutes with 6
-checks at a time. The ECO stage, its sign-off extraction and the second final stage, which
-`make signoff` now also runs, have not run through. Placement
+checks at a time. On r10 the sign-off extraction took 7 minutes, the closure ECO (threshold swaps,
+no routing) 5 and the second final stage 4. `make signoff` has therefore not yet run as one
+command; its parts have each run on r10 at the current scripts, which rebuilt the block from
+synthesis in an existing build folder. Placement
 repeats byte for byte, but the clock tree and global route repeat only within 0.1 ps of WNS, so a
 clean rebuild reaches a database equivalent to this one rather than the same one (runs/r07).
 
@@ -111,6 +118,7 @@ are read from the flow's platform folder and never copied here.
 | `make scan-shift`, `make xcheck`, `make clock-tree`, `make check-final`, `make power-sources` | own checks: scan shift through every chain of the final netlist, four-state reset check in Icarus, skew and insertion delay, floorplan and threshold targets on the final database, feed points against the grid; each has a `-broken` twin that must fail, where one applies |
 | `make signoff` | both revisions: the base flow to GDS with its closure ECO, the trace, the own checks and its `signoff` run (`make base-signoff`), then the ECO revision's script, trace, bench twin, scan shift and `signoff` run (`make eco-signoff`), and the views of both |
 | `make eco-source`, `make eco-trace`, `make eco-bench-broken`, `make eco-function`, `make eco_revision`, `make eco-views` | the ECO revision: the patch in `eco/` applied to copies of `rtl/` and `tb/`, its trace against the model, its bench runs seen to fail on the base RTL, its function checks, its script on the base routed database, its views |
+| `make release` | the release bars (`signoff run --release`) on both revisions, once both are signed off |
 | `make select-loop`, `make hold-buffers` | the select loop's slack against the ECO's reserve; hold buffers by cause (`scripts/hold_buffers.tcl`) |
 
 `build/` should be a link to a folder outside the checkout, for example under `/var/cache`.
@@ -136,30 +144,38 @@ are read from the flow's platform folder and never copied here.
 Closed: the specification and interface, the integration notes, the plan's review table, the
 reference model and its vectors, the full RTL at 32 entries (frozen), the testbench with twelve runs
 passing on the RTL and on both netlists, coverage, the grant trace, the Murphi models, constraints for
-both modes, full scan stitched by location, the clock tree, global and detailed routing with no
-violation, fill, a GDS that passes drc and lvs, the whole sign-off run in both modes with its pending
-list and `runs/signoff.csv`, and the own checks above in `make signoff`.
+both modes, full scan stitched by location and ordered after the tree, the clock tree, global and
+detailed routing with no violation, the closure ECO on the routed block, fill, a GDS, static IR drop within 3% on both rails, the whole sign-off run of the base revision in both modes
+(SIGNOFF PASS with an empty pending list, `runs/signoff.csv`), its hand-off views (`make views`), and
+the own checks above in `make signoff`, of which two fail as listed.
 
-Open, each with its row in `signoff/pending` where sign-off judges it:
+Open:
 
-- Hold at FF, slew, IR drop and the rtl check, as figured on r07. Their fixes are in r10, which is
-  routed with no violation but not yet signed off.
-- The post-route ECO stage now pads new cells, removes the wires around a pin without access and, as
-  the bounded last resort, reroutes every wire; it has not been run since, because r10 may need no
-  closure ECO.
-- The select loop's slack against the 150 ps that the specification keeps for the functional ECO:
-  96.9 ps on r07 with sign-off's parasitics, 162.3 ps on r10 at the clock-tree stage on placement
-  estimates (`make select-loop` reads it on the final database).
-- The functional ECO revision (CTRL.LOG_FIRST): specification, review, patch, model, vectors, bench
-  and trace are done and pass (`make eco-trace`, `make eco-bench-broken`, `make eco-function`); its
-  script (`flow/scripts/eco_log_first.tcl`, `make eco_revision`) adds 164 cells to the r10 clock-tree
-  database in a trial of its netlist edits, but has not yet run on a routed base, so its routing, cell
-  count against 200, equivalence and sign-off are open.
-- `make signoff` as one command from a clean checkout, for both revisions, and the views of both.
+- The own clock-tree check fails on the SRAM clock offsets: the tap nets within reach of some macros
+  give them their clock up to 53.6 ps after the registers' mean at SS, against the check's +30 ps.
+  Setup and hold at the macros pass at sign-off.
+- The select loop has 107.4 ps at SS on sign-off's parasitics against the 150 ps that the specification
+  keeps for the ECO. 89 ps of the worst loop path go to skew between two gated window branches.
+- The functional ECO revision (CTRL.LOG_FIRST) is built on the routed base: `make eco_log_first` added
+  169 cells (none of the base resized or moved, within the 200), and the block routed again with no
+  violation. Its final stage misses setup at SS by 220.2 ps on the select path through `first`
+  (eligible count, the counted-log OR tree, `first` driving the 32 keep gates, pick, grant, column
+  clear): the script repairs slew and hold but not setup, and the new nets carry no wire parasitics
+  in its session. Its sign-off run (`signoff run signoff/charadrius_loe_eco.toml`, not complete
+  when this was written) also fails on function: gate simulation of the final netlist fails the three
+  LOG_FIRST runs (base runs pass), and the rtl check finds 1,936 registers, all downstream of the window's
+  grants, whose next state differs from the patched RTL, so the script's select edit is wrong where
+  LOG_FIRST is 1; a wrong polarity in its taps of base flops' QN outputs is suspected and not yet
+  examined. drc fails on 7 V7.AUX.1 markers near (188.5, 68.0) um in the rerouted block. Fixing timing needs sized and buffered ECO logic within the 31 cells left and
+  another route of the block (2 h 09 min), so the ECO revision, its views and release 1.0 are open.
+- `make signoff` as one command from a clean checkout, for both revisions. Its parts have each run on
+  r10 at the current scripts, from synthesis in an existing build folder; on this 47 GB machine a
+  sign-off run cannot share the machine with a detailed route (runs/r10_closure.rst).
 
-Two control mutants survive and cannot be seen at the ports: an overflowed transaction never holds an
-unpaired record without words (`loe_txn_table`, job choice), and the row clock gate of a free window
-entry may tick without effect (`loe_window`, entry 3).
+One control mutant of the r10 sign-off run survives and cannot be seen at the ports (#94): an
+overflowed transaction never holds an unpaired record without words (`loe_txn_table`, job choice). An
+earlier run's draw also kept one in which the row clock gate of a free window entry ticks without
+effect (`loe_window`, entry 3).
 
 Known weaknesses, found by the checks or by reasoning, and not yet closed:
 
@@ -172,9 +188,14 @@ Known weaknesses, found by the checks or by reasoning, and not yet closed:
   window, lookup and intake control cells end inside its 75 um square.
 - The clock tree and global route do not repeat bit for bit at 8 threads (within 0.1 ps of WNS and
   35 ps of TNS in a clean clone), so a clean rebuild gives an equivalent routed database, not this one.
-- The SRAM clock offsets spread from 78 ps early to 55 ps late at SS on placement estimates in r10,
-  around the design value of 50 ps early, because few tree nets lie within reach of each macro. Two
-  macros lie outside the clock-tree check's range of 30 ps late on those estimates.
+- The SRAM clock offsets spread from 71.4 ps early to 53.6 ps late at SS on extracted parasitics in
+  r10, around the design value of 50 ps early, because few tree nets lie within reach of each macro.
+- The closure ECO repairs setup by threshold swaps only, which keep every wire. A miss that needs a
+  new cell would need the block routed again: an incremental detailed route swept the whole block in
+  every pass and stopped on DRT-1231 at an untouched flop's scan input (runs/r10_closure.rst), and its
+  cause was not found.
+- The functional ECO's stage reroutes every signal wire, so the ECO revision's wires differ from the
+  base's everywhere on M2 to M7; the frozen check holds only cells, the tree, pins and the power layers.
 - The wait-32 exemption and the first-cycle rule of the ECO select are deviations from the
   requirement's "over any data line", stated with their reasons in the specification (ECO revision).
 - Rule 3 and the per-copy data rule with several lines in a block are checked by the testbench and the
