@@ -9,7 +9,7 @@ before its undo log, no commit before its transaction's lines. It is one hardene
 
 ![routed block](doc/layout.png)
 
-The picture is the routed database of run r07 (`scripts/layout_picture.py`, cells only, wires not
+The picture is the signed-off database of run r10 (`scripts/layout_picture.py`, cells only, wires not
 drawn): macros dark, the window red, the conflict check orange, the intake yellow, staging blue, drain
 and media cyan, the transaction table violet, the record store pink, the walker green. The northeast
 notch is left for the cache's tag pipeline.
