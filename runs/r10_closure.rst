@@ -223,3 +223,29 @@ own checks also running, the machine's 47 GB ran out at 17:48 and the kernel end
 process (7.0 GB; its score had been raised so that the router would be kept). A second, partial run of
 the remaining checks met the same end at 18:35 (8.3 GB). On this design a sign-off run cannot share
 the machine with a detailed route, so the two now run one after the other.
+
+Sign-off of r10
+---------------
+
+``signoff run signoff/charadrius_loe.toml --record`` on the base's final database after the closure
+ECO, alone on the machine apart from the ECO revision's final stage and sign-off: SIGNOFF PASS, 28
+checks passed (frozen, antenna, rebuilt, levels, faults and record not applicable), with an empty
+pending list. Setup at SS +4.8 ps, hold at FF +5.6 ps, static drop 1.59% on VDD and 1.60% on VSS at
+234 mW, mutants 30 of 30 and 19 of 20, drc and lvs pass. ``runs/signoff.csv`` holds its figures.
+
+``signoff run signoff/charadrius_loe_eco.toml`` on the ECO revision's final database: SIGNOFF FAIL, 23
+passed, frozen among them (169 cells added, none removed, resized or moved; 40,734 nets rerouted).
+Failed:
+
+- slack: setup at SS -220.2 ps on 1,725 of 30,248 endpoints, through ``first``;
+- electrical: 39 pins over the 320 ps slew limit, worst ``eco_keep_14/C`` at 402.6 ps, where the
+  unbuffered ``first`` drives 32 keep gates, and the three APB control ports that the ECO taps reach
+  its logic without a buffer;
+- gatesim: the three LOG_FIRST runs fail on the final netlist (the base runs pass); equiv and rtl find
+  1,936 registers downstream of the window's grants whose next state differs, so the select edit is
+  wrong where LOG_FIRST is 1;
+- drc: 7 V7.AUX.1 markers near (188.5, 68.0) um in the rerouted block;
+- record: no row for the ECO revision yet.
+
+The ECO revision's scan shift (``scripts/scan_shift.py`` on its final netlist) passed on all 16 chains
+with 13,630 flops.

@@ -161,8 +161,9 @@ Open:
   violation. Its final stage misses setup at SS by 220.2 ps on the select path through `first`
   (eligible count, the counted-log OR tree, `first` driving the 32 keep gates, pick, grant, column
   clear): the script repairs slew and hold but not setup, and the new nets carry no wire parasitics
-  in its session. Its sign-off run (`signoff run signoff/charadrius_loe_eco.toml`, not complete
-  when this was written) also fails on function: gate simulation of the final netlist fails the three
+  in its session. Its sign-off run (`signoff run signoff/charadrius_loe_eco.toml`) ends in SIGNOFF FAIL with 23
+  checks passed, frozen among them; slack fails as above, electrical on 39 slew misses behind the
+  unbuffered `first` and on three APB ports that reach the ECO logic without a buffer, and function: gate simulation of the final netlist fails the three
   LOG_FIRST runs (base runs pass), and the rtl check finds 1,936 registers, all downstream of the window's
   grants, whose next state differs from the patched RTL, so the script's select edit is wrong where
   LOG_FIRST is 1; a wrong polarity in its taps of base flops' QN outputs is suspected and not yet
