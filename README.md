@@ -20,7 +20,7 @@ SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and rec
 with an empty pending list, at commit 1159e48; the tables below and `runs/signoff.csv` are of that run.
 The run judged files that the parts of `make signoff` built at the current scripts, not one `make
 signoff` from a clean checkout, two own checks (clock-tree and select-loop) fail, and the release bars
-had not yet passed when this was written. The ECO revision is not signed off (see Closed and open).
+(`make release`) were still running on the base when this was written. The ECO revision is not signed off (see Closed and open).
 
 Run r10 (commits up to this landing) rebuilt the block from synthesis with a fix for each of r07's
 misses: register names kept through synthesis, the grid of run r09, SRAM clocks tapped ahead of the
@@ -88,7 +88,7 @@ final database after its closure ECO.
 | `make trace` | window grants against the reference model in every vector case | 6 of 6 | `make trace-broken`: the workload grants with the first one a cycle late |
 | `make eco-trace` | window grants of the patched RTL against the reference model in the base and ECO vector cases, and a grant with every drain push | 9 of 9 | `make eco-trace-broken`: the `eco_log_first` grants with the first one a cycle late. A copy of the patched RTL with the drain push from `\|cand` fails `eco_lost_cycle` alone |
 
-`.ci/run` passed from a clean clone of commit 1dc0e71 in 826 s on 8 threads, with coverage among its sign-off groups and the floorplan check's twin failing as it must. `make signoff` has not yet been run as one command from a clean checkout. A clean clone rebuilt the
+`.ci/run` passed from a clean clone of commit 3051d3b in 1,130 s on 8 threads, with an empty HOME, with coverage among its sign-off groups and the floorplan check's twin failing as it must. `make signoff` has not yet been run as one command from a clean checkout. A clean clone rebuilt the
 flow through global routing in 28 minutes on 8 threads (synthesis and placement reused from an
 earlier clean clone, which took 21 minutes to placement); detailed routing then took 1 h 45 min,
 the final stage 6 minutes, the own checks about 15 minutes and the sign-off run 37 minutes with 6
