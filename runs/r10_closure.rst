@@ -249,3 +249,7 @@ Failed:
 
 The ECO revision's scan shift (``scripts/scan_shift.py`` on its final netlist) passed on all 16 chains
 with 13,630 flops.
+
+The release bars on the base, ``signoff run signoff/charadrius_loe.toml --release`` on the same
+database after the figures were recorded: SIGNOFF PASS, 29 checks passed (record among them, within 2%
+of ``runs/signoff.csv``).

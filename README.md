@@ -19,8 +19,9 @@ signoff/charadrius_loe.toml --record` on the final database of run r10 after its
 SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable)
 with an empty pending list, at commit 1159e48; the tables below and `runs/signoff.csv` are of that run.
 The run judged files that the parts of `make signoff` built at the current scripts, not one `make
-signoff` from a clean checkout, two own checks (clock-tree and select-loop) fail, and the release bars
-(`make release`) were still running on the base when this was written. The ECO revision is not signed off (see Closed and open).
+signoff` from a clean checkout, two own checks (clock-tree and select-loop) fail. A second whole run with the release bars
+(`signoff run signoff/charadrius_loe.toml --release`, as `make release` runs it) also ended in SIGNOFF
+PASS, 29 checks passed with record among them. The ECO revision is not signed off (see Closed and open).
 
 Run r10 (commits up to this landing) rebuilt the block from synthesis with a fix for each of r07's
 misses: register names kept through synthesis, the grid of run r09, SRAM clocks tapped ahead of the
