@@ -253,3 +253,10 @@ with 13,630 flops.
 The release bars on the base, ``signoff run signoff/charadrius_loe.toml --release`` on the same
 database after the figures were recorded: SIGNOFF PASS, 29 checks passed (record among them, within 2%
 of ``runs/signoff.csv``).
+
+A trial of the ECO edits alone (unrouted, in a scratch copy of the project) tested one suspected cause of
+the functional failure: that the script reads the tapped base flops' QN outputs with the wrong polarity.
+With every base tap read as the register's value, ``signoff run --only gatesim,equiv`` failed the same
+three LOG_FIRST runs (media_wr_addr c000004 where 4000068 was expected) and the CTRL read-back as well
+(apb_prdata 00000801 for 00000803), and equiv found 1,937 registers that differ. The script's polarity
+stands as committed, and the cause is still open.

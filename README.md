@@ -167,8 +167,9 @@ Open:
   unbuffered `first` and on three APB ports that reach the ECO logic without a buffer, and function: gate simulation of the final netlist fails the three
   LOG_FIRST runs (base runs pass), and the rtl check finds 1,936 registers, all downstream of the window's
   grants, whose next state differs from the patched RTL, so the script's select edit is wrong where
-  LOG_FIRST is 1; a wrong polarity in its taps of base flops' QN outputs is suspected and not yet
-  examined. drc fails on 7 V7.AUX.1 markers near (188.5, 68.0) um in the rerouted block. Fixing timing needs sized and buffered ECO logic within the 31 cells left and
+  LOG_FIRST is 1. The cause is not found: a trial that read every tapped base flop's QN as the
+  register's value instead of its inverse (netlist edits only, unrouted, `--only gatesim,equiv`) broke
+  the CTRL read-back as well and still failed the same runs, so that polarity is not the fault. drc fails on 7 V7.AUX.1 markers near (188.5, 68.0) um in the rerouted block. Fixing timing needs sized and buffered ECO logic within the 31 cells left and
   another route of the block (2 h 09 min), so the ECO revision, its views and release 1.0 are open.
 - `make signoff` as one command from a clean checkout, for both revisions. Its parts have each run on
   r10 at the current scripts, from synthesis in an existing build folder; on this 47 GB machine a
