@@ -260,3 +260,12 @@ With every base tap read as the register's value, ``signoff run --only gatesim,e
 three LOG_FIRST runs (media_wr_addr c000004 where 4000068 was expected) and the CTRL read-back as well
 (apb_prdata 00000801 for 00000803), and equiv found 1,937 registers that differ. The script's polarity
 stands as committed, and the cause is still open.
+
+The likely cause lies in the base netlist. The ECO moves the loads of the kept net
+``u_window/candidate[i]`` to ``pick[i]``, but in the final netlist that net has only two or three loads
+(3 for candidate[0] and [5], 4 for candidate[17], counting its driver), while the RTL's grant logic reads
+every candidate bit in its own grant and in the other 31 entries' older-row masks. Logic synthesis
+keeps the net but computes the age select from the candidates' own inputs, so the moved loads mask only
+part of the select; with LOG_FIRST at 0, ``pick`` equals the candidate and every base run passes, as
+seen. An ECO within the 200-cell budget needs a cut that the select's logic really passes through; the
+select's whole cone, rebuilt from the ECO synthesis, is far larger.

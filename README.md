@@ -169,7 +169,13 @@ Open:
   grants, whose next state differs from the patched RTL, so the script's select edit is wrong where
   LOG_FIRST is 1. The cause is not found: a trial that read every tapped base flop's QN as the
   register's value instead of its inverse (netlist edits only, unrouted, `--only gatesim,equiv`) broke
-  the CTRL read-back as well and still failed the same runs, so that polarity is not the fault. drc fails on 7 V7.AUX.1 markers near (188.5, 68.0) um in the rerouted block. Fixing timing needs sized and buffered ECO logic within the 31 cells left and
+  the CTRL read-back as well and still failed the same runs, so that polarity is not the fault. The likely
+  cause is in the base netlist: the kept net `u_window/candidate[i]` has only two or three loads
+  (candidate[0], [5] and [17] in the final netlist), while the grant logic uses each candidate bit in
+  its own grant and in the 31 others' older-row masks. Logic synthesis recomputes the candidates inside
+  the age select instead of reading the kept net, so moving the kept net's loads to `pick` masks only a
+  part of the select. An ECO within 200 cells then needs a cut that the select's logic really passes
+  through, or the select's cone rebuilt, which is far larger. drc fails on 7 V7.AUX.1 markers near (188.5, 68.0) um in the rerouted block. Fixing timing needs sized and buffered ECO logic within the 31 cells left and
   another route of the block (2 h 09 min), so the ECO revision, its views and release 1.0 are open.
 - `make signoff` as one command from a clean checkout, for both revisions. Its parts have each run on
   r10 at the current scripts, from synthesis in an existing build folder; on this 47 GB machine a
