@@ -126,11 +126,21 @@ select-loop-broken: $(ECO_SPEF_SLOW)
 	! $(call select_loop_run,build/flow/select_loop_broken.sdc,build/flow/select_loop_broken.rpt)
 	grep FAIL build/flow/select_loop_broken.rpt
 
-base-signoff: eco_final trace trace-broken power-sources check-final clock-tree clock-tree-broken scan-shift scan-shift-broken xcheck xcheck-broken select-loop select-loop-broken
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/final -j $(THREADS)
+# Every own check runs whether or not one before it failed, then the sign-off run; the target fails at
+# the end, naming each check that failed, so that one miss does not hide the others.
+BASE_CHECKS = trace trace-broken power-sources check-final clock-tree clock-tree-broken scan-shift scan-shift-broken \
+	xcheck xcheck-broken select-loop select-loop-broken
+run_all = failed=""; for target in $(1); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done
+report_failed = if [ -n "$$failed" ]; then echo "$(1): failed:$$failed"; exit 1; fi; echo "$(1): every part passed"
+
+base-signoff: eco_final
+	@$(call run_all,$(BASE_CHECKS)); \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/final -j $(THREADS) || failed="$$failed signoff"; \
+	$(call report_failed,base-signoff)
 
 # both revisions to GDS, their own checks and their sign-off, then the hand-off views of each
-signoff: base-signoff eco-signoff views eco-views
+signoff:
+	@$(call run_all,base-signoff eco-signoff views eco-views); $(call report_failed,signoff)
 
 # the release bars on both revisions, once both are signed off: nothing may be open
 .PHONY: release
@@ -182,9 +192,12 @@ eco-synth: eco-source
 
 # the ECO revision: its script on the base routed database, the scan shift through every chain of its
 # netlist, and its own sign-off
-eco-signoff: eco_revision eco-synth eco-trace eco-trace-broken eco-bench-broken
-	python3 scripts/scan_shift.py build/eco/flow/final.v --out build/eco/scan_shift
-	signoff run $(ECO_CONFIG) --out build/signoff/eco -j $(THREADS)
+ECO_CHECKS = eco-synth eco-trace eco-trace-broken eco-bench-broken
+eco-signoff: eco_revision
+	@$(call run_all,$(ECO_CHECKS)); \
+	python3 scripts/scan_shift.py build/eco/flow/final.v --out build/eco/scan_shift || failed="$$failed scan-shift"; \
+	signoff run $(ECO_CONFIG) --out build/signoff/eco -j $(THREADS) || failed="$$failed signoff"; \
+	$(call report_failed,eco-signoff)
 
 # hold buffers by cause on the final database
 .PHONY: hold-buffers

@@ -47,6 +47,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # base netlist by name
+puts "[clock format [clock seconds] -format %T] base netlist by name"
 # The database escapes the brackets of hierarchical names, so the lookups go through names with the
 # escapes taken out. A register is found by its name in the RTL, the part before the mapped cell's suffix.
 set registers [dict create]
@@ -89,6 +90,25 @@ proc port_net {name} {
   return $net
 }
 
+# An input port that the base buffers is tapped behind its buffer, so that the port keeps a single
+# load (sign-off's port buffering rule); an unread port is connected directly, as its single load.
+proc buffered_input {name} {
+  set net [port_net $name]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {![llength $loads]} {
+    return $net
+  }
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    return [output_of [[lindex $loads 0] getInst]]
+  }
+  error "input port $name has [llength $loads] loads and no single buffer"
+}
+
 # new cells
 # Each cell is placed on the cell that it sits beside in the logic, and legalized with the rest.
 set added {}
@@ -102,7 +122,11 @@ proc add_cell {master name near pins} {
     if {$net eq "new"} {
       set net [odb::dbNet_create $block "${name}_[string tolower $pin]"]
     }
-    [$inst findITerm $pin] connect $net
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "$master has no pin $pin"
+    }
+    $iterm connect $net
     dict set ::touched [$net getName] $net
   }
   lappend ::added $inst
@@ -114,17 +138,18 @@ proc output_of {inst} {
 }
 
 # control bit and its synchronizer
+puts "[clock format [clock seconds] -format %T] control bit and its synchronizer"
 set ctrl_enable [register u_apb_regs.ctrl_enable]
 set pready [port_net apb_pready]
 set write_ctrl [add_cell AND5x1_ASAP7_75t_L eco_ctrl_write $ctrl_enable [list \
-  A [port_net apb_psel] B [port_net apb_penable] C [port_net apb_pwrite] \
+  A [buffered_input apb_psel] B [buffered_input apb_penable] C [buffered_input apb_pwrite] \
   D [named_net u_apb_regs.ctrl_select] E $pready Y new]]
 set write_ctrl_n [add_cell INVx1_ASAP7_75t_L eco_ctrl_write_n $ctrl_enable [list A [output_of $write_ctrl] Y new]]
 set log_first_apb [add_cell SDFHx1_ASAP7_75t_L {u_apb_regs.ctrl_log_first$_SDFFE_PN0P_} $ctrl_enable [list \
   CLK [[$ctrl_enable findITerm CLK] getNet] SE [[$ctrl_enable findITerm SE] getNet] QN new]]
 set log_first_value [add_cell INVx1_ASAP7_75t_L eco_ctrl_value $ctrl_enable [list A [inverted_output $log_first_apb] Y new]]
 set ctrl_next [add_cell AO22x1_ASAP7_75t_L eco_ctrl_next $ctrl_enable [list \
-  A1 [output_of $write_ctrl] A2 [port_net {apb_pwdata[1]}] B1 [output_of $write_ctrl_n] B2 [output_of $log_first_value] Y new]]
+  A1 [output_of $write_ctrl] A2 [buffered_input {apb_pwdata[1]}] B1 [output_of $write_ctrl_n] B2 [output_of $log_first_value] Y new]]
 set ctrl_reset [add_cell AND2x2_ASAP7_75t_L eco_ctrl_reset $ctrl_enable [list \
   A [named_net rst_apb_n] B [output_of $ctrl_next] Y new]]
 [$log_first_apb findITerm D] connect [output_of $ctrl_reset]
@@ -142,45 +167,408 @@ set read_merge [add_cell OR2x2_ASAP7_75t_L eco_ctrl_read_merge $read_data [list 
 dict set touched [$read_next getName] $read_next
 
 # select
-# An entry counts toward first when it is valid, holds a log line, is not kept out and has been eligible
-# before (elig_count not 0). The keep-out comes from the intake's registered keep-out row.
+puts "[clock format [clock seconds] -format %T] select"
+# The base netlist has no single net for an entry's candidate: synthesis folds the ready reduction, the
+# keep-out and the drain-full term into the age select, and the kept candidate nets carry only 2 to 3 of
+# its loads. The cut is therefore made inside the ready reduction. For entry i, the nets whose whole
+# support is the entry's dependency row (row_q) are traced from the row flops; a net of that kind with
+# at least two row bits, every load of which leaves the row-only logic, is one AND factor of ready[i]
+# when it is 1 exactly when none of its row bits is set. Masking it with keep[i] then gives
+# ready[i] & keep[i] wherever ready[i] is used, provided that no other such net shares its row bits.
+# The script checks those conditions and stops where they fail; the equivalence proof of the ECO
+# netlist against the changed RTL is the check of the whole.
+proc simple_value {master values} {
+  # values: dict of input pin -> 0/1; the function of the kit's simple and AND-OR cells
+  set family [regsub {x[0-9p]+(f)?_ASAP7.*$} $master {}]
+  set pins [lsort [dict keys $values]]
+  set all {}
+  foreach pin $pins {
+    lappend all [dict get $values $pin]
+  }
+  switch -regexp -- $family {
+    {^(BUF|HB[0-9]+)$} { return [lindex $all 0] }
+    {^INV$} { return [expr {![lindex $all 0]}] }
+    {^AND[0-9]$} { return [expr {[lsearch $all 0] < 0}] }
+    {^NAND[0-9]$} { return [expr {[lsearch $all 0] >= 0}] }
+    {^OR[0-9]$} { return [expr {[lsearch $all 1] >= 0}] }
+    {^NOR[0-9]$} { return [expr {[lsearch $all 1] < 0}] }
+    {^(AO|AOI|OA|OAI)[0-9]+$} {
+      set groups [dict create]
+      foreach pin $pins {
+        dict lappend groups [string index $pin 0] [dict get $values $pin]
+      }
+      set terms {}
+      foreach {letter bits} $groups {
+        if {[string match AO* $family]} {
+          lappend terms [expr {[lsearch $bits 0] < 0}]
+        } else {
+          lappend terms [expr {[lsearch $bits 1] >= 0}]
+        }
+      }
+      if {[string match AO* $family]} {
+        set y [expr {[lsearch $terms 1] >= 0}]
+      } else {
+        set y [expr {[lsearch $terms 0] < 0}]
+      }
+      if {[string match *I $family]} {
+        set y [expr {!$y}]
+      }
+      return $y
+    }
+  }
+  error "no function known for $master"
+}
+
+proc comb_inst {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {![string match SDFH* $master] && ![string match DFF* $master] && ![string match ICG* $master] \
+    && ![[$inst getMaster] isBlock]}]
+}
+
+proc input_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  return $nets
+}
+
+# value of a row-only net for row flops whose QN is 0 (bit set) in $set_bits, the others 1
+proc row_value {net set_bits} {
+  upvar #0 row_qn_bit qn_bit row_driver driver
+  set name [$net getName]
+  if {[dict exists $qn_bit $name]} {
+    return [expr {[lsearch $set_bits [dict get $qn_bit $name]] < 0}]
+  }
+  set inst [dict get $driver $name]
+  set values [dict create]
+  foreach {pin input} [input_nets $inst] {
+    dict set values $pin [row_value $input $set_bits]
+  }
+  return [simple_value [[$inst getMaster] getName] $values]
+}
+
+# the flops that a net reaches through combinational cells, up to a bound
+proc reached_flops {net bound} {
+  set seen [dict create]
+  set flops [dict create]
+  set queue [list $net]
+  while {[llength $queue] && [dict size $seen] < $bound} {
+    set queue [lassign $queue n]
+    foreach iterm [$n getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![comb_inst $inst]} {
+        dict set flops [$inst getName] 1
+        continue
+      }
+      if {[dict exists $seen [$inst getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      set out [$inst getFirstOutput]
+      if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+        lappend queue [$out getNet]
+      }
+    }
+  }
+  if {[llength $queue]} {
+    return {}
+  }
+  return [dict keys $flops]
+}
+
+# latest time at which a signal may reach a cell pin at SS: arrival plus slack
+proc pin_required {iterm} {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+  return [expr {$arrival + [get_property $pin slack_max]}]
+}
+
 set entries 32
-set kind_n {}
-set wait_n {}
-set candidates {}
+set cut_report {}
+set ready_factor {}
+for {set i 0} {$i < $entries} {incr i} {
+  # row flops of entry i and their QN nets
+  set row_qn_bit [dict create]
+  set row_flops [dict create]
+  foreach key [dict keys $registers "u_window/g_entry\\\[$i\\\].row_q\\\[*\\\]"] {
+    set flop [register $key]
+    regexp {row_q\[([0-9]+)\]$} $key -> bit
+    dict set row_qn_bit [[inverted_output $flop] getName] $bit
+    dict set row_flops [$flop getName] $bit
+  }
+  if {[dict size $row_qn_bit] != $entries - 1} {
+    error "entry $i has [dict size $row_qn_bit] row flops where [expr {$entries - 1}] were expected"
+  }
+  # row-only nets: driven by a combinational cell whose inputs are all row-only
+  set row_driver [dict create]
+  set support [dict create]
+  foreach {name bit} $row_qn_bit {
+    dict set support $name [list $bit]
+  }
+  set frontier [list {*}[dict keys $row_qn_bit]]
+  while {[llength $frontier]} {
+    set next {}
+    foreach name $frontier {
+      foreach iterm [[$block findNet $name] getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {![comb_inst $inst]} {
+          continue
+        }
+        set out [[$inst getFirstOutput] getNet]
+        if {[dict exists $support [$out getName]]} {
+          continue
+        }
+        set bits {}
+        set pure 1
+        foreach {pin input} [input_nets $inst] {
+          if {![dict exists $support [$input getName]]} {
+            set pure 0
+            break
+          }
+          lappend bits {*}[dict get $support [$input getName]]
+        }
+        if {$pure} {
+          dict set support [$out getName] [lsort -integer -unique $bits]
+          dict set row_driver [$out getName] $inst
+          lappend next [$out getName]
+        }
+      }
+    }
+    set frontier $next
+  }
+  # edges out of the row-only logic; an edge of a single row bit whose cell reaches only row flops of
+  # this entry is the flop's next-state logic and stays as it is
+  set edges {}
+  foreach name [dict keys $support] {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![comb_inst $inst]} {
+        continue
+      }
+      set out [[$inst getFirstOutput] getNet]
+      if {[dict exists $support [$out getName]]} {
+        continue
+      }
+      if {[llength [dict get $support $name]] == 1} {
+        set flops [reached_flops $out 64]
+        set own [llength $flops]
+        foreach flop $flops {
+          if {![dict exists $row_flops $flop]} {
+            set own 0
+          }
+        }
+        if {$own} {
+          continue
+        }
+      }
+      lappend edges [list $name $inst]
+    }
+  }
+  # The row support is carried forward from the edges until a net depends on every row bit: such a net
+  # ends one copy of the ready reduction (synthesis may build more than one). Edges that end in the
+  # same complete nets belong to one copy.
+  set rowsup [dict create]
+  set queue {}
+  foreach edge $edges {
+    lassign $edge name inst
+    set out [[$inst getFirstOutput] getNet]
+    dict set rowsup [$out getName] [lsort -integer -unique [concat \
+      [expr {[dict exists $rowsup [$out getName]] ? [dict get $rowsup [$out getName]] : {}}] [dict get $support $name]]]
+    lappend queue $out
+  }
+  set visits 0
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[incr visits] > 20000} {
+      error "entry $i: the ready reduction does not close within 20000 steps"
+    }
+    set bits [dict get $rowsup [$net getName]]
+    if {[llength $bits] == $entries - 1} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![comb_inst $inst]} {
+        continue
+      }
+      set out [[$inst getFirstOutput] getNet]
+      set old [expr {[dict exists $rowsup [$out getName]] ? [dict get $rowsup [$out getName]] : {}}]
+      set new [lsort -integer -unique [concat $old $bits]]
+      if {[llength $new] > [llength $old]} {
+        dict set rowsup [$out getName] $new
+        lappend queue $out
+      }
+    }
+  }
+  proc complete_ends {net bits_of entries} {
+    set ends [dict create]
+    set seen [dict create]
+    set queue [list $net]
+    while {[llength $queue]} {
+      set queue [lassign $queue n]
+      if {[dict exists $seen [$n getName]]} {
+        continue
+      }
+      dict set seen [$n getName] 1
+      if {[llength [dict get $bits_of [$n getName]]] == $entries - 1} {
+        dict set ends [$n getName] 1
+        continue
+      }
+      foreach iterm [$n getITerms] {
+        if {[$iterm isInputSignal] && [comb_inst [$iterm getInst]]} {
+          set out [[[$iterm getInst] getFirstOutput] getNet]
+          if {[dict exists $bits_of [$out getName]]} {
+            lappend queue $out
+          }
+        }
+      }
+    }
+    return [dict keys $ends]
+  }
+  # Every net that depends on every row bit is a use of ready[i]; each must take a masked factor. The
+  # candidates are AND factors (1 with no row bit set, 0 with any one of their bits set) of at least two
+  # row bits whose every load is an edge out of the row-only logic. They are chosen greedily, most uses
+  # first and, among equals, the one whose loads are required latest, so that keep[i] joins the loop as
+  # late as it can.
+  set ends_of [dict create]
+  set all_ends [dict create]
+  foreach edge $edges {
+    lassign $edge name inst
+    set ends [complete_ends [[$inst getFirstOutput] getNet] $rowsup $entries]
+    if {![llength $ends]} {
+      error "entry $i: the edge from $name through [$inst getName] reaches no net that depends on every row bit"
+    }
+    foreach end $ends {
+      dict set all_ends $end 1
+      dict set ends_of $name $end 1
+    }
+  }
+  set candidates [dict create]
+  foreach name [dict keys $ends_of] {
+    set net [$block findNet $name]
+    set bits [dict get $support $name]
+    if {[llength $bits] < 2} {
+      continue
+    }
+    set inside 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [dict exists $support [[[[$iterm getInst] getFirstOutput] getNet] getName]]} {
+        set inside 1
+      }
+    }
+    if {$inside || [row_value $net {}] != 1} {
+      continue
+    }
+    set and_like 1
+    foreach bit $bits {
+      if {[row_value $net [list $bit]] != 0} {
+        set and_like 0
+        break
+      }
+    }
+    if {!$and_like} {
+      continue
+    }
+    set required {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set r [pin_required $iterm]
+        if {$required eq "" || $r < $required} {
+          set required $r
+        }
+      }
+    }
+    dict set candidates $name [list $required [dict keys [dict get $ends_of $name]]]
+  }
+  set uncovered [dict keys $all_ends]
+  set factors_of_entry {}
+  while {[llength $uncovered]} {
+    set best {}
+    set best_key {}
+    dict for {name value} $candidates {
+      lassign $value required ends
+      set count 0
+      foreach end $ends {
+        if {[lsearch -exact $uncovered $end] >= 0} {
+          incr count
+        }
+      }
+      if {!$count} {
+        continue
+      }
+      if {$best eq "" || $count > [lindex $best_key 0] || ($count == [lindex $best_key 0] && $required > [lindex $best_key 1])} {
+        set best $name
+        set best_key [list $count $required]
+      }
+    }
+    if {$best eq ""} {
+      error "entry $i: [llength $uncovered] uses of ready take no AND factor that could be masked"
+    }
+    set ends [lindex [dict get $candidates $best] 1]
+    set uncovered [lmap end $uncovered {expr {[lsearch -exact $ends $end] >= 0 ? [continue] : $end}}]
+    lappend factors_of_entry [$block findNet $best]
+    lappend cut_report [format "entry %d: %s, %d row bits, %d uses of ready, loads required at %.1f ps" $i $best \
+      [llength [dict get $support $best]] [lindex $best_key 0] [lindex $best_key 1]]
+  }
+  set copies [dict create count [llength [dict keys $all_ends]]]
+  lappend ready_factor $factors_of_entry
+  puts "[clock format [clock seconds] -format %T] entry $i: [dict get $copies count] uses of ready, [llength $factors_of_entry] factors masked"
+}
+
+# per-entry terms of first
+puts "[clock format [clock seconds] -format %T] per-entry terms of first"
+# An entry counts toward first when it is valid, holds a log line, is not kept out and has been eligible
+# before (elig_count not 0). The keep-out comes from the intake's registered keep-out row. Every flop has
+# only QN, so the terms start from inverted values: count not 0 is a NAND of the inverted count bits, and
+# valid and log line a NOR of the inverted valid and kind bits.
+proc positive_output {inst} {
+  # an inverter of the flop's QN that the base already has, else a new one beside the flop
+  set qn [inverted_output $inst]
+  foreach iterm [$qn getITerms] {
+    if {[$iterm isInputSignal] && [string match INV* [[[$iterm getInst] getMaster] getName]]} {
+      return [output_of [$iterm getInst]]
+    }
+  }
+  return [output_of [add_cell INVx1_ASAP7_75t_L "eco_value_[llength $::added]" $inst [list A $qn Y new]]]
+}
+
 set entry_sites {}
-set counted {}
+set live {}
+set nonzero {}
+set kind_value {}
+set waited_value {}
 for {set i 0} {$i < $entries} {incr i} {
   set valid [register "u_window/entry_valid\[$i\]"]
-  lappend kind_n [inverted_output [register "u_window/g_entry\[$i\].kind_q\[0\]"]]
-  lappend wait_n [inverted_output [register "u_window/waited\[$i\]\[5\]"]]
-  lappend candidates [named_net "u_window/candidate\[$i\]"]
+  set kind [register "u_window/g_entry\[$i\].kind_q\[0\]"]
   lappend entry_sites $valid
   set count_zero [list]
   for {set bit 0} {$bit < 3} {incr bit} {
     lappend count_zero [inverted_output [register "u_window/eligible_count\[$i\]\[$bit\]"]]
   }
-  set idle [add_cell AO31x2_ASAP7_75t_L eco_idle_$i $valid [list \
-    A1 [lindex $count_zero 0] A2 [lindex $count_zero 1] A3 [lindex $count_zero 2] B [inverted_output $valid] Y new]]
-  lappend counted [add_cell NOR2x1_ASAP7_75t_L eco_log_ready_$i $valid [list A [output_of $idle] B [lindex $kind_n $i] Y new]]
+  lappend nonzero [output_of [add_cell NAND3x1_ASAP7_75t_L eco_counted_$i $valid [list \
+    A [lindex $count_zero 0] B [lindex $count_zero 1] C [lindex $count_zero 2] Y new]]]
+  lappend live [output_of [add_cell NOR2x1_ASAP7_75t_L eco_live_$i $valid [list \
+    A [inverted_output $valid] B [inverted_output $kind] Y new]]]
   set keepout_n($i) [inverted_output [register "u_intake/keepout_row\[$i\]"]]
+  lappend kind_value [positive_output $kind]
+  lappend waited_value [positive_output [register "u_window/waited\[$i\]\[5\]"]]
 }
-
-# some counted log entry, as an OR over pairs of entries
-set pairs {}
-for {set i 0} {$i < $entries} {incr i 2} {
-  set j [expr {$i + 1}]
-  lappend pairs [add_cell AO22x1_ASAP7_75t_L eco_counted_$i [lindex $entry_sites $i] [list \
-    A1 [output_of [lindex $counted $i]] A2 $keepout_n($i) B1 [output_of [lindex $counted $j]] B2 $keepout_n($j) Y new]]
-}
-set quads {}
-for {set k 0} {$k < [llength $pairs]} {incr k 4} {
-  set group [lrange $pairs $k [expr {$k + 3}]]
-  lappend quads [add_cell OR4x1_ASAP7_75t_L eco_counted_group_$k [lindex $group 0] [list \
-    A [output_of [lindex $group 0]] B [output_of [lindex $group 1]] C [output_of [lindex $group 2]] D [output_of [lindex $group 3]] Y new]]
-}
-set any [add_cell OR4x1_ASAP7_75t_L eco_counted_any [lindex $quads 0] [list \
-  A [output_of [lindex $quads 0]] B [output_of [lindex $quads 1]] C [output_of [lindex $quads 2]] D [output_of [lindex $quads 3]] Y new]]
 
 # synchronizer into the core, on a free-running leaf beside the select
 proc gate_of {net} {
@@ -248,28 +636,92 @@ set stage2_next [add_cell AND2x2_ASAP7_75t_L eco_sync_next_2 $neighbour [list A 
 set stage2 [add_cell SDFHx1_ASAP7_75t_L {u_apb_regs.u_log_first_sync.q$_SDFF_PN0_} $neighbour [list \
   CLK $core_clock SE $core_scan_enable D [output_of $stage2_next] QN new]]
 
-set log_first [add_cell INVx1_ASAP7_75t_L eco_log_first $any [list A [inverted_output $stage2] Y new]]
-set first [add_cell AND2x2_ASAP7_75t_L eco_first $any [list A [output_of $log_first] B [output_of $any] Y new]]
 
-# pick: a candidate stays in the age select and the drain push unless first masks it
+set log_first [add_cell INVx2_ASAP7_75t_L eco_log_first $stage2 [list A [inverted_output $stage2] Y new]]
+
+# entries in order of place, so that each gate of the OR tree joins neighbours
+set order {}
 for {set i 0} {$i < $entries} {incr i} {
-  set candidate [lindex $candidates $i]
-  set loads {}
-  foreach iterm [$candidate getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
+  set site [[[lindex $ready_factor $i 0] getFirstOutput] getInst]
+  lassign [$site getLocation] x y
+  lappend order [list $i $x $y]
+}
+set rows [lsort -real -index 2 $order]
+set order {}
+for {set k 0} {$k < $entries} {incr k 8} {
+  set band [lsort -real -index 1 [lrange $rows $k [expr {$k + 7}]]]
+  if {($k / 8) % 2} {
+    set band [lreverse $band]
   }
-  set keep [add_cell NAND3x1_ASAP7_75t_L eco_keep_$i [lindex $entry_sites $i] [list \
-    A [lindex $kind_n $i] B [lindex $wait_n $i] C [output_of $first] Y new]]
-  set pick [add_cell AND2x2_ASAP7_75t_L eco_pick_$i [lindex $entry_sites $i] [list A $candidate B [output_of $keep] Y new]]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect [output_of $pick]
+  foreach item $band {
+    lappend order [lindex $item 0]
   }
 }
 
+# some waiting log entry: pairs, then NOR3 and NAND3 levels, then first_n = !(any & log_first) in eight
+# copies, each beside the four entries that it drives
+set pairs {}
+for {set k 0} {$k < $entries} {incr k 2} {
+  set i [lindex $order $k]
+  set j [lindex $order [expr {$k + 1}]]
+  lappend pairs [add_cell AO33x2_ASAP7_75t_L eco_waiting_$i [lindex $entry_sites $i] [list \
+    A1 [lindex $nonzero $i] A2 $keepout_n($i) A3 [lindex $live $i] \
+    B1 [lindex $nonzero $j] B2 $keepout_n($j) B3 [lindex $live $j] Y new]]
+}
+set groups {{0 1 2} {3 4 5} {6 7 8} {9 10 11} {12 13} {14 15}}
+set none {}
+foreach group $groups {
+  set pins {}
+  foreach letter {A B C} k $group {
+    if {$k ne ""} {
+      lappend pins $letter [output_of [lindex $pairs $k]]
+    }
+  }
+  set master [expr {[llength $group] == 3 ? "NOR3x1_ASAP7_75t_L" : "NOR2x1_ASAP7_75t_L"}]
+  lappend none [add_cell $master eco_waiting_none_[lindex $group 0] [lindex $pairs [lindex $group 0]] [list {*}$pins Y new]]
+}
+set any {}
+foreach half {{0 1 2} {3 4 5}} {
+  lappend any [add_cell NAND3x2_ASAP7_75t_L eco_waiting_any_[lindex $half 0] [lindex $none [lindex $half 1]] [list \
+    A [output_of [lindex $none [lindex $half 0]]] B [output_of [lindex $none [lindex $half 1]]] \
+    C [output_of [lindex $none [lindex $half 2]]] Y new]]
+}
+set first_n {}
+for {set k 0} {$k < $entries} {incr k 4} {
+  set copy [add_cell OAI21x1_ASAP7_75t_L eco_first_n_$k [[[lindex $ready_factor [lindex $order $k] 0] getFirstOutput] getInst] [list \
+    A1 [output_of [lindex $any 0]] A2 [output_of [lindex $any 1]] B [output_of $log_first] Y new]]
+  foreach i [lrange $order $k [expr {$k + 3}]] {
+    set first_of($i) [output_of $copy]
+  }
+}
+
+# mask: factor' = factor & (first_n | log line | waited[5]), so that ready[i] & keep[i] reaches every
+# use of ready[i]: the age select, the drain push and the column clear
+for {set i 0} {$i < $entries} {incr i} {
+  set copy 0
+  foreach factor [lindex $ready_factor $i] {
+    set loads {}
+    foreach iterm [$factor getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set masked [add_cell OA31x2_ASAP7_75t_L eco_keep_${i}_$copy [[$factor getFirstOutput] getInst] [list \
+      A1 $first_of($i) A2 [lindex $kind_value $i] A3 [lindex $waited_value $i] B1 $factor Y new]]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect [output_of $masked]
+    }
+    dict set touched [$factor getName] $factor
+    incr copy
+  }
+}
+foreach line $cut_report {
+  puts $report $line
+}
+
 # scan
+puts "[clock format [clock seconds] -format %T] scan"
 # The control bit joins the pclk chain after the enable flop, and the two stages join a core chain after
 # the neighbour flop, in that order, so the first stage never ends a chain.
 proc splice {after new_flops} {
@@ -303,6 +755,7 @@ foreach net [list $core_clock [[$ctrl_enable findITerm CLK] getNet] $core_scan_e
 }
 
 # repair of the new nets
+puts "[clock format [clock seconds] -format %T] repair of the new nets"
 global_connect
 repair_design -slew_margin 10
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
