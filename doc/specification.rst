@@ -1353,75 +1353,81 @@ every cycle that has an entry in ``pick``.
 Timing
 ------
 
-``first`` depends on no dependency flop and no grant, so the loop from the
-dependency flops back to them gains only the mask gate. It runs through the
-row reduction (three levels), the candidate gate, the mask gate, the age
-select (four levels), the grant gate and the column clear (two levels), 12
-levels against 11 in the base revision.
-
-The longest paths through the select start at other registers. ``cand`` is
-ready after five levels, because eligibility takes four (the wait compare
-with ``FLUSH_DELAY``) ahead of the candidate gate. ``keepout[i]`` comes
-straight from the keep-out row that the intake registers as a store enters S2
-(`Coalescing and holds`_), and ``first`` adds the keep-out gate, three levels
-of OR and one of buffers to it and to elig_count, valid and kind, so it
-reaches the mask gate after six levels from registers. The path through
-``first`` back to the dependency flops is therefore 14 levels, against 12 for
-the longest select path of the base revision, which runs through
-eligibility.
-``first`` also gathers across the window region and fans out across it
-again, two crossings that the base path does not make.
-
-The 150 ps reserve of the period budget was set for one added level, so it
-is not known to cover these paths. The ECO stage reports the slack of the
-select paths at SS on the patched database, and a negative slack fails the
-ECO.
+``first`` depends on no dependency flop and no grant, but it gathers the
+counted log term of all 32 entries across the window region and fans out
+across it again. Its inputs are flop outputs of the base netlist, several of
+them already heavily loaded: on the rebuilt global route of r10 the
+``entry_valid`` and ``elig_count`` flops give their QN 150 ps after their
+clock. The path through ``first`` to the mask takes the counted term, three
+levels of the OR, the gate that adds ``LOG_FIRST`` and the mask, and the
+select's own paths from the mask onward run through the age select, the drain
+push and the column clear. The ready reduction, which the mask parallels,
+takes three levels from the dependency flops. The path through ``first`` is
+therefore longer than the loop that it joins, and the 150 ps reserve of the
+period budget, set for one added level, does not cover it. The ECO stage
+reports the slack of the paths through the masks at SS on the patched
+database (`Cells`_), and sign-off judges the routed ECO revision.
 
 Cells
 -----
 
-.. list-table:: ECO cells at ``WINDOW_DEPTH`` = 32
+The base netlist has no net for an entry's candidate that the whole select
+uses: synthesis folds the ready reduction, the keep-out and the drain-full
+term into the age select, and the nets ``candidate[i]`` that the base keeps
+carry only two or three of its loads. Masking them changed only part of the
+select (the ECO revision of r10 failed equivalence and three bench runs).
+The ECO script therefore finds the cut in the routed netlist. For each entry
+it traces the logic whose only inputs are the entry's dependency flops, the
+row reduction, from the flops forward, and carries the row support onward
+until a net depends on every dependency bit of the entry. Each such net is a
+use of ``ready[i]``: the entry's candidate as one gate of the age select or
+drain push sees it. Synthesis builds one to three uses an entry, and 59 in
+all on r10's netlist. The script simulates each use's cone with every
+dependency bit set and the other inputs at random, finds the value that the
+use holds while the entry is not ready, and stops if a use takes both. The
+mask then forces the use to that value while ``keep[i]`` is 0:
+
+- a use that is 1 while not ready becomes ``use | (first & ~kind[i][0] &
+  ~waited[i][5])`` (AO31),
+- a use that is 0 while not ready becomes ``use & (~first | kind[i][0] |
+  waited[i][5])`` (OA31).
+
+Wherever the select uses ``ready[i]`` it then uses ``ready[i] & keep[i]``,
+which is ``pick[i]`` in the place of ``cand[i]``. The equivalence proof of
+the ECO netlist against the changed RTL is the check of the whole.
+
+.. list-table:: ECO cells at ``WINDOW_DEPTH`` = 32, as the script builds them on r10
    :header-rows: 1
    :widths: 76 24
 
    * - Part
      - Cells
-   * - counted log term, one for each entry (OAI311 of the three elig_count
-       bits, valid and kind bit 0)
-     - 32
-   * - keep-out gate, one for each entry (NOR2)
-     - 32
-   * - 32-input OR with ``LOG_FIRST`` (eight NOR4, two NAND4, one OAI21)
-     - 11
-   * - buffers on the fanout of ``first``
-     - 4
-   * - mask gate, one for each entry (OA31 of kind bit 0, wait bit 5 and the
-       inverted ``first``, with ``cand``)
-     - 32
-   * - ``CTRL`` bit write, read and reset, synchronizer resets
-     - 5
+   * - counted log term, two for each entry (NAND3 of the inverted
+       elig_count bits, NOR2 of the inverted valid and kind bits)
+     - 64
+   * - OR of the counted terms with the keep-out (ten AO333 and one AO33,
+       three NOR3 and one NOR2, two NAND2)
+     - 17
+   * - ``first`` with ``LOG_FIRST`` (OA21) and ``~first`` (OAI21), each
+       with a buffer for every eight masks or fewer
+     - 10
+   * - masks, one for each use of ``ready[i]``
+     - 59
+   * - inverters for ``kind[i][0]`` and ``waited[i][5]`` where the base has
+       none on the flop's QN
+     - a few
+   * - ``CTRL`` bit write, read and reset, synchronizer resets and the
+       ``LOG_FIRST`` inverter
+     - 9
    * - ``LOG_FIRST`` flop and two synchronizer stages
      - 3
-   * - total
-     - 119
 
-The ECO adds 116 gates and exactly three flops. Each mask gate takes the
-``cand`` net of its entry and drives the loads that ``cand`` drove, which are
-the age select of the 31 other rows, its own grant gate and the drain push,
-33 in all. The script finds its nets by name, so synthesis keeps these nets:
-
-- ``candidate[i]`` and ``keepout[i]`` in ``u_window``,
-- ``ctrl_select`` and ``start`` in ``u_apb_regs``,
-- the core and APB synchronized resets.
-
-The other inputs of the ECO cells are flop outputs.
-
-The limit of 200 cells is a budget on the cells that the ECO adds, moves or
-resizes, as the ECO script counts them on the patched database. Beyond the
-119 added cells it must hold the cells that legalization displaces, the
-drivers resized for the new loads, and the hold buffers on the new scan hops
-and the synchronizer path, which leaves 81 cells for them. These are not
-known before the script runs, and an ECO whose count exceeds 200 fails.
+The script counts the cells that it adds, moves or resizes on the patched
+database and fails above 200. The base nets are held while the new nets are
+repaired for slew, and the hold repair on the new scan hops and the
+synchronizer path adds buffers only. The script finds the control and reset
+nets by name: ``ctrl_select`` and ``start`` in ``u_apb_regs`` and the core and
+APB synchronized resets; every other input of the ECO cells is a flop output.
 
 
 Model checking

@@ -40,6 +40,10 @@ foreach net [$block getNets] {
   }
 }
 
+set base_nets [dict create]
+foreach net [$block getNets] {
+  dict set base_nets [$net getName] 1
+}
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -116,7 +120,11 @@ set touched [dict create]
 proc add_cell {master name near pins} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  $inst setLocation {*}[$near getLocation]
+  if {[llength $near] == 2} {
+    $inst setLocation {*}$near
+  } else {
+    $inst setLocation {*}[$near getLocation]
+  }
   $inst setPlacementStatus PLACED
   foreach {pin net} $pins {
     if {$net eq "new"} {
@@ -289,9 +297,33 @@ proc pin_required {iterm} {
   return [expr {$arrival + [get_property $pin slack_max]}]
 }
 
+# value of a net in the cone of a use of ready[i] with every row bit set (ready[i] = 0) and the other
+# inputs at random; ::use_memo holds the trial's values
+proc use_value {net} {
+  upvar #0 use_memo memo support support rowsup rowsup all_bits all_bits
+  set name [$net getName]
+  if {[dict exists $memo $name]} {
+    return [dict get $memo $name]
+  }
+  if {[dict exists $support $name]} {
+    set value [row_value $net $all_bits]
+  } elseif {[dict exists $rowsup $name]} {
+    set inst [[$net getFirstOutput] getInst]
+    set values [dict create]
+    foreach {pin input} [input_nets $inst] {
+      dict set values $pin [use_value $input]
+    }
+    set value [simple_value [[$inst getMaster] getName] $values]
+  } else {
+    set value [expr {int(rand() * 2)}]
+  }
+  dict set memo $name $value
+  return $value
+}
+
 set entries 32
 set cut_report {}
-set ready_factor {}
+set ready_uses {}
 for {set i 0} {$i < $entries} {incr i} {
   # row flops of entry i and their QN nets
   set row_qn_bit [dict create]
@@ -441,12 +473,11 @@ for {set i 0} {$i < $entries} {incr i} {
     }
     return [dict keys $ends]
   }
-  # Every net that depends on every row bit is a use of ready[i]; each must take a masked factor. The
-  # candidates are AND factors (1 with no row bit set, 0 with any one of their bits set) of at least two
-  # row bits whose every load is an edge out of the row-only logic. They are chosen greedily, most uses
-  # first and, among equals, the one whose loads are required latest, so that keep[i] joins the loop as
-  # late as it can.
-  set ends_of [dict create]
+  # Every net that depends on every row bit is a use of ready[i], and the mask joins there, as late in
+  # the loop as the base netlist allows. A use must hold one value whenever ready[i] is 0 (every row
+  # bit set), whatever its other inputs: that value is found by simulating its cone with the other
+  # inputs at random, and a use that takes both values stops the script. The mask then forces the use
+  # to that value while keep[i] is 0.
   set all_ends [dict create]
   foreach edge $edges {
     lassign $edge name inst
@@ -456,34 +487,20 @@ for {set i 0} {$i < $entries} {incr i} {
     }
     foreach end $ends {
       dict set all_ends $end 1
-      dict set ends_of $name $end 1
     }
   }
-  set candidates [dict create]
-  foreach name [dict keys $ends_of] {
-    set net [$block findNet $name]
-    set bits [dict get $support $name]
-    if {[llength $bits] < 2} {
-      continue
+  set all_bits [dict values $row_qn_bit]
+  set uses_of_entry {}
+  foreach end [dict keys $all_ends] {
+    set net [$block findNet $end]
+    set values {}
+    for {set trial 0} {$trial < 32} {incr trial} {
+      set use_memo [dict create]
+      lappend values [use_value $net]
     }
-    set inside 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [dict exists $support [[[[$iterm getInst] getFirstOutput] getNet] getName]]} {
-        set inside 1
-      }
-    }
-    if {$inside || [row_value $net {}] != 1} {
-      continue
-    }
-    set and_like 1
-    foreach bit $bits {
-      if {[row_value $net [list $bit]] != 0} {
-        set and_like 0
-        break
-      }
-    }
-    if {!$and_like} {
-      continue
+    set values [lsort -unique $values]
+    if {[llength $values] != 1} {
+      error "entry $i: use $end of ready takes both values with every row bit set"
     }
     set required {}
     foreach iterm [$net getITerms] {
@@ -494,44 +511,26 @@ for {set i 0} {$i < $entries} {incr i} {
         }
       }
     }
-    dict set candidates $name [list $required [dict keys [dict get $ends_of $name]]]
+    lappend uses_of_entry [list $net [lindex $values 0]]
+    lappend cut_report [format "entry %d: use %s, %s while not ready, loads required at %.1f ps" $i $end \
+      [lindex $values 0] $required]
   }
-  set uncovered [dict keys $all_ends]
-  set factors_of_entry {}
-  while {[llength $uncovered]} {
-    set best {}
-    set best_key {}
-    dict for {name value} $candidates {
-      lassign $value required ends
-      set count 0
-      foreach end $ends {
-        if {[lsearch -exact $uncovered $end] >= 0} {
-          incr count
-        }
-      }
-      if {!$count} {
-        continue
-      }
-      if {$best eq "" || $count > [lindex $best_key 0] || ($count == [lindex $best_key 0] && $required > [lindex $best_key 1])} {
-        set best $name
-        set best_key [list $count $required]
-      }
-    }
-    if {$best eq ""} {
-      error "entry $i: [llength $uncovered] uses of ready take no AND factor that could be masked"
-    }
-    set ends [lindex [dict get $candidates $best] 1]
-    set uncovered [lmap end $uncovered {expr {[lsearch -exact $ends $end] >= 0 ? [continue] : $end}}]
-    lappend factors_of_entry [$block findNet $best]
-    lappend cut_report [format "entry %d: %s, %d row bits, %d uses of ready, loads required at %.1f ps" $i $best \
-      [llength [dict get $support $best]] [lindex $best_key 0] [lindex $best_key 1]]
-  }
-  set copies [dict create count [llength [dict keys $all_ends]]]
-  lappend ready_factor $factors_of_entry
-  puts "[clock format [clock seconds] -format %T] entry $i: [dict get $copies count] uses of ready, [llength $factors_of_entry] factors masked"
+  lappend ready_uses $uses_of_entry
+  set copies [dict create count [llength $uses_of_entry]]
+  puts "[clock format [clock seconds] -format %T] entry $i: [dict get $copies count] uses of ready"
 }
 
 # per-entry terms of first
+proc centre {insts} {
+  set sx 0
+  set sy 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    incr sx $x
+    incr sy $y
+  }
+  return [list [expr {$sx / [llength $insts]}] [expr {$sy / [llength $insts]}]]
+}
 puts "[clock format [clock seconds] -format %T] per-entry terms of first"
 # An entry counts toward first when it is valid, holds a log line, is not kept out and has been eligible
 # before (elig_count not 0). The keep-out comes from the intake's registered keep-out row. Every flop has
@@ -551,23 +550,29 @@ proc positive_output {inst} {
 set entry_sites {}
 set live {}
 set nonzero {}
-set kind_value {}
-set waited_value {}
+set kind_flop {}
+set waited_flop {}
+set kind_n {}
+set wait_n {}
 for {set i 0} {$i < $entries} {incr i} {
   set valid [register "u_window/entry_valid\[$i\]"]
   set kind [register "u_window/g_entry\[$i\].kind_q\[0\]"]
   lappend entry_sites $valid
   set count_zero [list]
+  set count_flops [list]
   for {set bit 0} {$bit < 3} {incr bit} {
-    lappend count_zero [inverted_output [register "u_window/eligible_count\[$i\]\[$bit\]"]]
+    lappend count_flops [register "u_window/eligible_count\[$i\]\[$bit\]"]
+    lappend count_zero [inverted_output [lindex $count_flops end]]
   }
-  lappend nonzero [output_of [add_cell NAND3x1_ASAP7_75t_L eco_counted_$i $valid [list \
+  lappend nonzero [output_of [add_cell NAND3x2_ASAP7_75t_L eco_counted_$i [centre $count_flops] [list \
     A [lindex $count_zero 0] B [lindex $count_zero 1] C [lindex $count_zero 2] Y new]]]
-  lappend live [output_of [add_cell NOR2x1_ASAP7_75t_L eco_live_$i $valid [list \
+  lappend live [output_of [add_cell NOR2x1p5_ASAP7_75t_L eco_live_$i [centre [list $valid $kind]] [list \
     A [inverted_output $valid] B [inverted_output $kind] Y new]]]
   set keepout_n($i) [inverted_output [register "u_intake/keepout_row\[$i\]"]]
-  lappend kind_value [positive_output $kind]
-  lappend waited_value [positive_output [register "u_window/waited\[$i\]\[5\]"]]
+  lappend kind_flop $kind
+  lappend waited_flop [register "u_window/waited\[$i\]\[5\]"]
+  lappend kind_n [inverted_output $kind]
+  lappend wait_n [inverted_output [lindex $waited_flop end]]
 }
 
 # synchronizer into the core, on a free-running leaf beside the select
@@ -639,17 +644,17 @@ set stage2 [add_cell SDFHx1_ASAP7_75t_L {u_apb_regs.u_log_first_sync.q$_SDFF_PN0
 
 set log_first [add_cell INVx2_ASAP7_75t_L eco_log_first $stage2 [list A [inverted_output $stage2] Y new]]
 
-# entries in order of place, so that each gate of the OR tree joins neighbours
+# entries in order of place, so that each gate of the OR tree joins neighbours: bands of eight entries
+# from south to north, each band west to east and the next east to west
 set order {}
 for {set i 0} {$i < $entries} {incr i} {
-  set site [[[lindex $ready_factor $i 0] getFirstOutput] getInst]
-  lassign [$site getLocation] x y
+  lassign [[lindex $entry_sites $i] getLocation] x y
   lappend order [list $i $x $y]
 }
-set rows [lsort -real -index 2 $order]
+set rows [lsort -integer -index 2 $order]
 set order {}
 for {set k 0} {$k < $entries} {incr k 8} {
-  set band [lsort -real -index 1 [lrange $rows $k [expr {$k + 7}]]]
+  set band [lsort -integer -index 1 [lrange $rows $k [expr {$k + 7}]]]
   if {($k / 8) % 2} {
     set band [lreverse $band]
   }
@@ -658,64 +663,106 @@ for {set k 0} {$k < $entries} {incr k 8} {
   }
 }
 
-# some waiting log entry: pairs, then NOR3 and NAND3 levels, then first_n = !(any & log_first) in eight
-# copies, each beside the four entries that it drives
-set pairs {}
-for {set k 0} {$k < $entries} {incr k 2} {
-  set i [lindex $order $k]
-  set j [lindex $order [expr {$k + 1}]]
-  lappend pairs [add_cell AO33x2_ASAP7_75t_L eco_waiting_$i [lindex $entry_sites $i] [list \
-    A1 [lindex $nonzero $i] A2 $keepout_n($i) A3 [lindex $live $i] \
-    B1 [lindex $nonzero $j] B2 $keepout_n($j) B3 [lindex $live $j] Y new]]
-}
-set groups {{0 1 2} {3 4 5} {6 7 8} {9 10 11} {12 13} {14 15}}
-set none {}
-foreach group $groups {
+# some waiting log entry: AO333 over three entries at a time (the last over two), then NOR, NAND and
+# the two first gates, each cell at the centre of what it joins
+set triples {}
+for {set k 0} {$k < $entries} {incr k 3} {
+  set members [lrange $order $k [expr {$k + 2}]]
   set pins {}
+  foreach letter {A B C} i $members {
+    if {$i ne ""} {
+      lappend pins ${letter}1 [lindex $nonzero $i] ${letter}2 $keepout_n($i) ${letter}3 [lindex $live $i]
+    }
+  }
+  set master [expr {[llength $members] == 3 ? "AO333x2_ASAP7_75t_L" : "AO33x2_ASAP7_75t_L"}]
+  lappend triples [add_cell $master eco_waiting_[lindex $members 0] [centre [lmap i $members {lindex $entry_sites $i}]] \
+    [list {*}$pins Y new]]
+}
+set none {}
+foreach group {{0 1 2} {3 4 5} {6 7 8} {9 10}} {
+  set pins {}
+  set joined {}
   foreach letter {A B C} k $group {
     if {$k ne ""} {
-      lappend pins $letter [output_of [lindex $pairs $k]]
+      lappend pins $letter [output_of [lindex $triples $k]]
+      lappend joined [lindex $triples $k]
     }
   }
-  set master [expr {[llength $group] == 3 ? "NOR3x1_ASAP7_75t_L" : "NOR2x1_ASAP7_75t_L"}]
-  lappend none [add_cell $master eco_waiting_none_[lindex $group 0] [lindex $pairs [lindex $group 0]] [list {*}$pins Y new]]
+  set master [expr {[llength $group] == 3 ? "NOR3x2_ASAP7_75t_L" : "NOR2x2_ASAP7_75t_L"}]
+  lappend none [add_cell $master eco_waiting_none_[lindex $group 0] [centre $joined] [list {*}$pins Y new]]
 }
 set any {}
-foreach half {{0 1 2} {3 4 5}} {
-  lappend any [add_cell NAND3x2_ASAP7_75t_L eco_waiting_any_[lindex $half 0] [lindex $none [lindex $half 1]] [list \
-    A [output_of [lindex $none [lindex $half 0]]] B [output_of [lindex $none [lindex $half 1]]] \
-    C [output_of [lindex $none [lindex $half 2]]] Y new]]
+foreach half {{0 1} {2 3}} {
+  set joined [lmap k $half {lindex $none $k}]
+  lappend any [add_cell NAND2x2_ASAP7_75t_L eco_waiting_any_[lindex $half 0] [centre $joined] [list \
+    A [output_of [lindex $joined 0]] B [output_of [lindex $joined 1]] Y new]]
 }
-set first_n {}
-for {set k 0} {$k < $entries} {incr k 4} {
-  set copy [add_cell OAI21x1_ASAP7_75t_L eco_first_n_$k [[[lindex $ready_factor [lindex $order $k] 0] getFirstOutput] getInst] [list \
-    A1 [output_of [lindex $any 0]] A2 [output_of [lindex $any 1]] B [output_of $log_first] Y new]]
-  foreach i [lrange $order $k [expr {$k + 3}]] {
-    set first_of($i) [output_of $copy]
-  }
-}
+set first_high [add_cell OA21x2_ASAP7_75t_L eco_first [centre $any] [list \
+  A1 [output_of [lindex $any 0]] A2 [output_of [lindex $any 1]] B [output_of $log_first] Y new]]
+set first_low [add_cell OAI21x1_ASAP7_75t_L eco_first_n [centre $any] [list \
+  A1 [output_of [lindex $any 0]] A2 [output_of [lindex $any 1]] B [output_of $log_first] Y new]]
 
-# mask: factor' = factor & (first_n | log line | waited[5]), so that ready[i] & keep[i] reaches every
-# use of ready[i]: the age select, the drain push and the column clear
+# masks: a use that is 1 while not ready becomes use | (first & data line & wait below 32), one that is
+# 0 becomes use & (first_n | log line | wait 32 or more); first and first_n each reach their masks
+# through buffers, one for every eight masks, each at the centre of the masks that it drives (copies
+# of the first gates, one for every seven or four masks, were 23 ps slower in a trial on the rebuilt
+# global route, since the two OR outputs then drive them all)
+set high {}
+set low {}
 for {set i 0} {$i < $entries} {incr i} {
-  set copy 0
-  foreach factor [lindex $ready_factor $i] {
-    set loads {}
-    foreach iterm [$factor getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
+  foreach use [lindex $ready_uses $i] {
+    lassign $use net value
+    if {$value} {
+      lappend high [list $i $net]
+    } else {
+      lappend low [list $i $net]
     }
-    set masked [add_cell OA31x2_ASAP7_75t_L eco_keep_${i}_$copy [[$factor getFirstOutput] getInst] [list \
-      A1 $first_of($i) A2 [lindex $kind_value $i] A3 [lindex $waited_value $i] B1 $factor Y new]]
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect [output_of $masked]
-    }
-    dict set touched [$factor getName] $factor
-    incr copy
   }
 }
+proc by_place {uses} {
+  set placed {}
+  foreach use $uses {
+    lassign [[[lindex $use 1] getFirstOutput] getInst] driver
+    lassign [$driver getLocation] x y
+    lappend placed [list {*}$use $x $y]
+  }
+  return [lsort -integer -index 3 $placed]
+}
+set masks 0
+foreach {polarity uses master source} [list 1 $high AO31x2_ASAP7_75t_L $first_high 0 $low OA31x2_ASAP7_75t_L $first_low] {
+  if {![llength $uses]} {
+    continue
+  }
+  set uses [by_place $uses]
+  set group_size [expr {int(ceil([llength $uses] / ceil([llength $uses] / 8.0)))}]
+  for {set k 0} {$k < [llength $uses]} {incr k $group_size} {
+    set group [lrange $uses $k [expr {$k + $group_size - 1}]]
+    set drivers [lmap use $group {[[lindex $use 1] getFirstOutput] getInst}]
+    set copy [add_cell BUFx4f_ASAP7_75t_L eco_first_${polarity}_$k [centre $drivers] [list A [output_of $source] Y new]]
+    foreach use $group {
+      lassign $use i net
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {$polarity} {
+        set pins [list A1 [output_of $copy] A2 [lindex $kind_n $i] A3 [lindex $wait_n $i] B $net Y new]
+      } else {
+        set pins [list A1 [output_of $copy] A2 [positive_output [lindex $kind_flop $i]] A3 [positive_output [lindex $waited_flop $i]] B1 $net Y new]
+      }
+      set masked [add_cell $master eco_keep_${i}_$masks [[$net getFirstOutput] getInst] $pins]
+      incr masks
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect [output_of $masked]
+      }
+      dict set touched [$net getName] $net
+    }
+  }
+}
+puts $report "uses of ready masked: [llength $high] high while not ready, [llength $low] low"
 foreach line $cut_report {
   puts $report $line
 }
@@ -757,7 +804,21 @@ foreach net [list $core_clock [[$ctrl_enable findITerm CLK] getNet] $core_scan_e
 # repair of the new nets
 puts "[clock format [clock seconds] -format %T] repair of the new nets"
 global_connect
+# Only the ECO's own nets are repaired for slew: the base's nets are held meanwhile, and released for
+# the hold repair, which only adds buffers. The ECO's cells are sized and buffered above by design:
+# repair_timing stops with ODB-0372 when it swaps the pins of a new cell that sits on a held base net
+# (seen in a trial on the rebuilt global route).
+set held {}
+foreach net [$block getNets] {
+  if {[dict exists $base_nets [$net getName]] && ![$net isSpecial] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
 repair_design -slew_margin 10
+foreach net $held {
+  $net setDoNotTouch 0
+}
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin 5
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
