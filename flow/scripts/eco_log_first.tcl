@@ -835,6 +835,10 @@ foreach inst [$block getInsts] {
   }
 }
 puts $report "cells added $added_count, resized $resized, before legalization"
+if {$added_count + $resized > 200} {
+  close $report
+  error "the ECO adds or resizes [expr {$added_count + $resized}] cells before legalization, more than 200"
+}
 puts $report "core synchronizer on [$core_clock getName] beside [$neighbour getName]"
 
 # The routed wires of every net whose connections changed are removed, since the router keeps wires.
