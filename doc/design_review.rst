@@ -243,7 +243,10 @@ and the slack of the select paths at SS, and it has not been run yet.
        The ECO fails on a negative slack.
      - ECO revision's final stage on r10: setup at SS misses by 220.2 ps on
        the path through ``first`` (eligible count, counted-log OR tree,
-       ``first`` driving 32 keep gates, pick, grant, column clear), open
+       ``first`` driving 32 keep gates, pick, grant, column clear). With
+       the masks moved to the uses of ``ready[i]`` in r11, unrouted trials
+       read -67.2 ps on global-route estimates and -19.2 ps with sign-off
+       parasitics on the base nets only, open
    * - E2
      - The wait-32 exemption contradicts the requirement's "over any data
        line", and commit entries are masked as well.
@@ -267,9 +270,12 @@ and the slack of the select paths at SS, and it has not been run yet.
      - medium
      - The limit is a budget on added, moved and resized cells, counted by
        the ECO script. 119 cells are added, 81 remain, and the nets that the
-       script taps are kept by name in synthesis.
-     - ECO stage report on r10: 169 cells added, none resized or moved,
-       pass; the repair that E1 needs must fit in the 31 left
+       script taps are kept by name in synthesis. The kept ``candidate[i]``
+       nets turned out to carry only part of the select, so the script
+       finds its cut in the netlist instead (ECO revision, Cells).
+     - ECO stage report on r10: 169 cells added, none resized or moved.
+       r11 trial on the closure-ECO database: 179 cells added with hold
+       repair, none resized; pass, 21 left for what E1 needs
    * - E5
      - ``log`` is defined as kind = undo-log and as kind bit 0, which differ
        for the reserved kind in an equivalence check.

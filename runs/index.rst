@@ -139,3 +139,23 @@ sign-off figures.
      - 0 (router)
      - 169 cells added
      - ``r10_closure.rst``
+   * - r11 clean rebuild, empty build folder
+     - f3bf4a0 (flow), 99ed6e8 (checks)
+     - sign-off
+     - +4.8 (sign-off, SS; -0.4 before the closure ECO)
+     - 0.0
+     - +5.6 (sign-off, FF)
+     - 0
+     - 0 (router); sign-off drc pass, routing check ended by the OOM killer
+     - 22,857
+     - ``r11_clean_rebuild.rst``
+   * - r11 ECO trial, uses of ready masked
+     - f36a782
+     - ECO edits, unrouted
+     - -19.2 (SS, sign-off SPEF on base nets only); -67.2 on global-route estimates
+     - n/a
+     - +5.6 (FF)
+     - n/a
+     - n/a
+     - 179 cells added
+     - ``r11_clean_rebuild.rst``

@@ -14,14 +14,22 @@ drawn): macros dark, the window red, the conflict check orange, the intake yello
 and media cyan, the transaction table violet, the record store pink, the walker green. The northeast
 notch is left for the cache's tag pipeline.
 
-**Status: the base revision is signed off.** A whole `signoff run
-signoff/charadrius_loe.toml --record` on the final database of run r10 after its closure ECO ended in
-SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable)
-with an empty pending list, at commit 1159e48; the tables below and `runs/signoff.csv` are of that run.
-The run judged files that the parts of `make signoff` built at the current scripts, not one `make
-signoff` from a clean checkout, two own checks (clock-tree and select-loop) fail. A second whole run with the release bars
-(`signoff run signoff/charadrius_loe.toml --release`, as `make release` runs it) also ended in SIGNOFF
-PASS, 29 checks passed with record among them. The ECO revision is not signed off (see Closed and open).
+**Status: the base revision is signed off** by the whole runs of r10 (commit 1159e48): `signoff run
+signoff/charadrius_loe.toml --record` ended in SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt,
+levels, faults and record not applicable) with an empty pending list, and a second whole run with the
+release bars (`--release`, as `make release` runs it) also passed, 29 checks with record among them.
+The tables below and `runs/signoff.csv` are of those runs.
+
+Run r11 then rebuilt the base from an empty build folder on a replaced machine: `make eco_final` at
+commit f3bf4a0 (2 h 59 min on 8 threads, detailed route 1 h 48 min and 36.0 GB with no violation)
+and `make base-signoff` at commit 99ed6e8 (own checks, then the whole sign-off run). The rebuild
+reached the same figures as r10: setup at SS -0.4 ps before and +4.8 ps after the closure ECO's 17
+threshold swaps, hold at FF +5.6 ps, 233.98 mW, and sign-off's record check passed against r10's row.
+That run ended in SIGNOFF FAIL with 28 checks passed and one failed: the routing check's OpenROAD was
+ended by the out-of-memory killer (exit -9, its score raised on purpose) while the ECO revision's
+detailed route ran beside it. So one `make signoff` from a clean checkout has not yet ended in SIGNOFF
+PASS; the whole run is to be repeated with the machine free. Two own checks, clock-tree and
+select-loop, fail as on r10. The ECO revision is not signed off (see Closed and open).
 
 Run r10 (commits up to this landing) rebuilt the block from synthesis with a fix for each of r07's
 misses: register names kept through synthesis, the grid of run r09, SRAM clocks tapped ahead of the
@@ -89,16 +97,16 @@ final database after its closure ECO.
 | `make trace` | window grants against the reference model in every vector case | 6 of 6 | `make trace-broken`: the workload grants with the first one a cycle late |
 | `make eco-trace` | window grants of the patched RTL against the reference model in the base and ECO vector cases, and a grant with every drain push | 9 of 9 | `make eco-trace-broken`: the `eco_log_first` grants with the first one a cycle late. A copy of the patched RTL with the drain push from `\|cand` fails `eco_lost_cycle` alone |
 
-`.ci/run` passed from a clean clone of commit 3051d3b in 1,130 s on 8 threads, with an empty HOME, with coverage among its sign-off groups and the floorplan check's twin failing as it must. `make signoff` has not yet been run as one command from a clean checkout. A clean clone rebuilt the
-flow through global routing in 28 minutes on 8 threads (synthesis and placement reused from an
-earlier clean clone, which took 21 minutes to placement); detailed routing then took 1 h 45 min,
-the final stage 6 minutes, the own checks about 15 minutes and the sign-off run 37 minutes with 6
-checks at a time. On r10 the sign-off extraction took 7 minutes, the closure ECO (threshold swaps,
-no routing) 5 and the second final stage 4. `make signoff` has therefore not yet run as one
-command; its parts have each run on r10 at the current scripts, which rebuilt the block from
-synthesis in an existing build folder. Placement
-repeats byte for byte, but the clock tree and global route repeat only within 0.1 ps of WNS, so a
-clean rebuild reaches a database equivalent to this one rather than the same one (runs/r07).
+`.ci/run` passed from a clean clone of commit 3051d3b in 1,130 s on 8 threads, with an empty HOME, with
+coverage among its sign-off groups and the floorplan check's twin failing as it must.
+
+On r11, from an empty build folder on 8 threads: synthesis 4 minutes, floorplan to grid 1, placement 8,
+clock tree 23, global route 15, detailed route 1 h 48 min (36.0 GB), final stage 2, sign-off
+extraction 5, closure ECO 1 and the second final stage 3; `make eco_final` took 2 h 59 min in all. The
+own checks of `make base-signoff` then took about 20 minutes and its sign-off run about 24 minutes
+(`-j 8`). `make base-signoff`, `make eco-signoff` and `make signoff` run every part even when one
+before fails, and fail at the end naming each failed part. The build repeated r10's figures to the
+0.1 ps at every stage reported (runs/r11_clean_rebuild.rst).
 
 ## Using the repository
 
@@ -157,29 +165,24 @@ Open:
   Setup and hold at the macros pass at sign-off.
 - The select loop has 107.4 ps at SS on sign-off's parasitics against the 150 ps that the specification
   keeps for the ECO. 89 ps of the worst loop path go to skew between two gated window branches.
-- The functional ECO revision (CTRL.LOG_FIRST) is built on the routed base: `make eco_log_first` added
-  169 cells (none of the base resized or moved, within the 200), and the block routed again with no
-  violation. Its final stage misses setup at SS by 220.2 ps on the select path through `first`
-  (eligible count, the counted-log OR tree, `first` driving the 32 keep gates, pick, grant, column
-  clear): the script repairs slew and hold but not setup, and the new nets carry no wire parasitics
-  in its session. Its sign-off run (`signoff run signoff/charadrius_loe_eco.toml`) ends in SIGNOFF FAIL with 23
-  checks passed, frozen among them; slack fails as above, electrical on 39 slew misses behind the
-  unbuffered `first` and on three APB ports that reach the ECO logic without a buffer, and function: gate simulation of the final netlist fails the three
-  LOG_FIRST runs (base runs pass), and the rtl check finds 1,936 registers, all downstream of the window's
-  grants, whose next state differs from the patched RTL, so the script's select edit is wrong where
-  LOG_FIRST is 1. The cause is not found: a trial that read every tapped base flop's QN as the
-  register's value instead of its inverse (netlist edits only, unrouted, `--only gatesim,equiv`) broke
-  the CTRL read-back as well and still failed the same runs, so that polarity is not the fault. The likely
-  cause is in the base netlist: the kept net `u_window/candidate[i]` has only two or three loads
-  (candidate[0], [5] and [17] in the final netlist), while the grant logic uses each candidate bit in
-  its own grant and in the 31 others' older-row masks. Logic synthesis recomputes the candidates inside
-  the age select instead of reading the kept net, so moving the kept net's loads to `pick` masks only a
-  part of the select. An ECO within 200 cells then needs a cut that the select's logic really passes
-  through, or the select's cone rebuilt, which is far larger. drc fails on 7 V7.AUX.1 markers near (188.5, 68.0) um in the rerouted block. Fixing timing needs sized and buffered ECO logic within the 31 cells left and
-  another route of the block (2 h 09 min), so the ECO revision, its views and release 1.0 are open.
-- `make signoff` as one command from a clean checkout, for both revisions. Its parts have each run on
-  r10 at the current scripts, from synthesis in an existing build folder; on this 47 GB machine a
-  sign-off run cannot share the machine with a detailed route (runs/r10_closure.rst).
+- The functional ECO revision (CTRL.LOG_FIRST). r10's ECO failed function because the base netlist has
+  no net that carries an entry's candidate to the whole select (the kept `candidate[i]` nets have two or
+  three loads). The ECO script now finds the cut itself: for each entry it traces the logic fed only by
+  the entry's dependency flops, takes every net that depends on all 31 of them (a use of `ready[i]`,
+  59 on this netlist), finds by simulation the value that each use holds while the entry is not ready,
+  and masks it with `keep[i]` (runs/r11_clean_rebuild.rst, specification ECO revision, Cells). On an
+  unrouted trial on r11's closure-ECO database with sign-off parasitics, the edited netlist proved
+  equivalent to the changed RTL (6 of 6), passed rtl, and passed all 24 gate-level runs, the LOG_FIRST
+  runs among them; the script adds 179 cells (hold repair included), none of the base resized. Setup
+  through the masks reads -67.2 ps at SS on global-route estimates and -19.2 ps with sign-off
+  parasitics on the base nets and no wires on the new ones: the OR over 32 entries that `first` needs
+  is longer than the loop that it joins, and the mask adds 36 ps to the drain-full path of entry 15. A
+  registered `first` was tried in the model and rejected (every cycle it masked was a lost cycle). The
+  ECO revision is being routed again with this script; until its sign-off run has ended it is not
+  signed off, and its views and release 1.0 are open.
+- `make signoff` as one command from a clean checkout ending in SIGNOFF PASS. r11 ran its base part from
+  an empty build folder (see Status): 28 checks passed and the routing check was ended by the
+  out-of-memory killer beside the ECO revision's route.
 
 One control mutant of the r10 sign-off run survives and cannot be seen at the ports (#94): an
 overflowed transaction never holds an unpaired record without words (`loe_txn_table`, job choice). An
