@@ -1364,9 +1364,10 @@ select's own paths from the mask onward run through the age select, the drain
 push and the column clear. The ready reduction, which the mask parallels,
 takes three levels from the dependency flops. The path through ``first`` is
 therefore longer than the loop that it joins, and the 150 ps reserve of the
-period budget, set for one added level, does not cover it. The ECO stage
-reports the slack of the paths through the masks at SS on the patched
-database (`Cells`_), and sign-off judges the routed ECO revision.
+period budget, set for one added level, does not cover it. Each mask also
+adds its own delay to the base paths through the use that it takes, the
+drain-full and eligibility paths among them. Sign-off judges the routed ECO
+revision; the trials of the cut are recorded with the runs (r11).
 
 Cells
 -----
@@ -1414,11 +1415,11 @@ the ECO netlist against the changed RTL is the check of the whole.
    * - masks, one for each use of ``ready[i]``
      - 59
    * - inverters for ``kind[i][0]`` and ``waited[i][5]`` where the base has
-       none on the flop's QN
-     - a few
+       none on the flop's QN, and hold buffers
+     - 15 on r11
    * - ``CTRL`` bit write, read and reset, synchronizer resets and the
-       ``LOG_FIRST`` inverter
-     - 9
+       ``LOG_FIRST`` inverters
+     - 11
    * - ``LOG_FIRST`` flop and two synchronizer stages
      - 3
 
