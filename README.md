@@ -14,22 +14,18 @@ drawn): macros dark, the window red, the conflict check orange, the intake yello
 and media cyan, the transaction table violet, the record store pink, the walker green. The northeast
 notch is left for the cache's tag pipeline.
 
-**Status: the base revision is signed off** by the whole runs of r10 (commit 1159e48): `signoff run
-signoff/charadrius_loe.toml --record` ended in SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt,
-levels, faults and record not applicable) with an empty pending list, and a second whole run with the
-release bars (`--release`, as `make release` runs it) also passed, 29 checks with record among them.
-The tables below and `runs/signoff.csv` are of those runs.
-
-Run r11 then rebuilt the base from an empty build folder on a replaced machine: `make eco_final` at
-commit f3bf4a0 (2 h 59 min on 8 threads, detailed route 1 h 48 min and 36.0 GB with no violation)
-and `make base-signoff` at commit 99ed6e8 (own checks, then the whole sign-off run). The rebuild
-reached the same figures as r10: setup at SS -0.4 ps before and +4.8 ps after the closure ECO's 17
-threshold swaps, hold at FF +5.6 ps, 233.98 mW, and sign-off's record check passed against r10's row.
-That run ended in SIGNOFF FAIL with 28 checks passed and one failed: the routing check's OpenROAD was
-ended by the out-of-memory killer (exit -9, its score raised on purpose) while the ECO revision's
-detailed route ran beside it. So one `make signoff` from a clean checkout has not yet ended in SIGNOFF
-PASS; the whole run is to be repeated with the machine free. Two own checks, clock-tree and
-select-loop, fail as on r10. The ECO revision is not signed off (see Closed and open).
+**Status: the base revision is signed off, from a clean rebuild.** Run r11 rebuilt the base from an
+empty build folder on a replaced machine: `make eco_final` at commit f3bf4a0 (2 h 59 min on 8 threads,
+detailed route 1 h 48 min and 36.0 GB with no violation) and `make base-signoff` at commit 99ed6e8
+(own checks, then the whole sign-off run). That run's routing check was ended by the out-of-memory
+killer while the ECO revision's detailed route ran beside it (28 other checks passed), so the sign-off
+step was run again alone once the route had ended: `signoff run signoff/charadrius_loe.toml --record`
+at commit 2f3b0a4 ended in **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults
+and record not applicable) with an empty pending list. Its figures equal r10's to the digit, so
+`runs/signoff.csv` is unchanged: setup at SS +4.8 ps (-0.4 ps before the closure ECO's 17 threshold
+swaps), hold at FF +5.6 ps, 233.98 mW. r10's whole runs (SIGNOFF PASS with `--record` and with
+`--release`, at commit 1159e48) gave the same. Two own checks, clock-tree and select-loop, fail as on
+r10. The ECO revision is not signed off (see Closed and open).
 
 Run r10 (commits up to this landing) rebuilt the block from synthesis with a fix for each of r07's
 misses: register names kept through synthesis, the grid of run r09, SRAM clocks tapped ahead of the
@@ -180,9 +176,9 @@ Open:
   registered `first` was tried in the model and rejected (every cycle it masked was a lost cycle). The
   ECO revision is being routed again with this script; until its sign-off run has ended it is not
   signed off, and its views and release 1.0 are open.
-- `make signoff` as one command from a clean checkout ending in SIGNOFF PASS. r11 ran its base part from
-  an empty build folder (see Status): 28 checks passed and the routing check was ended by the
-  out-of-memory killer beside the ECO revision's route.
+- `make signoff` as one command from a clean checkout ending in SIGNOFF PASS for both revisions. r11
+  ran the base part from an empty build folder and its sign-off step passed when repeated alone (see
+  Status); the ECO revision's part fails as listed above.
 
 One control mutant of the r10 sign-off run survives and cannot be seen at the ports (#94): an
 overflowed transaction never holds an unpaired record without words (`loe_txn_table`, job choice). An
