@@ -146,7 +146,7 @@ sign-off figures.
      - 0.0
      - +5.6 (sign-off, FF)
      - 0
-     - 0 (router); sign-off drc pass, routing check ended by the OOM killer
+     - 0 (router); sign-off drc and routing pass (SIGNOFF PASS, second run)
      - 22,857
      - ``r11_clean_rebuild.rst``
    * - r11 ECO trial, uses of ready masked

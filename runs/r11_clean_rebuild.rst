@@ -155,7 +155,13 @@ Own checks and sign-off of the rebuild
   (within tolerance of r10's row in ``runs/signoff.csv``). routing failed: its OpenROAD session for
   tile 17 exited with -9, ended by the out-of-memory killer while the ECO revision's detailed route
   (below) ran beside it. The sign-off processes had been given an out-of-memory score of 1000 so that
-  the router would be kept. The whole run is to be repeated with the machine free.
+  the router would be kept.
+
+The sign-off step was then run again alone, once the ECO route had ended (the ECO revision's final
+stage and, later, its own checks ran beside it): ``signoff run signoff/charadrius_loe.toml --record
+--out build/signoff/final -j 8`` at commit a878246, 03:34 to 04:05: SIGNOFF PASS, 28 checks passed
+(frozen, antenna, rebuilt, levels, faults and record not applicable), routing and drc among them. The
+figures it wrote to ``runs/signoff.csv`` equal r10's, so the file is unchanged.
 
 ECO revision
 ------------

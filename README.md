@@ -20,7 +20,7 @@ detailed route 1 h 48 min and 36.0 GB with no violation) and `make base-signoff`
 (own checks, then the whole sign-off run). That run's routing check was ended by the out-of-memory
 killer while the ECO revision's detailed route ran beside it (28 other checks passed), so the sign-off
 step was run again alone once the route had ended: `signoff run signoff/charadrius_loe.toml --record`
-at commit 2f3b0a4 ended in **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults
+at commit a878246 ended in **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults
 and record not applicable) with an empty pending list. Its figures equal r10's to the digit, so
 `runs/signoff.csv` is unchanged: setup at SS +4.8 ps (-0.4 ps before the closure ECO's 17 threshold
 swaps), hold at FF +5.6 ps, 233.98 mW. r10's whole runs (SIGNOFF PASS with `--record` and with
