@@ -173,9 +173,15 @@ Open:
   through the masks reads -67.2 ps at SS on global-route estimates and -19.2 ps with sign-off
   parasitics on the base nets and no wires on the new ones: the OR over 32 entries that `first` needs
   is longer than the loop that it joins, and the mask adds 36 ps to the drain-full path of entry 15. A
-  registered `first` was tried in the model and rejected (every cycle it masked was a lost cycle). The
-  ECO revision is being routed again with this script; until its sign-off run has ended it is not
-  signed off, and its views and release 1.0 are open.
+  registered `first` was tried in the model and rejected (every cycle it masked was a lost cycle).
+  `make eco_log_first` then ran on r11's routed base at commit f36a782: 179 cells added, none resized
+  or moved, every signal wire removed and the block routed again with no violation (1 h 46 min,
+  37.6 GB). Its sign-off run (`make eco-signoff`, sign-off at commit de8c478) passed frozen, equiv,
+  bench, lvs, grid, ir and the rest so far, and fails slack (setup at SS -132.7 ps on 1,807 endpoints,
+  from `entry_valid[21]` through `first` to a media queue entry; r10: -220.2 ps) and electrical (11
+  pins over the 320 ps slew limit at SS, worst `u_staging/_3970_/A` at 439.6 ps, on base nets that
+  the full reroute lengthened). The ECO revision is not signed off; its views and release 1.0 are
+  open.
 - `make signoff` as one command from a clean checkout ending in SIGNOFF PASS for both revisions. r11
   ran the base part from an empty build folder and its sign-off step passed when repeated alone (see
   Status); the ECO revision's part fails as listed above.
