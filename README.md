@@ -176,7 +176,7 @@ Open:
   registered `first` was tried in the model and rejected (every cycle it masked was a lost cycle).
   `make eco_log_first` then ran on r11's routed base at commit f36a782: 179 cells added, none resized
   or moved, every signal wire removed and the block routed again with no violation (1 h 46 min,
-  37.6 GB). Its sign-off run (`make eco-signoff`, sign-off at commit de8c478) passed frozen, equiv,
+  37.6 GB). Its sign-off run (`make eco-signoff` at commit a878246) passed frozen, equiv,
   bench, lvs, grid, ir and the rest so far, and fails slack (setup at SS -132.7 ps on 1,807 endpoints,
   from `entry_valid[21]` through `first` to a media queue entry; r10: -220.2 ps) and electrical (11
   pins over the 320 ps slew limit at SS, worst `u_staging/_3970_/A` at 439.6 ps, on base nets that
