@@ -246,7 +246,8 @@ and the slack of the select paths at SS, and it has not been run yet.
        ``first`` driving 32 keep gates, pick, grant, column clear). With
        the masks moved to the uses of ``ready[i]`` in r11, unrouted trials
        read -67.2 ps on global-route estimates and -19.2 ps with sign-off
-       parasitics on the base nets only, open
+       parasitics on the base nets only, and the routed ECO revision's
+       sign-off -132.7 ps, open
    * - E2
      - The wait-32 exemption contradicts the requirement's "over any data
        line", and commit entries are masked as well.

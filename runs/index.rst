@@ -159,3 +159,13 @@ sign-off figures.
      - n/a
      - 179 cells added
      - ``r11_clean_rebuild.rst``
+   * - r11 ECO revision LOG_FIRST, uses of ready masked
+     - f36a782
+     - sign-off
+     - -132.7 (sign-off, SS)
+     - -135,270.6 (final stage)
+     - +5.0 (sign-off, FF)
+     - 0
+     - 0 (router); sign-off drc pass
+     - 179 cells added
+     - ``r11_clean_rebuild.rst``

@@ -168,3 +168,21 @@ ECO revision
 
 ``make eco_log_first`` at commit f36a782 started at 01:33 on the closure-ECO database: 179 cells
 added, none resized, and every signal wire (75,807 nets) removed and routed again.
+The router passed through 31,061, 5,091, 3,762, 104, 14 and 0 violations, 1 h 46 min on 8 threads,
+37.6 GB at its peak, and the script counted "cells added 179, resized 0, moved 0, total 179 of at
+most 200". The final stage read -132.7 ps of setup at SS and +5.0 ps of hold.
+
+``make eco-signoff THREADS=4`` at commit a878246, beside the base's second sign-off run: the ECO
+synthesis was reused (inputs unchanged), eco-trace passed 9 of 9 and its twin failed as it must, the
+bench twin gave 16 of 16 runs as expected on the base RTL, and scan shift passed on all 16 chains
+(13,630 flops). ``signoff run signoff/charadrius_loe_eco.toml``: SIGNOFF FAIL, 27 checks passed, frozen,
+equiv, rtl, gatesim (24 of 24), bench, mutants, drc, routing and lvs among them. Failed:
+
+- slack: setup at SS -132.7 ps on 1,807 of 30,248 endpoints, worst from ``entry_valid[21]`` QN to
+  ``u_media/g_queue[13].tag_q[3]``, through the counted term, the OR, ``first`` and a mask into the
+  drain push;
+- electrical: 11 pins over the 320 ps slew limit at SS (7 at TT and FF), worst ``u_staging/_3970_/A``
+  at 439.6 ps, base nets that the reroute of every wire lengthened;
+- record: no row for ``charadrius_loe_eco`` in ``runs/signoff.csv``.
+
+``make eco-views`` then wrote the ECO revision's views from this database, which is not signed off.

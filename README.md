@@ -176,12 +176,17 @@ Open:
   registered `first` was tried in the model and rejected (every cycle it masked was a lost cycle).
   `make eco_log_first` then ran on r11's routed base at commit f36a782: 179 cells added, none resized
   or moved, every signal wire removed and the block routed again with no violation (1 h 46 min,
-  37.6 GB). Its sign-off run (`make eco-signoff` at commit a878246) passed frozen, equiv,
-  bench, lvs, grid, ir and the rest so far, and fails slack (setup at SS -132.7 ps on 1,807 endpoints,
-  from `entry_valid[21]` through `first` to a media queue entry; r10: -220.2 ps) and electrical (11
-  pins over the 320 ps slew limit at SS, worst `u_staging/_3970_/A` at 439.6 ps, on base nets that
-  the full reroute lengthened). The ECO revision is not signed off; its views and release 1.0 are
-  open.
+  37.6 GB). Its sign-off run (`make eco-signoff` at commit a878246) ended in SIGNOFF FAIL with 27
+  checks passed: frozen, equiv, rtl, gatesim (24 of 24, the LOG_FIRST runs among them), bench,
+  mutants, drc (r10's V7.AUX.1 markers are gone), routing, lvs, ir and the rest. It fails slack
+  (setup at SS -132.7 ps on 1,807 of 30,248 endpoints, from `entry_valid[21]` through `first` to a
+  media queue entry; r10: -220.2 ps; hold at FF +5.0 ps), electrical (11 pins over the 320 ps slew
+  limit at SS, worst `u_staging/_3970_/A` at 439.6 ps, on base nets that the full reroute
+  lengthened) and record (`runs/signoff.csv` has no row for the ECO revision; none is written while it
+  fails). Its own checks passed: eco-trace 9 of 9 and its twin, the bench twin on the base RTL (16 of
+  16 runs as expected, the four LOG_FIRST runs failing there), and scan shift on all 16 chains (13,630
+  flops). `make eco-views` wrote its views from the failing database, which is not
+  signed off; release 1.0 is open.
 - `make signoff` as one command from a clean checkout ending in SIGNOFF PASS for both revisions. r11
   ran the base part from an empty build folder and its sign-off step passed when repeated alone (see
   Status); the ECO revision's part fails as listed above.
