@@ -93,7 +93,7 @@ final database after its closure ECO.
 | `make trace` | window grants against the reference model in every vector case | 6 of 6 | `make trace-broken`: the workload grants with the first one a cycle late |
 | `make eco-trace` | window grants of the patched RTL against the reference model in the base and ECO vector cases, and a grant with every drain push | 9 of 9 | `make eco-trace-broken`: the `eco_log_first` grants with the first one a cycle late. A copy of the patched RTL with the drain push from `\|cand` fails `eco_lost_cycle` alone |
 
-`.ci/run` passed from a clean clone of commit 3051d3b in 1,130 s on 8 threads, with an empty HOME, with
+`.ci/run` passed from a clean clone of commit ca73c0e in 1,056 s on 8 threads, with an empty HOME, with
 coverage among its sign-off groups and the floorplan check's twin failing as it must.
 
 On r11, from an empty build folder on 8 threads: synthesis 4 minutes, floorplan to grid 1, placement 8,
