@@ -211,8 +211,8 @@ and power grid.
      - ``charadrius_loe.v``, routed, scan inserted
      - the same name, with the ECO's cells and flops
    * - SPEF
-     - ``charadrius_loe.spef``
-     - the same name
+     - ``charadrius_loe_slow.spef`` (SS), ``charadrius_loe_fast.spef`` (FF)
+     - the same names
    * - SDC
      - ``charadrius_loe_func.sdc``, ``charadrius_loe_shift.sdc``
      - the same files, since the ports are the same
@@ -221,7 +221,8 @@ The GDS shows the macros as placed. The LEF is an abstract with the L outline,
 pins and routing obstructions. Each Liberty view is written in a session with
 only its own corner loaded, and from the functional constraints without their
 driving cell, so that no arc carries a driver's delay. The kit's extraction
-rules have one corner, so one SPEF serves SS and FF. ``make views`` and
+rules have one process corner, so the SS and FF files, each copied from the
+sign-off extraction of its corner, hold the same parasitics. ``make views`` and
 ``make eco-views`` build the views of the base and the ECO revision from the
 final database of each.
 

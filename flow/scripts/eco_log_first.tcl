@@ -544,7 +544,7 @@ proc positive_output {inst} {
       return [output_of [$iterm getInst]]
     }
   }
-  return [output_of [add_cell INVx1_ASAP7_75t_L "eco_value_[llength $::added]" $inst [list A $qn Y new]]]
+  return [output_of [add_cell INVx1_ASAP7_75t_SL "eco_value_[llength $::added]" $inst [list A $qn Y new]]]
 }
 
 set entry_sites {}
@@ -564,9 +564,9 @@ for {set i 0} {$i < $entries} {incr i} {
     lappend count_flops [register "u_window/eligible_count\[$i\]\[$bit\]"]
     lappend count_zero [inverted_output [lindex $count_flops end]]
   }
-  lappend nonzero [output_of [add_cell NAND3x2_ASAP7_75t_L eco_counted_$i [centre $count_flops] [list \
+  lappend nonzero [output_of [add_cell NAND3x2_ASAP7_75t_SL eco_counted_$i [centre $count_flops] [list \
     A [lindex $count_zero 0] B [lindex $count_zero 1] C [lindex $count_zero 2] Y new]]]
-  lappend live [output_of [add_cell NOR2x1p5_ASAP7_75t_L eco_live_$i [centre [list $valid $kind]] [list \
+  lappend live [output_of [add_cell NOR2x1p5_ASAP7_75t_SL eco_live_$i [centre [list $valid $kind]] [list \
     A [inverted_output $valid] B [inverted_output $kind] Y new]]]
   set keepout_n($i) [inverted_output [register "u_intake/keepout_row\[$i\]"]]
   lappend kind_flop $kind
@@ -665,6 +665,12 @@ for {set k 0} {$k < $entries} {incr k 8} {
 
 # some waiting log entry: AO333 over three entries at a time (the last over two), then NOR, NAND and
 # the two first gates, each cell at the centre of what it joins
+# The cells from the entries' terms to the masks are of the SL flavour. On r11's routed ECO revision the
+# same cells in L read -132.7 ps at SS; swapped to SL with every wire as routed they read -67.1 ps. The
+# buffers that carry first to the masks are BUFx6f, since each drove about 17 fF there. A structure
+# without the OA21 (a NOR4 and NAND4 tree, with AO331 masks taking each half of the window) was tried
+# on the closure-ECO database with sign-off parasitics on the base nets and none on the new ones: first
+# reached the masks 6 ps earlier, but the AO331 added 20 ps on both of its paths, so it was not kept.
 set triples {}
 for {set k 0} {$k < $entries} {incr k 3} {
   set members [lrange $order $k [expr {$k + 2}]]
@@ -674,7 +680,7 @@ for {set k 0} {$k < $entries} {incr k 3} {
       lappend pins ${letter}1 [lindex $nonzero $i] ${letter}2 $keepout_n($i) ${letter}3 [lindex $live $i]
     }
   }
-  set master [expr {[llength $members] == 3 ? "AO333x2_ASAP7_75t_L" : "AO33x2_ASAP7_75t_L"}]
+  set master [expr {[llength $members] == 3 ? "AO333x2_ASAP7_75t_SL" : "AO33x2_ASAP7_75t_SL"}]
   lappend triples [add_cell $master eco_waiting_[lindex $members 0] [centre [lmap i $members {lindex $entry_sites $i}]] \
     [list {*}$pins Y new]]
 }
@@ -688,18 +694,18 @@ foreach group {{0 1 2} {3 4 5} {6 7 8} {9 10}} {
       lappend joined [lindex $triples $k]
     }
   }
-  set master [expr {[llength $group] == 3 ? "NOR3x2_ASAP7_75t_L" : "NOR2x2_ASAP7_75t_L"}]
+  set master [expr {[llength $group] == 3 ? "NOR3x2_ASAP7_75t_SL" : "NOR2x2_ASAP7_75t_SL"}]
   lappend none [add_cell $master eco_waiting_none_[lindex $group 0] [centre $joined] [list {*}$pins Y new]]
 }
 set any {}
 foreach half {{0 1} {2 3}} {
   set joined [lmap k $half {lindex $none $k}]
-  lappend any [add_cell NAND2x2_ASAP7_75t_L eco_waiting_any_[lindex $half 0] [centre $joined] [list \
+  lappend any [add_cell NAND2x2_ASAP7_75t_SL eco_waiting_any_[lindex $half 0] [centre $joined] [list \
     A [output_of [lindex $joined 0]] B [output_of [lindex $joined 1]] Y new]]
 }
-set first_high [add_cell OA21x2_ASAP7_75t_L eco_first [centre $any] [list \
+set first_high [add_cell OA21x2_ASAP7_75t_SL eco_first [centre $any] [list \
   A1 [output_of [lindex $any 0]] A2 [output_of [lindex $any 1]] B [output_of $log_first] Y new]]
-set first_low [add_cell OAI21x1_ASAP7_75t_L eco_first_n [centre $any] [list \
+set first_low [add_cell OAI21x1_ASAP7_75t_SL eco_first_n [centre $any] [list \
   A1 [output_of [lindex $any 0]] A2 [output_of [lindex $any 1]] B [output_of $log_first] Y new]]
 
 # masks: a use that is 1 while not ready becomes use | (first & data line & wait below 32), one that is
@@ -729,7 +735,7 @@ proc by_place {uses} {
   return [lsort -integer -index 3 $placed]
 }
 set masks 0
-foreach {polarity uses master source} [list 1 $high AO31x2_ASAP7_75t_L $first_high 0 $low OA31x2_ASAP7_75t_L $first_low] {
+foreach {polarity uses master source} [list 1 $high AO31x2_ASAP7_75t_SL $first_high 0 $low OA31x2_ASAP7_75t_SL $first_low] {
   if {![llength $uses]} {
     continue
   }
@@ -738,7 +744,7 @@ foreach {polarity uses master source} [list 1 $high AO31x2_ASAP7_75t_L $first_hi
   for {set k 0} {$k < [llength $uses]} {incr k $group_size} {
     set group [lrange $uses $k [expr {$k + $group_size - 1}]]
     set drivers [lmap use $group {[[lindex $use 1] getFirstOutput] getInst}]
-    set copy [add_cell BUFx4f_ASAP7_75t_L eco_first_${polarity}_$k [centre $drivers] [list A [output_of $source] Y new]]
+    set copy [add_cell BUFx6f_ASAP7_75t_SL eco_first_${polarity}_$k [centre $drivers] [list A [output_of $source] Y new]]
     foreach use $group {
       lassign $use i net
       set loads {}
@@ -819,6 +825,118 @@ repair_design -slew_margin 10
 foreach net $held {
   $net setDoNotTouch 0
 }
+
+# Base cells on the paths through the masks
+# The masks sit on paths that had little slack in the base: the drain-full term into a use of ready, and
+# after the use the age select, the grant's buffers and the drain push into the media queues, where some
+# grants fan out through BUFx2 and BUFx3 buffers of 80 to 90 ps (r11's routed ECO revision). Within the
+# cell budget, the worst path through a mask at SS is taken again and again, and its slowest base cell that
+# can be made faster is changed: a buffer or inverter to a stronger one of the SL flavour, another cell to
+# its SL twin (same footprint). Each change counts as a resized cell. The new nets have no extracted
+# parasitics here, so each is given a wire load from the half perimeter of its pins at 0.25 fF a micron
+# (on r11's routed revision first's net had 16.6 fF of wire).
+proc hpwl_um {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu}]
+}
+set estimated {}
+foreach net [dict values $touched] {
+  if {![dict exists $base_nets [$net getName]] && ![$net isSpecial]} {
+    set_load -wire_load [expr {0.25 * [hpwl_um $net]}] [get_nets [$net getName]]
+    lappend estimated [$net getName]
+  }
+}
+set stronger {
+  BUFx2 BUFx6f BUFx3 BUFx6f BUFx4 BUFx8 BUFx4f BUFx8 BUFx5 BUFx10 BUFx6f BUFx10 BUFx8 BUFx12
+  INVx1 INVx3 INVx2 INVx4 INVx3 INVx5
+}
+proc faster_master {master stronger} {
+  set name [$master getName]
+  if {![regexp {^([A-Za-z0-9]+)_ASAP7_75t_(L|SL)$} $name -> cell flavour]} {
+    return ""
+  }
+  if {[dict exists $stronger $cell]} {
+    return "[dict get $stronger $cell]_ASAP7_75t_SL"
+  }
+  if {$flavour eq "L" && ![$master isSequential] && [vt_swap_twin $master] ne ""} {
+    return "${cell}_ASAP7_75t_SL"
+  }
+  return ""
+}
+source $::env(FLOW_SCRIPTS)/vt_swap.tcl
+set count 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    incr count
+  }
+}
+set sizing_budget [expr {196 - $count}]
+set sized {}
+puts "[clock format [clock seconds] -format %T] base cells on the mask paths: budget $sizing_budget"
+while {[llength $sized] < $sizing_budget} {
+  set path [lindex [find_timing_paths -path_delay max -corner slow -through [get_pins eco_keep_*/Y] \
+    -group_path_count 1 -sort_by_slack] 0]
+  set slack [get_property $path slack]
+  if {$slack >= 10.0} {
+    break
+  }
+  set best {}
+  set best_delay 0.0
+  set previous {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {[get_property $pin direction] eq "output" && $previous ne ""} {
+      set cell [get_cells -of_objects $pin]
+      set inst [sta::sta_to_db_inst $cell]
+      set delay [expr {$arrival - $previous}]
+      if {$inst ne "NULL" && [dict exists $before [$inst getName]] && [$inst getName] ni $sized
+          && [faster_master [$inst getMaster] $stronger] ne "" && $delay > $best_delay} {
+        set best $inst
+        set best_delay $delay
+      }
+    }
+    set previous $arrival
+  }
+  if {$best eq ""} {
+    puts $report [format "no base cell left to change on the worst mask path (%.1f ps)" $slack]
+    break
+  }
+  set target [faster_master [$best getMaster] $stronger]
+  puts $report [format "%-50s %s -> %s (%.1f ps in the cell, worst mask path %.1f ps)" [$best getName] \
+    [[$best getMaster] getName] $target $best_delay $slack]
+  replace_cell [get_cells [$best getName]] $target
+  lappend sized [$best getName]
+}
+set path [lindex [find_timing_paths -path_delay max -corner slow -through [get_pins eco_keep_*/Y] \
+  -group_path_count 1 -sort_by_slack] 0]
+puts $report [format "base cells changed on the mask paths: %d; worst mask path then %.1f ps (new nets at estimated wire load)" \
+  [llength $sized] [get_property $path slack]]
+foreach name $estimated {
+  set_load -wire_load 0 [get_nets $name]
+}
+foreach name $sized {
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin 5
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
@@ -855,7 +973,9 @@ source $::env(FLOW_SCRIPTS)/eco_route.tcl
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+  # a resized cell that the legalizer also moved is one changed cell, counted above
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     incr moved
   }
 }

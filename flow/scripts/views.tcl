@@ -13,12 +13,13 @@ set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_SPEF)
 file mkdir views
 write_timing_model -library_name charadrius_loe_$corner views/charadrius_loe_$corner.lib
+# the parasitics of this corner as sign-off extracted them
+file copy -force $::env(VIEW_SPEF) views/charadrius_loe_$corner.spef
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers views/charadrius_loe.lef
   write_verilog views/charadrius_loe.v
   file copy -force final.gds views/charadrius_loe.gds
-  file copy -force $::env(VIEW_SPEF) views/charadrius_loe.spef
   file copy -force $::env(FUNC_SDC) views/charadrius_loe_func.sdc
   file copy -force $::env(SHIFT_SDC) views/charadrius_loe_shift.sdc
 }
