@@ -632,12 +632,42 @@ foreach inst [$block getInsts] {
   }
 }
 set core_clock [[$neighbour findITerm CLK] getNet]
+# The synchronizer's reset term takes the core reset from the nearest of its buffered copies with at most
+# 20 loads. Hung on rst_core_n itself, whose 32 loads span the block, the two gates beside the select
+# lengthened that net in r11's reroute until 9 of its far pins (u_staging, u_media, u_record_store)
+# read up to 440 ps of slew at SS against the 320 ps limit.
+proc nearest_copy {net site depth} {
+  lassign [$site getLocation] sx sy
+  set best [list $net 1e18]
+  set nets [list $net]
+  for {set level 0} {$level < $depth} {incr level} {
+    set next {}
+    foreach n $nets {
+      foreach iterm [$n getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+          set out [[$inst getFirstOutput] getNet]
+          lappend next $out
+          lassign [$inst getLocation] x y
+          set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+          if {[llength [$out getITerms]] <= 21 && $distance < [lindex $best 1]} {
+            set best [list $out $distance]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [lindex $best 0]
+}
+set core_reset [nearest_copy [named_net rst_core_n] $neighbour 4]
+puts $report "synchronizer reset from [$core_reset getName]"
 set core_scan_enable [[$neighbour findITerm SE] getNet]
-set stage1_next [add_cell AND2x2_ASAP7_75t_L eco_sync_next_1 $neighbour [list A [named_net rst_core_n] B [output_of $log_first_value] Y new]]
+set stage1_next [add_cell AND2x2_ASAP7_75t_L eco_sync_next_1 $neighbour [list A $core_reset B [output_of $log_first_value] Y new]]
 set stage1 [add_cell SDFHx1_ASAP7_75t_L {u_apb_regs.u_log_first_sync.stage1$_SDFF_PN0_} $neighbour [list \
   CLK $core_clock SE $core_scan_enable D [output_of $stage1_next] QN new]]
 set stage1_value [add_cell INVx1_ASAP7_75t_L eco_sync_value_1 $neighbour [list A [inverted_output $stage1] Y new]]
-set stage2_next [add_cell AND2x2_ASAP7_75t_L eco_sync_next_2 $neighbour [list A [named_net rst_core_n] B [output_of $stage1_value] Y new]]
+set stage2_next [add_cell AND2x2_ASAP7_75t_L eco_sync_next_2 $neighbour [list A $core_reset B [output_of $stage1_value] Y new]]
 set stage2 [add_cell SDFHx1_ASAP7_75t_L {u_apb_regs.u_log_first_sync.q$_SDFF_PN0_} $neighbour [list \
   CLK $core_clock SE $core_scan_enable D [output_of $stage2_next] QN new]]
 
@@ -833,8 +863,10 @@ foreach net $held {
 # cell budget, the worst path through a mask at SS is taken again and again, and its slowest base cell that
 # can be made faster is changed: a buffer or inverter to a stronger one of the SL flavour, another cell to
 # its SL twin (same footprint). Each change counts as a resized cell. The new nets have no extracted
-# parasitics here, so each is given a wire load from the half perimeter of its pins at 0.25 fF a micron
-# (on r11's routed revision first's net had 16.6 fF of wire).
+# parasitics here, so each is given a wire load from the half perimeter of its pins at 0.35 fF a micron
+# (on r11's routed revision first's net had 16.6 fF of wire). At 0.25 fF a micron the worst mask path read
+# -46.4 ps before the changes, where the routed revision with the same cells read -67.1 ps, so the rate
+# was raised for the routes' detours.
 proc hpwl_um {net} {
   set xs {}
   set ys {}
@@ -854,7 +886,7 @@ proc hpwl_um {net} {
 set estimated {}
 foreach net [dict values $touched] {
   if {![dict exists $base_nets [$net getName]] && ![$net isSpecial]} {
-    set_load -wire_load [expr {0.25 * [hpwl_um $net]}] [get_nets [$net getName]]
+    set_load [expr {0.35 * [hpwl_um $net]}] [get_nets [$net getName]]
     lappend estimated [$net getName]
   }
 }
@@ -925,7 +957,7 @@ set path [lindex [find_timing_paths -path_delay max -corner slow -through [get_p
 puts $report [format "base cells changed on the mask paths: %d; worst mask path then %.1f ps (new nets at estimated wire load)" \
   [llength $sized] [get_property $path slack]]
 foreach name $estimated {
-  set_load -wire_load 0 [get_nets $name]
+  set_load 0 [get_nets $name]
 }
 foreach name $sized {
   set inst [$block findInst $name]
