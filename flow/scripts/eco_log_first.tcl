@@ -891,8 +891,8 @@ foreach net [dict values $touched] {
   }
 }
 set stronger {
-  BUFx2 BUFx6f BUFx3 BUFx6f BUFx4 BUFx8 BUFx4f BUFx8 BUFx5 BUFx10 BUFx6f BUFx10 BUFx8 BUFx12
-  INVx1 INVx3 INVx2 INVx4 INVx3 INVx5
+  BUFx2 BUFx6f BUFx3 BUFx6f BUFx4 BUFx8 BUFx4f BUFx8 BUFx5 BUFx10 BUFx6f BUFx10 BUFx8 BUFx12 BUFx10 BUFx12f
+  INVx1 INVx3 INVx2 INVx4 INVx3 INVx5 NOR2x1p5 NOR2x2 NAND3x1 NAND3x2
 }
 proc faster_master {master stronger} {
   set name [$master getName]
@@ -908,16 +908,84 @@ proc faster_master {master stronger} {
   return ""
 }
 source $::env(FLOW_SCRIPTS)/vt_swap.tcl
+
+# A flop of the base whose QN drives many loads with time to spare, such as the valid flops (11 loads,
+# 18 fF and 158 ps from the clock on r11's routed revision, against 127 ps and more of slack on every
+# load but the counted term's), hands those loads to a new buffer beside it, so that its QN reaches the
+# select sooner. Loads with less than 300 ps of slack at SS stay on the QN.
+proc split_loads {flop} {
+  set qn [inverted_output $flop]
+  set spare {}
+  foreach iterm [$qn getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[get_property $pin slack_max] > 300.0} {
+      lappend spare $iterm
+    }
+  }
+  if {[llength $spare] < 3} {
+    return ""
+  }
+  set buffer [add_cell BUFx2_ASAP7_75t_L "eco_split_[llength $::added]" $flop [list A $qn Y new]]
+  foreach iterm $spare {
+    $iterm disconnect
+    $iterm connect [output_of $buffer]
+  }
+  set_load [expr {0.35 * [hpwl_um [output_of $buffer]]}] [get_nets [[output_of $buffer] getName]]
+  lappend ::estimated [[output_of $buffer] getName]
+  return "[$buffer getName] takes [llength $spare] loads"
+}
+
+# The flops that the counted terms read (valid, kind and elig_count) first: every high mask waits for
+# first, and first for the latest of the 32 terms, so the flops whose term pins have the least slack,
+# down to 40 ps above the worst and at most eight of them, have their spare loads split off.
+set term_pins {}
+foreach pin [get_pins {eco_live_*/A eco_live_*/B eco_counted_*/A eco_counted_*/B eco_counted_*/C}] {
+  lappend term_pins [list $pin [get_property $pin slack_max]]
+}
+set term_pins [lsort -real -index 1 $term_pins]
+set worst_term [lindex $term_pins 0 1]
+set split {}
+set spent 0
+foreach item $term_pins {
+  lassign $item pin pin_slack
+  if {$pin_slack > $worst_term + 40.0 || $spent >= 8} {
+    break
+  }
+  set term [file tail [get_full_name $pin]]
+  set term_inst [$block findInst [file dirname [get_full_name $pin]]]
+  set driver [[[$term_inst findITerm $term] getNet] getFirstOutput]
+  set flop [$driver getInst]
+  if {[$flop getName] in $split || ![dict exists $before [$flop getName]] || [[$driver getMTerm] getName] ne "QN"} {
+    continue
+  }
+  lappend split [$flop getName]
+  set done [split_loads $flop]
+  if {$done ne ""} {
+    incr spent
+    puts $report [format "%-50s QN loads: %s (term pin %s at %.1f ps)" [$flop getName] $done [get_full_name $pin] $pin_slack]
+  }
+}
+
 set count 0
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} {
     incr count
   }
 }
+# Each resized base cell and each new buffer counts toward the 200; the ECO's own cells are resized
+# freely (a BUFx6f to a stronger buffer, a NOR2x1p5 to a NOR2x2), each at most once.
 set sizing_budget [expr {196 - $count}]
 set sized {}
+set upsized [dict create]
+set kept {}
+set strengthened {}
+set splits_before $spent
+set spent 0
 puts "[clock format [clock seconds] -format %T] base cells on the mask paths: budget $sizing_budget"
-while {[llength $sized] < $sizing_budget} {
+while {1} {
   set path [lindex [find_timing_paths -path_delay max -corner slow -through [get_pins eco_keep_*/Y] \
     -group_path_count 1 -sort_by_slack] 0]
   set slack [get_property $path slack]
@@ -925,6 +993,7 @@ while {[llength $sized] < $sizing_budget} {
     break
   }
   set best {}
+  set best_kind {}
   set best_delay 0.0
   set previous {}
   foreach point [get_property $path points] {
@@ -934,32 +1003,80 @@ while {[llength $sized] < $sizing_budget} {
       set cell [get_cells -of_objects $pin]
       set inst [sta::sta_to_db_inst $cell]
       set delay [expr {$arrival - $previous}]
-      if {$inst ne "NULL" && [dict exists $before [$inst getName]] && [$inst getName] ni $sized
-          && [faster_master [$inst getMaster] $stronger] ne "" && $delay > $best_delay} {
-        set best $inst
-        set best_delay $delay
+      if {$inst ne "NULL" && $delay > $best_delay} {
+        set name [$inst getName]
+        set base [dict exists $before $name]
+        if {$base && [string match */QN [get_full_name $pin]]} {
+          if {$name ni $split && $spent < $sizing_budget} {
+            set best $inst
+            set best_kind split
+            set best_delay $delay
+          }
+        } elseif {[faster_master [$inst getMaster] $stronger] ne ""} {
+          if {$base && $name ni $sized && $spent < $sizing_budget} {
+            set best $inst
+            set best_kind resize
+            set best_delay $delay
+          } elseif {!$base && ![dict exists $upsized $name]} {
+            set best $inst
+            set best_kind upsize
+            set best_delay $delay
+          }
+        }
       }
     }
     set previous $arrival
   }
   if {$best eq ""} {
-    puts $report [format "no base cell left to change on the worst mask path (%.1f ps)" $slack]
+    puts $report [format "nothing left to change on the worst mask path (%.1f ps)" $slack]
     break
   }
+  set name [$best getName]
+  if {$best_kind eq "split"} {
+    lappend split $name
+    set done [split_loads $best]
+    if {$done eq ""} {
+      continue
+    }
+    incr spent
+    puts $report [format "%-50s QN loads: %s (%.1f ps in the cell, worst mask path %.1f ps)" $name $done \
+      $best_delay $slack]
+    continue
+  }
   set target [faster_master [$best getMaster] $stronger]
-  puts $report [format "%-50s %s -> %s (%.1f ps in the cell, worst mask path %.1f ps)" [$best getName] \
-    [[$best getMaster] getName] $target $best_delay $slack]
-  replace_cell [get_cells [$best getName]] $target
-  lappend sized [$best getName]
+  set original [[$best getMaster] getName]
+  replace_cell [get_cells $name] $target
+  set after [get_property [lindex [find_timing_paths -path_delay max -corner slow \
+    -through [get_pins eco_keep_*/Y] -group_path_count 1 -sort_by_slack] 0] slack]
+  if {$best_kind eq "resize"} {
+    lappend sized $name
+  } else {
+    dict set upsized $name 1
+  }
+  # a change that leaves the worst mask path worse (a stronger cell loads its driver more) is undone
+  if {$after < $slack - 0.1} {
+    replace_cell [get_cells $name] $original
+    puts $report [format "%-50s %s -> %s undone (worst mask path %.1f ps after it, %.1f before)" $name \
+      $original $target $after $slack]
+    continue
+  }
+  if {$best_kind eq "resize"} {
+    incr spent
+    lappend kept $name
+  } else {
+    lappend strengthened $name
+  }
+  puts $report [format "%-50s %s -> %s (%.1f ps in the cell, worst mask path %.1f ps)" $name \
+    $original $target $best_delay $slack]
 }
 set path [lindex [find_timing_paths -path_delay max -corner slow -through [get_pins eco_keep_*/Y] \
   -group_path_count 1 -sort_by_slack] 0]
-puts $report [format "base cells changed on the mask paths: %d; worst mask path then %.1f ps (new nets at estimated wire load)" \
-  [llength $sized] [get_property $path slack]]
+puts $report [format "base cells resized on the mask paths: %d, flops whose loads were split: %d, ECO cells made stronger: %d; worst mask path then %.1f ps (new nets at estimated wire load)" \
+  [llength $kept] [expr {$splits_before + $spent - [llength $kept]}] [llength $strengthened] [get_property $path slack]]
 foreach name $estimated {
   set_load 0 [get_nets $name]
 }
-foreach name $sized {
+foreach name [concat $kept $strengthened] {
   set inst [$block findInst $name]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
