@@ -1367,7 +1367,27 @@ therefore longer than the loop that it joins, and the 150 ps reserve of the
 period budget, set for one added level, does not cover it. Each mask also
 adds its own delay to the base paths through the use that it takes, the
 drain-full and eligibility paths among them. Sign-off judges the routed ECO
-revision; the trials of the cut are recorded with the runs (r11).
+revision; the trials of the cut are recorded with the runs (r11, r12).
+
+Three measures take time off these paths within the cell budget (r12):
+
+- every cell from the counted term to the masks is of the SL flavour, and the
+  buffers that carry ``first`` and ``~first`` to the masks are BUFx6f. On
+  r11's routed ECO revision the same cells in SL read 65.6 ps better at SS
+  with every wire as routed;
+- the flops that the counted terms read and whose term pins have the least
+  slack (at most eight, within 40 ps of the worst) hand their loads with more
+  than 300 ps of slack to a new buffer beside them, so that their QN carries
+  less load. On r11 a valid flop's QN came 158 ps after its clock with 11
+  loads, all but the counted term's with 127 ps or more to spare;
+- with the rest of the budget, the ECO script changes the slowest base cell
+  on the worst path through a mask, again and again: a buffer of a grant to a
+  stronger SL one, another cell to its SL twin, and undoes a change that
+  leaves the worst path worse.
+
+The synchronizer's reset term takes the core reset from a buffered copy of
+``rst_core_n`` beside the select, so that the core reset net, whose 32 loads
+span the block, keeps the base's shape.
 
 Cells
 -----
@@ -1422,6 +1442,11 @@ the ECO netlist against the changed RTL is the check of the whole.
      - 11
    * - ``LOG_FIRST`` flop and two synchronizer stages
      - 3
+   * - buffers that take the spare loads of a flop read by a counted term
+     - 8 on r12
+   * - base cells resized on the paths through the masks (counted, and
+       listed under ``frozen.except`` in the ECO configuration)
+     - 11 on r12
 
 The script counts the cells that it adds, moves or resizes on the patched
 database and fails above 200. The base nets are held while the new nets are

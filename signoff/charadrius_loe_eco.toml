@@ -21,22 +21,14 @@ except = ["u_apb_regs.ctrl_log_first*", "u_apb_regs.u_log_first_sync.stage1*", "
   "u_window/place8989",
   "u_window/place8998",
   "u_window/place8954",
-  "u_window/place8984",
   "u_window/place8969",
+  "u_window/place8984",
+  "u_window/place11229",
   "u_window/place9000",
-  "u_window/_18741_",
   "u_window/_18820_",
-  "u_window/_19095_",
-  "u_window/place8477",
-  "u_window/_19099_",
-  "u_commit_walk/_2113_",
-  "u_commit_walk/_2470_",
-  "u_window/place8471",
-  "u_window/place8961",
-  "u_window/place8476",
-  "u_window/place8469",
-  "u_window/_18949_"]
-reason = "the CTRL.LOG_FIRST flop joins a pclk leaf and its two synchronizer stages a clk leaf of the existing tree; the ECO resizes 19 base cells on the paths through its masks (weak buffers of the grants to stronger SL ones, slow gates to their SL twins)"
+  "u_window/_18741_",
+  "u_commit_walk/_2113_"]
+reason = "the CTRL.LOG_FIRST flop joins a pclk leaf and its two synchronizer stages a clk leaf of the existing tree; the ECO resizes 11 base cells on the paths through its masks (weak buffers of the grants to stronger SL ones, slow gates to their SL twins)"
 
 [[mode]]
 name = "func"
