@@ -169,3 +169,13 @@ sign-off figures.
      - 0 (router); sign-off drc pass
      - 179 cells added
      - ``r11_clean_rebuild.rst``
+   * - r12 ECO revision LOG_FIRST, SL select cells, load splits and base resizes
+     - 31c0397 (flow), 32ae6f7 (sign-off)
+     - sign-off
+     - -64.7 (sign-off, SS)
+     - -15,110 (sign-off, 775 endpoints)
+     - +6.2 (sign-off, FF)
+     - 0
+     - 0 (router); sign-off drc and routing pass
+     - 187 cells added, 11 resized
+     - ``r12_eco_timing.rst``

@@ -111,3 +111,57 @@ The ECO script (commit 31c0397 and the commits before it) keeps r11's cut and st
 - counts a resized cell that the legalizer also moved once.
 
 187 cells added and 11 resized, 198 of the 200.
+
+Routed ECO revision
+-------------------
+
+``make eco_log_first`` at commit 31c0397 ran on r11's closure-ECO database, 06:51 to 08:47 on 8 threads:
+the edits took 6 minutes, and every signal wire (75,776 nets) was removed and the block routed again
+through 31,298, 4,036, 143, 2, 1, 1 and 0 violations. The script counted "cells added 187, resized 11,
+moved 0, total 198 of at most 200". ``make eco_revision`` (the final stage) then read -64.7 ps of setup
+at SS and +6.2 ps of hold.
+
+The own checks of the ECO revision, run one by one as ``make eco-signoff`` runs them: eco-synth,
+eco-trace (9 of 9), eco-trace-broken and eco-bench-broken passed, and scan shift passed on all 16
+chains (13,630 flops).
+
+``signoff run signoff/charadrius_loe_eco.toml --record --out build/signoff/eco -j 8`` at commit 32ae6f7,
+09:32 to 10:12: SIGNOFF FAIL, 27 checks passed, among them electrical (no pin over the slew limit; the
+worst is ``eco_keep_14_2/A2`` at 305.3 ps, where r11 had 11 pins up to 439.6 ps), equiv (6 of 6), rtl,
+gatesim (24 of 24), bench, mutants, drc, routing, lvs and ir (1.60%). Failed:
+
+- slack: setup at SS -64.7 ps on 775 of 30,248 endpoints (r11: -132.7 ps on 1,807), worst from
+  ``g_entry[8].kind_q[0]`` QN (175 ps after its clock) through the counted term, the AO33, NOR2,
+  NAND2, ``first`` (OA21, 62 ps), its buffer (51 ps) and an AO31 mask into the age select and the
+  commit walker to a dependency row flop. Hold at FF +6.2 ps; setup at TT +173.4 ps and at FF
+  +232.1 ps; shift mode passes;
+- frozen: its placement item counts only the 7 resized cells that the legalizer moved, so 4 of the 11
+  names under ``frozen.except`` (the cells resized in place) matched no change. The configuration now
+  lists the 7.
+
+``--record`` wrote the run's 15 figures to ``runs/signoff.csv`` although the run failed; that change
+was not kept, so the file holds no row for the ECO revision.
+
+The three routed attempts at the ECO revision's setup, each on its own cut or closure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - attempt
+     - setup at SS
+   * - r10
+     - one AND factor of each row's tree masked (45 masks), L cells
+     - -220.2 ps (and function failed)
+   * - r11
+     - every use of ``ready[i]`` masked (59 masks), L cells
+     - -132.7 ps
+   * - r12
+     - the same cut in SL, 8 load splits and 11 base resizes within the budget
+     - -64.7 ps
+
+What limits it: ``first`` is an OR over all 32 entries' counted terms, from flops whose QN already
+comes 150 to 175 ps after the clock, and it joins the select loop beside the ready reduction, which
+takes three levels; the base paths through the masks (age select, grant buffers, drain push and column
+clear) had little slack before the ECO. The budget of 200 cells is spent (198), so no further resize or
+split is open to the script as it stands.

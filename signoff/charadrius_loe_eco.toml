@@ -15,20 +15,17 @@ start = "build/flow/eco.odb"
 keep = ["clock_tree", "pins", "outline", "ports", "placement"]
 layers = ["M8", "V7", "V8", "M9"]
 # The base cells after the flops are those that the ECO script resized on the paths through the masks
-# (its report, eco_log_first.rpt, lists each with its reason); they count toward the 200 changed cells.
+# and the legalizer then moved (its report, eco_log_first.rpt, lists every resized cell with its reason);
+# the four resized in place are no placement change. All 11 count toward the 200 changed cells.
 except = ["u_apb_regs.ctrl_log_first*", "u_apb_regs.u_log_first_sync.stage1*", "u_apb_regs.u_log_first_sync.q*",
   "u_window/place8952",
   "u_window/place8989",
   "u_window/place8998",
   "u_window/place8954",
-  "u_window/place8969",
-  "u_window/place8984",
   "u_window/place11229",
   "u_window/place9000",
-  "u_window/_18820_",
-  "u_window/_18741_",
-  "u_commit_walk/_2113_"]
-reason = "the CTRL.LOG_FIRST flop joins a pclk leaf and its two synchronizer stages a clk leaf of the existing tree; the ECO resizes 11 base cells on the paths through its masks (weak buffers of the grants to stronger SL ones, slow gates to their SL twins)"
+  "u_window/_18741_"]
+reason = "the CTRL.LOG_FIRST flop joins a pclk leaf and its two synchronizer stages a clk leaf of the existing tree; the ECO resizes 11 base cells on the paths through its masks (weak buffers of the grants to stronger SL ones, slow gates to their SL twins), and 7 of them moved when legalized"
 
 [[mode]]
 name = "func"

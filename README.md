@@ -27,6 +27,16 @@ swaps), hold at FF +5.6 ps, 233.98 mW. r10's whole runs (SIGNOFF PASS with `--re
 `--release`, at commit 1159e48) gave the same. Two own checks, clock-tree and select-loop, fail as on
 r10. The ECO revision is not signed off (see Closed and open).
 
+**ECO revision, run r12.** The ECO script now builds the select cells in SL, splits the spare loads of
+the eight flops read by the counted terms onto buffers, and spends the rest of the 200-cell budget on
+the slowest base cells of the worst mask paths (187 cells added, 11 resized, 198 of 200); the
+synchronizer's reset comes from a buffered copy of `rst_core_n`. Routed with no violation
+(`make eco_log_first` at commit 31c0397), its sign-off run at commit 32ae6f7 ended in SIGNOFF FAIL with
+27 checks passed, electrical now among them: setup at SS -64.7 ps on 775 endpoints (r11: -132.7 ps on
+1,807), hold at FF +6.2 ps, and a frozen item that listed 4 resized-in-place cells as exceptions, since
+fixed (`signoff run --only frozen` passes). The setup miss stands in `signoff/pending` after three
+routed attempts (runs/r12_eco_timing.rst).
+
 Run r10 (commits up to this landing) rebuilt the block from synthesis with a fix for each of r07's
 misses: register names kept through synthesis, the grid of run r09, SRAM clocks tapped ahead of the
 registers, scan chains ordered again after the tree, a buffer beside each bank for shared SRAM data
@@ -161,32 +171,22 @@ Open:
   Setup and hold at the macros pass at sign-off.
 - The select loop has 107.4 ps at SS on sign-off's parasitics against the 150 ps that the specification
   keeps for the ECO. 89 ps of the worst loop path go to skew between two gated window branches.
-- The functional ECO revision (CTRL.LOG_FIRST). r10's ECO failed function because the base netlist has
-  no net that carries an entry's candidate to the whole select (the kept `candidate[i]` nets have two or
-  three loads). The ECO script now finds the cut itself: for each entry it traces the logic fed only by
-  the entry's dependency flops, takes every net that depends on all 31 of them (a use of `ready[i]`,
-  59 on this netlist), finds by simulation the value that each use holds while the entry is not ready,
-  and masks it with `keep[i]` (runs/r11_clean_rebuild.rst, specification ECO revision, Cells). On an
-  unrouted trial on r11's closure-ECO database with sign-off parasitics, the edited netlist proved
-  equivalent to the changed RTL (6 of 6), passed rtl, and passed all 24 gate-level runs, the LOG_FIRST
-  runs among them; the script adds 179 cells (hold repair included), none of the base resized. Setup
-  through the masks reads -67.2 ps at SS on global-route estimates and -19.2 ps with sign-off
-  parasitics on the base nets and no wires on the new ones: the OR over 32 entries that `first` needs
-  is longer than the loop that it joins, and the mask adds 36 ps to the drain-full path of entry 15. A
-  registered `first` was tried in the model and rejected (every cycle it masked was a lost cycle).
-  `make eco_log_first` then ran on r11's routed base at commit f36a782: 179 cells added, none resized
-  or moved, every signal wire removed and the block routed again with no violation (1 h 46 min,
-  37.6 GB). Its sign-off run (`make eco-signoff` at commit a878246) ended in SIGNOFF FAIL with 27
-  checks passed: frozen, equiv, rtl, gatesim (24 of 24, the LOG_FIRST runs among them), bench,
-  mutants, drc (r10's V7.AUX.1 markers are gone), routing, lvs, ir and the rest. It fails slack
-  (setup at SS -132.7 ps on 1,807 of 30,248 endpoints, from `entry_valid[21]` through `first` to a
-  media queue entry; r10: -220.2 ps; hold at FF +5.0 ps), electrical (11 pins over the 320 ps slew
-  limit at SS, worst `u_staging/_3970_/A` at 439.6 ps, on base nets that the full reroute
-  lengthened) and record (`runs/signoff.csv` has no row for the ECO revision; none is written while it
-  fails). Its own checks passed: eco-trace 9 of 9 and its twin, the bench twin on the base RTL (16 of
-  16 runs as expected, the four LOG_FIRST runs failing there), and scan shift on all 16 chains (13,630
-  flops). `make eco-views` wrote its views from the failing database, which is not
-  signed off; release 1.0 is open.
+- The functional ECO revision (CTRL.LOG_FIRST) is functional but not signed off. The ECO script
+  finds the cut itself (every net that depends on all 31 dependency bits of an entry, a use of
+  `ready[i]`, 59 on this netlist) and masks each use (runs/r11_clean_rebuild.rst, specification ECO
+  revision, Cells). r12's routed revision (commit 31c0397, sign-off at 32ae6f7) passed 27 checks:
+  frozen (with the exception list fixed after the run and `signoff run --only frozen` passing on the same database),
+  equiv 6 of 6, rtl, gatesim 24 of 24 (the LOG_FIRST runs among them), bench, mutants, coverage,
+  electrical, drc, routing, lvs, ir and the rest; its own checks passed (eco-trace 9 of 9 and its twin,
+  the bench twin on the base RTL, scan shift on 16 chains of 13,630 flops). **Open: setup at SS
+  -64.7 ps** on 775 of 30,248 endpoints, from the counted term of an entry through the OR that `first`
+  needs, its buffer and a mask into the age select. Three routed attempts missed it: r10 -220.2 ps
+  (another cut, function failed), r11 -132.7 ps, r12 -64.7 ps (SL select cells, eight load splits, 11
+  base resizes). What limits it: the OR over 32 entries, from flops whose QN comes 150 to 175 ps
+  after the clock, joins the loop beside a three-level ready reduction, on base paths that had little
+  slack, and the 200-cell budget is spent (198). The row stands in `signoff/pending`, so the ECO
+  revision's run can end in SIGNOFF OPEN at best; `runs/signoff.csv` holds no row for it. `make
+  eco-views` wrote its views from this database, which is not signed off; release 1.0 is not named.
 - `make signoff` as one command from a clean checkout ending in SIGNOFF PASS for both revisions. r11
   ran the base part from an empty build folder and its sign-off step passed when repeated alone (see
   Status); the ECO revision's part fails as listed above.
