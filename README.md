@@ -103,7 +103,7 @@ final database after its closure ECO.
 | `make trace` | window grants against the reference model in every vector case | 6 of 6 | `make trace-broken`: the workload grants with the first one a cycle late |
 | `make eco-trace` | window grants of the patched RTL against the reference model in the base and ECO vector cases, and a grant with every drain push | 9 of 9 | `make eco-trace-broken`: the `eco_log_first` grants with the first one a cycle late. A copy of the patched RTL with the drain push from `\|cand` fails `eco_lost_cycle` alone |
 
-`.ci/run` passed from a clean clone of commit ca73c0e in 1,056 s on 8 threads, with an empty HOME, with
+`.ci/run` passed from a clean clone of commit 38b9372 in 923 s on 8 threads, with an empty HOME, with
 coverage among its sign-off groups and the floorplan check's twin failing as it must.
 
 On r11, from an empty build folder on 8 threads: synthesis 4 minutes, floorplan to grid 1, placement 8,
@@ -129,7 +129,7 @@ are read from the flow's platform folder and never copied here.
 | `make eco-source`, `make eco-trace`, `make eco-bench-all`, `make eco-function` | the ECO patch applied to copies of `rtl/` and `tb/` under `build/eco/source/`, the grant trace on them, every base and ECO bench run on them outside sign-off, and the sign-off groups lock, design, bench, coverage and mutants of the ECO revision |
 | `make model` | runs the two Murphi models (outside CI, about 4 minutes) |
 | `make place`, `make cts`, `make groute`, `make droute`, `make eco`, `make final` | the flow, stage by stage, under `build/flow/`; a stage runs again only when its inputs' content changes, and `make stage-only-NAME` reruns one stage from the database that the stage before it saved |
-| `make views` | hand-off views of the final database under `build/flow/views/`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC |
+| `make views` | hand-off views of the final database under `build/flow/views/`: GDS, abstract LEF, Liberty at SS and FF (one corner a session), netlist, SPEF of each corner, SDC of each mode |
 | `make scan-shift`, `make xcheck`, `make clock-tree`, `make check-final`, `make power-sources` | own checks: scan shift through every chain of the final netlist, four-state reset check in Icarus, skew and insertion delay, floorplan and threshold targets on the final database, feed points against the grid; each has a `-broken` twin that must fail, where one applies |
 | `make signoff` | both revisions: the base flow to GDS with its closure ECO, the trace, the own checks and its `signoff` run (`make base-signoff`), then the ECO revision's script, trace, bench twin, scan shift and `signoff` run (`make eco-signoff`), and the views of both |
 | `make eco-source`, `make eco-trace`, `make eco-bench-broken`, `make eco-function`, `make eco_revision`, `make eco-views` | the ECO revision: the patch in `eco/` applied to copies of `rtl/` and `tb/`, its trace against the model, its bench runs seen to fail on the base RTL, its function checks, its script on the base routed database, its views |
@@ -161,7 +161,7 @@ reference model and its vectors, the full RTL at 32 entries (frozen), the testbe
 passing on the RTL and on both netlists, coverage, the grant trace, the Murphi models, constraints for
 both modes, full scan stitched by location and ordered after the tree, the clock tree, global and
 detailed routing with no violation, the closure ECO on the routed block, fill, a GDS, static IR drop within 3% on both rails, the whole sign-off run of the base revision in both modes
-(SIGNOFF PASS with an empty pending list, `runs/signoff.csv`), its hand-off views (`make views`), and
+(SIGNOFF PASS with no pending row of its own, `runs/signoff.csv`), its hand-off views (`make views`, rewritten in r12 with a SPEF file for each corner), and
 the own checks above in `make signoff`, of which two fail as listed.
 
 Open:
