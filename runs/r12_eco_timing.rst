@@ -142,6 +142,36 @@ gatesim (24 of 24), bench, mutants, drc, routing, lvs and ir (1.60%). Failed:
 ``--record`` wrote the run's 15 figures to ``runs/signoff.csv`` although the run failed; that change
 was not kept, so the file holds no row for the ECO revision.
 
+A structure tried after the routed run
+--------------------------------------
+
+Two trials ran on the closure-ECO database with the trial method above (sign-off parasitics on the base
+nets, 0.35 fF a micron of half perimeter on each new net), on 24 December after r12 was routed: the
+script of commit 31c0397 as it stands, and an uncommitted copy with ``LOG_FIRST`` taken into each entry's term
+(a NOR3 of the inverted valid, kind and ``LOG_FIRST`` bits, the synchronizer's QN reaching the 32 terms
+through a BUFx4f for each band of eight entries), the OR tree as AO333, NOR4 and one NAND3 (``first``)
+and AND3 (``first_n``), so that the OA21 and the NAND2 level leave the path, in the same cell count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - worst mask path, new nets at the wire load
+     - the same, new nets without a load
+   * - the script of commit 31c0397 (187 added, 11 resized)
+     - -38.2 ps, as in the record above
+     - +14.7 ps
+   * - ``LOG_FIRST`` in the entries' terms, NOR4 and NAND3 roots (187 added, 11 resized)
+     - -122.9 ps
+     - +13.3 ps
+
+Its worst path now starts at the synchronizer's second stage: its QN drives the four band buffers (16.5
+fF, 198 ps of slew, 152 ps), its clock comes 89 ps after the endpoint's, and the NOR4xp75 (the strongest
+NOR4 of the kit) takes 75 ps into the wire to the roots, whose NAND3 then drives 26.5 fF. Where the
+script joins ``LOG_FIRST`` at the root, that bit had 177.7 ps of slack in the routed r12 revision
+(OpenSTA, SS parasitics of its sign-off run). The copy was not kept, and no fourth routed attempt was
+made.
+
 The three routed attempts at the ECO revision's setup, each on its own cut or closure:
 
 .. list-table::
