@@ -179,3 +179,13 @@ sign-off figures.
      - 0 (router); sign-off drc and routing pass
      - 187 cells added, 11 resized
      - ``r12_eco_timing.rst``
+   * - r13 release run, one make signoff in a clean clone: base revision
+     - 83bbde0
+     - sign-off
+     - +4.8 (sign-off, SS; -0.4 before the closure ECO)
+     - 0.0
+     - +5.6 (sign-off, FF)
+     - 0
+     - 0 (router); SIGNOFF PASS, 28 checks
+     - 22,857
+     - ``r13_release.rst``

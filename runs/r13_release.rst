@@ -1,0 +1,86 @@
+Release run: one make signoff from a clean clone
+================================================
+
+r13 builds both revisions with one ``make signoff`` from a clean clone of commit 83bbde0, with an
+empty ``build/`` folder inside the clone (no link), on 8 threads (``THREADS`` left at its default of
+8), started at 14:32:53 on 24 December. The command's output was kept in a log outside the clone.
+No script, RTL, constraint or configuration changed between that commit and the release tag; later
+commits change records and text only.
+
+Base revision
+-------------
+
+``make base-signoff`` (the first part of ``make signoff``) ran the flow to GDS with its closure ECO,
+then every own check, then the whole sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended
+     - note
+   * - synthesis
+     - 14:35
+     -
+   * - floorplan, macros, pins, grid, scan swap
+     - 14:37
+     -
+   * - placement
+     - 14:42
+     - report equal to r11's
+   * - clock tree
+     - 15:04
+     - report equal to r11's
+   * - global route
+     - 15:21
+     - setup -15.0 ps, as r11
+   * - detailed route
+     - 17:20
+     - 0 violations, 1 h 55 min (``DRT-0267``), 36.0 GB peak
+   * - final stage
+     - 17:24
+     - setup -0.4 ps at SS, as r10 and r11
+   * - sign-off extraction, closure ECO, second final stage
+     - 17:35
+     - ``signoff run --only parasitics`` 363 s; setup +4.8 ps after the closure ECO, as r10 and r11
+   * - own checks
+     - 17:52
+     - see below
+   * - ``signoff run signoff/charadrius_loe.toml --out build/signoff/final -j 8``
+     - 18:17
+     - **SIGNOFF PASS**, 28 checks passed, 25 min 26 s
+
+The own checks, as ``make base-signoff`` runs them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - trace, trace-broken
+     - pass (6 of 6 cases); the twin failed as it must
+   * - power-sources
+     - pass: 364 feed points a rail, equal to the committed ones
+   * - check-final
+     - pass: 48.7% of the L core, chains of 905 to 906 flops on clk and 47 on pclk, signals on M2 to
+       M7, SLVT share 11.3% of 75,280 cells
+   * - clock-tree
+     - **fail**: skew 90.8 ps (SS) and 55.0 ps (FF), insertion at most 431.2 and 258.7 ps, but SRAM clock
+       pins from -71.4 to +53.6 ps (SS) and -43.5 to +31.0 ps (FF) of the registers' mean, outside -110
+       to +30 and -80 to +20; the twin failed as it must
+   * - scan-shift, scan-shift-broken
+     - pass on all 16 chains; the twin failed on chain 3 as it must
+   * - xcheck, xcheck-broken
+     - pass; each broken copy caught
+   * - select-loop, select-loop-broken
+     - **fail**: 107.4 ps at SS against the 150 ps reserve; the twin read -142.6 ps and failed as it must
+
+The sign-off run passed 28 checks with the same figures as r10 and r11 to the digit (setup at SS
++4.8 ps, hold at FF +5.6 ps, 233.98 mW, 660,321 um of wire, 67,096 synthesized cells), so
+``runs/signoff.csv`` is unchanged. Its lock check was not applicable in the clone ("there is no
+../shared/lock, so nothing was compared"), since the lock's folder lies beside the working copy and
+not beside the clone; ``signoff lock`` and ``signoff run --only lock`` pass in the working copy.
+frozen, antenna, rebuilt, levels and faults were not applicable, as before.
+
+So ``make base-signoff`` ended "failed: clock-tree select-loop", the two own checks that failed on r10
+and r11 too. Each stays open with its figure in the README.

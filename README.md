@@ -9,54 +9,29 @@ before its undo log, no commit before its transaction's lines. It is one hardene
 
 ![routed block](doc/layout.png)
 
-The picture is the signed-off database of run r10 (`scripts/layout_picture.py`, cells only, wires not
-drawn): macros dark, the window red, the conflict check orange, the intake yellow, staging blue, drain
-and media cyan, the transaction table violet, the record store pink, the walker green. The northeast
-notch is left for the cache's tag pipeline.
+The picture is the signed-off database of run r10, which r13 rebuilt with the same figures
+(`scripts/layout_picture.py`, cells only, wires not drawn): macros dark, the window red, the conflict
+check orange, the intake yellow, staging blue, drain and media cyan, the transaction table violet, the
+record store pink, the walker green. The northeast notch is left for the cache's tag pipeline.
 
-**Status: the base revision is signed off, from a clean rebuild.** Run r11 rebuilt the base from an
-empty build folder on a replaced machine: `make eco_final` at commit f3bf4a0 (2 h 59 min on 8 threads,
-detailed route 1 h 48 min and 36.0 GB with no violation) and `make base-signoff` at commit 99ed6e8
-(own checks, then the whole sign-off run). That run's routing check was ended by the out-of-memory
-killer while the ECO revision's detailed route ran beside it (28 other checks passed), so the sign-off
-step was run again alone once the route had ended: `signoff run signoff/charadrius_loe.toml --record`
-at commit a878246 ended in **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults
-and record not applicable) with an empty pending list. Its figures equal r10's to the digit, so
-`runs/signoff.csv` is unchanged: setup at SS +4.8 ps (-0.4 ps before the closure ECO's 17 threshold
-swaps), hold at FF +5.6 ps, 233.98 mW. r10's whole runs (SIGNOFF PASS with `--record` and with
-`--release`, at commit 1159e48) gave the same. Two own checks, clock-tree and select-loop, fail as on
-r10. The ECO revision is not signed off (see Closed and open).
+## Release 1.0
 
-**ECO revision, run r12.** The ECO script now builds the select cells in SL, splits the spare loads of
-the eight flops read by the counted terms onto buffers, and spends the rest of the 200-cell budget on
-the slowest base cells of the worst mask paths (187 cells added, 11 resized, 198 of 200); the
-synchronizer's reset comes from a buffered copy of `rst_core_n`. Routed with no violation
-(`make eco_log_first` at commit 31c0397), its sign-off run at commit 32ae6f7 ended in SIGNOFF FAIL with
-27 checks passed, electrical now among them: setup at SS -64.7 ps on 775 endpoints (r11: -132.7 ps on
-1,807), hold at FF +6.2 ps, and a frozen item that listed 4 resized-in-place cells as exceptions, since
-fixed (`signoff run --only frozen` passes). The setup miss stands in `signoff/pending` after three
-routed attempts (runs/r12_eco_timing.rst).
+Release 1.0 is commit 83bbde0, tagged `v1.0`: run r13 built both revisions from it with one `make
+signoff` in a clean clone, with an empty build folder, on 8 threads, starting at 14:33 on
+24 December (runs/r13_release.rst). Later commits change only records and text.
 
-Run r10 (commits up to this landing) rebuilt the block from synthesis with a fix for each of r07's
-misses: register names kept through synthesis, the grid of run r09, SRAM clocks tapped ahead of the
-registers, scan chains ordered again after the tree, a buffer beside each bank for shared SRAM data
-bits, and hold and slew margins measured on r07. Hold repair inserted 2,600 buffers against 16,290 in
-r07, and detailed routing ended with no violation (1 h 47 min, 35.8 GB peak on 8 threads). The closure
-ECO then took setup at SS from -0.4 to +4.8 ps by 17 threshold swaps from L to SL, which keep every
-wire, so nothing was routed again. The shift SDC now takes `scan_en` as a static test control with a
-1.25 ns bound from its port, which sign-off's sdc, constrained and exceptions checks accept. A first
-whole sign-off run of r10 was ended by the out-of-memory killer while the ECO revision's detailed
-route ran beside it; the checks that had finished all passed (lock, size, design, structure, crossings,
-equiv, placement, lvs, grid, electrical, parasitics, slack, corners, bench, coverage).
-runs/r10_closure.rst records the run.
-
-**RTL freeze** is declared at commit 5041801. The sign-off run met setup at SS by only +1.2 ps, and
-a route-stage report named the path from the S2 accept through the record append to the record
-store's free-word search as the worst functional path, with no margin. Commits 4a95b8f and 52d2967
-therefore register the window's keep-out row as a store enters S2, hold each record-store bank's next
-free word also as one-hot vectors and register the walker's read bank one-hot, with the ports
-unchanged cycle for cycle. The r07 database was of the RTL of commit 9d1903a; r10 and the figures below
-are of the current RTL. Any later RTL change needs a reason from a report, a review or a failing test.
+- **Base revision (`charadrius_loe`): SIGNOFF PASS.** The base part (`make base-signoff`) took
+  3 h 45 min: the flow to GDS with its closure ECO 3 h 2 min (detailed route 1 h 55 min, 36.0 GB, no
+  violation), the own checks 17 min and the sign-off run 25 min (`-j 8`), which passed 28 checks with
+  the figures of r10 and r11 to the digit (`runs/signoff.csv`). Two own checks fail, as on r10 and
+  r11: clock-tree (SRAM clock offsets) and select-loop (107.4 ps against 150).
+- **ECO revision (`charadrius_loe_eco`, `CTRL.LOG_FIRST`): not signed off.** Setup at SS misses by
+  64.7 ps (run r12), after three routed attempts (runs/r12_eco_timing.rst); the row stands in
+  `signoff/pending`. Its views are written from a routed database that is not signed off.
+  r13 ran the same ECO script (commit 31c0397) on its own base database after the base part; that
+  part had not ended when this README was written.
+- `make signoff` therefore ends failing, naming the parts that failed. `signoff run --release` passed
+  on the base revision at r10 (commit 1159e48); it is not run on the ECO revision, which is open.
 
 **Outline.** The block is built at 280.80 x 210.60 um with a 140.40 x 105.30 um notch, which is 48% of
 the L core for the synthesized cell area (48.5% as built). The frozen RTL's placed cell area
@@ -64,35 +39,47 @@ the L core for the synthesized cell area (48.5% as built). The frozen RTL's plac
 and its routed cell area (11,824 um2) gives 302.40 x 226.80 um with a 151.20 x 113.40 um notch. The
 routed cells fill 55.2% of the built L core. The specification (Area) derives all three.
 
+**RTL freeze** is declared at commit 5041801. Commits 4a95b8f and 52d2967 changed the RTL after it,
+with the ports unchanged cycle for cycle, because a route-stage report named the path from the S2
+accept through the record append to the record store's free-word search as the worst functional path
+with no margin (runs/r10_closure.rst). Any later RTL change needs a reason from a report, a review or
+a failing test.
+
 ## Targets and results
 
-| target | specification | result | source |
-|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | 800 MHz | setup slack +4.8 ps at SS in func, extracted (-0.4 ps before the closure ECO) | `signoff` slack, r10 |
-| hold at FF, 8 ps uncertainty | met | +5.6 ps at FF, +27.3 ps at SS | `signoff` slack, r10 |
-| scan shift at 100 MHz | met | setup +711.4 ps at SS in shift; hold as in func | `signoff` slack, r10 |
-| sustained intake | 51.2 GB/s | 51.20 GB/s | bench `test=workload` under `signoff` |
-| sustained media writes | 51.2 GB/s | 51.20 GB/s | bench `test=workload` under `signoff` |
-| data line after its log line | next cycle | 81 data grants the cycle after their log in the workload | `make trace` |
-| response to an uncontended store | at most 4 cycles | 3 cycles | bench, all runs |
-| window depth | 32 to 64, nearest 50,000 placed cells | 32, the smallest legal depth (66,712 synthesized cells at first synthesis, 67,117 for the current RTL; 82,122 at 48) | r01, r02, synthesis report |
-| placed standard cells | about 50,000 estimated; planned 66,712 synthesized at 32 entries (specification, Flops and cells), since the flops of the specified fields alone are 14,140 | 75,280 without fill in the final database, 2,600 of them hold buffers (r07: 87,109 with 16,290) | `make check-final`, `make hold-buffers`, r10 |
-| SLVT share of cells | at most 28% | 11.3% of 75,280 | `make check-final`, r10 |
-| starting utilization | 48% | 48.7% of the L core | floorplan, `make check-final` |
-| signal layers | M1 to M7, M8 and M9 power | signals M2 to M7, nothing routed on M8 or M9 | `make check-final`, r10 |
-| scan | full scan, 15 chains on clk, 1 on pclk | 905 to 906 flops a chain on clk, 47 on pclk; all 16 shift on the final netlist | `make check-final`, `make scan-shift`, r10 |
-| static IR drop per rail, macros at 6 mW | 3% | 1.59% VDD, 1.60% VSS at 234 mW (TT, workload run), fed at the 16 um pads of the integration notes | `signoff` ir |
-| DRC and LVS | clean | drc passes (258 rules, GDS equal to the database); LVS 7 of 7 | `signoff` drc, lvs, r10 |
-| clock tree | skew 150 ps SS, 100 ps FF; insertion 600 ps SS, 400 ps FF | skew 90.8 and 55.0 ps, insertion at most 431.2 and 258.7 ps; SRAM clock pins -71.4 to +53.6 ps (SS) and -43.5 to +31.0 ps (FF) from the registers' mean, outside the own check's ranges of -110 to +30 and -80 to +20 | `make clock-tree`, r10 |
-| select loop reserve for the ECO | 150 ps | 107.4 ps at SS on sign-off's parasitics (r07: 96.9) | `make select-loop`, r10 |
-| function | bench on RTL and netlists, coverage, mutants | 16 of 16 bench items on the RTL, 24 of 24 gate-simulation items on the synthesized and final netlists; coverage 100% of lines and 98.9% of branches; mutants 30 of 30 over all modules and 19 of 20 in control logic | `signoff` bench, gatesim, coverage, mutants |
+Base revision: run r13 (commit 83bbde0), with the figures of r10 and r11. ECO revision: run r12 (ECO
+script of commit 31c0397, sign-off at commit 32ae6f7). Bold marks a miss.
+
+| target | specification | base revision | ECO revision | source |
+|---|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | 800 MHz | setup slack +4.8 ps at SS in func, extracted (-0.4 ps before the closure ECO) | **-64.7 ps** at SS on 775 of 30,248 endpoints | `signoff` slack |
+| hold at FF, 8 ps uncertainty | met | +5.6 ps at FF, +27.3 ps at SS | +6.2 ps at FF, +28.2 ps at SS | `signoff` slack |
+| scan shift at 100 MHz | met | setup +711.4 ps at SS in shift; hold as in func | setup +711.3 ps at SS in shift; hold as in func | `signoff` slack |
+| sustained intake | 51.2 GB/s | 51.20 GB/s | 51.20 GB/s | bench `test=workload` under `signoff` |
+| sustained media writes | 51.2 GB/s | 51.20 GB/s | 51.20 GB/s | bench `test=workload` under `signoff` |
+| data line after its log line | next cycle | 81 data grants the cycle after their log in the workload | grants equal to the model's in 9 of 9 cases, the base cases among them | `make trace`, `make eco-trace` |
+| response to an uncontended store | at most 4 cycles | 3 cycles | 3 cycles | bench, all runs |
+| ECO size | at most 200 cells added, moved or resized; about 110 gates and three flops | none | 187 added (3 flops, 8 load-split buffers, 176 other cells) and 11 resized, 7 of which also moved: 198 | ECO script report, `signoff` frozen |
+| ECO equivalence | ECO netlist equal to the changed RTL | none | 6 of 6 | `signoff` equiv |
+| window depth | 32 to 64, nearest 50,000 placed cells | 32, the smallest legal depth (66,712 synthesized cells at first synthesis, 67,096 for the frozen RTL; 82,122 at 48) | 32 | r01, r02, synthesis report |
+| placed standard cells | about 50,000 estimated; planned 66,712 synthesized at 32 entries (specification, Flops and cells), since the flops of the specified fields alone are 14,140 | 75,280 without fill, 2,600 of them hold buffers (r07: 87,109 with 16,290) | 75,467 | `make check-final`, `make hold-buffers`, `signoff` placement |
+| SLVT share of cells | at most 28% | 11.3% of 75,280 | not measured by an own check | `make check-final` |
+| starting utilization | 48% | 48.7% of the L core | the base's floorplan | floorplan, `make check-final` |
+| signal layers | M1 to M7, M8 and M9 power | signals M2 to M7, nothing routed on M8 or M9 | the same (`signoff` routing) | `make check-final`, `signoff` routing |
+| scan | full scan, 15 chains on clk, 1 on pclk | 905 to 906 flops a chain on clk, 47 on pclk; all 16 shift on the final netlist | 16 chains of 13,630 flops, all shift | `make check-final`, `make scan-shift` |
+| static IR drop per rail, macros at 6 mW | 3% | 1.60% at 234.0 mW (TT, workload run), fed at the 16 um pads of the integration notes | 1.60% at 234.0 mW | `signoff` ir |
+| DRC and LVS | clean | drc passes (258 rules, GDS equal to the database); LVS 7 of 7 | drc and lvs pass | `signoff` drc, lvs |
+| clock tree | skew 150 ps SS, 100 ps FF; insertion 600 ps SS, 400 ps FF | skew 90.8 and 55.0 ps, insertion at most 431.2 and 258.7 ps; SRAM clock pins -71.4 to +53.6 ps (SS) and -43.5 to +31.0 ps (FF) from the registers' mean, **outside the own check's ranges** of -110 to +30 and -80 to +20 | the base's tree, frozen | `make clock-tree`, `signoff` frozen |
+| select loop reserve for the ECO | 150 ps | **107.4 ps** at SS on sign-off's parasitics (r07: 96.9) | the loop with the ECO's masks misses setup as above | `make select-loop` |
+| function | bench on RTL and netlists, coverage, mutants | 16 of 16 bench items on the RTL, 24 of 24 gate-simulation items on the synthesized and final netlists; coverage 100% of lines and 98.9% of branches; mutants 30 of 30 over all modules and 19 of 20 in control logic | the same counts on the patched RTL and the ECO netlists, the `LOG_FIRST` runs among them; mutants 100% and 95% | `signoff` bench, gatesim, coverage, mutants |
 
 ## Own checks
 
-These run in `make signoff` after the flow. Each was seen to fail on a bad input. Results are on r10's
-final database after its closure ECO.
+These run in `make signoff` after the flow. Each was seen to fail on a bad input. Results are on r13's
+final database after its closure ECO (the same as on r10 and r11), and for `make eco-trace` on the
+patched RTL.
 
-| command | checks | result on r10 | seen to fail on |
+| command | checks | result on r13 | seen to fail on |
 |---|---|---|---|
 | `make scan-shift` | a pseudo-random sequence through every chain of `build/flow/final.v` in Verilator, delayed by the traced flop count with the traced polarity | 16 of 16 chains pass | `make scan-shift-broken`: one scan enable on chain 3 tied low |
 | `make xcheck` | four-state Icarus run of the RTL: no control output unknown after either reset, alone or together | pass | `make xcheck-broken`: five copies each without one control reset |
@@ -106,13 +93,13 @@ final database after its closure ECO.
 `.ci/run` passed from a clean clone of commit 38b9372 in 923 s on 8 threads, with an empty HOME, with
 coverage among its sign-off groups and the floorplan check's twin failing as it must.
 
-On r11, from an empty build folder on 8 threads: synthesis 4 minutes, floorplan to grid 1, placement 8,
-clock tree 23, global route 15, detailed route 1 h 48 min (36.0 GB), final stage 2, sign-off
-extraction 5, closure ECO 1 and the second final stage 3; `make eco_final` took 2 h 59 min in all. The
-own checks of `make base-signoff` then took about 20 minutes and its sign-off run about 24 minutes
+On r13, from an empty build folder on 8 threads: synthesis 3 minutes, floorplan to grid 1, placement 6,
+clock tree 22, global route 17, detailed route 1 h 59 min (the router 1 h 55 min of it, 36.0 GB), final stage 3, sign-off
+extraction, closure ECO and the second final stage 11; the flow to the base's GDS took 3 h 2 min in
+all. The own checks of `make base-signoff` then took 17 minutes and its sign-off run 25 minutes
 (`-j 8`). `make base-signoff`, `make eco-signoff` and `make signoff` run every part even when one
-before fails, and fail at the end naming each failed part. The build repeated r10's figures to the
-0.1 ps at every stage reported (runs/r11_clean_rebuild.rst).
+before fails, and fail at the end naming each failed part. r13 repeated r10's and r11's figures at
+every stage reported (runs/r13_release.rst, runs/r11_clean_rebuild.rst).
 
 ## Using the repository
 
@@ -160,9 +147,11 @@ Closed: the specification and interface, the integration notes, the plan's revie
 reference model and its vectors, the full RTL at 32 entries (frozen), the testbench with twelve runs
 passing on the RTL and on both netlists, coverage, the grant trace, the Murphi models, constraints for
 both modes, full scan stitched by location and ordered after the tree, the clock tree, global and
-detailed routing with no violation, the closure ECO on the routed block, fill, a GDS, static IR drop within 3% on both rails, the whole sign-off run of the base revision in both modes
-(SIGNOFF PASS with no pending row of its own, `runs/signoff.csv`), its hand-off views (`make views`, rewritten in r12 with a SPEF file for each corner), and
-the own checks above in `make signoff`, of which two fail as listed.
+detailed routing with no violation, the closure ECO on the routed block, fill, a GDS, static IR drop
+within 3% on both rails, the whole sign-off run of the base revision in both modes (SIGNOFF PASS with
+no pending row of its own, `runs/signoff.csv`), from one `make signoff` in a clean clone (r13), its
+hand-off views (`make views`, with a SPEF file for each corner), and the own checks above in `make
+signoff`, of which two fail as listed.
 
 Open:
 
@@ -186,10 +175,11 @@ Open:
   after the clock, joins the loop beside a three-level ready reduction, on base paths that had little
   slack, and the 200-cell budget is spent (198). The row stands in `signoff/pending`, so the ECO
   revision's run can end in SIGNOFF OPEN at best; `runs/signoff.csv` holds no row for it. `make
-  eco-views` wrote its views from this database, which is not signed off; release 1.0 is not named.
-- `make signoff` as one command from a clean checkout ending in SIGNOFF PASS for both revisions. r11
-  ran the base part from an empty build folder and its sign-off step passed when repeated alone (see
-  Status); the ECO revision's part fails as listed above.
+  eco-views` wrote its views from this database, which is not signed off, and release 1.0 ships it so
+  (see Release 1.0). A fourth structure (`LOG_FIRST` in the entries' terms) was tried on the
+  closure-ECO database and read worse (-122.9 ps against -38.2 ps there), so it was not routed.
+- `make signoff` as one command ending in SIGNOFF PASS for both revisions: r13 gave it for the base
+  revision from a clean clone; the ECO revision's part fails as listed above, so the command fails.
 
 One control mutant of the r10 sign-off run survives and cannot be seen at the ports (#94): an
 overflowed transaction never holds an unpaired record without words (`loe_txn_table`, job choice). An
