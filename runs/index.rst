@@ -189,3 +189,13 @@ sign-off figures.
      - 0 (router); SIGNOFF PASS, 28 checks
      - 22,857
      - ``r13_release.rst``
+   * - r13 release run, the same make signoff: ECO revision
+     - 83bbde0 (ECO script of 31c0397)
+     - sign-off
+     - -64.7 (sign-off, SS)
+     - -15,110 (sign-off, 775 endpoints)
+     - +6.2 (sign-off, FF)
+     - 0
+     - 0 (router); SIGNOFF FAIL, 27 checks passed, slack open, record failed
+     - 187 cells added, 11 resized
+     - ``r13_release.rst``

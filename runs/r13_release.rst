@@ -84,3 +84,53 @@ frozen, antenna, rebuilt, levels and faults were not applicable, as before.
 
 So ``make base-signoff`` ended "failed: clock-tree select-loop", the two own checks that failed on r10
 and r11 too. Each stays open with its figure in the README.
+
+ECO revision
+------------
+
+``make eco-signoff`` (the second part) ran the ECO script of commit 31c0397 on r13's closure-ECO
+database, then the ECO revision's final stage, own checks and sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended
+     - note
+   * - ECO script (``make eco_log_first``)
+     - 20:17
+     - "cells added 187, resized 11, moved 0, total 198 of at most 200", worst mask path -38.2 ps at
+       the wire-load estimate, as r12; every signal wire (75,776 nets) removed and routed again, 0
+       violations, the router 1 h 51 min, 38.6 GB peak
+   * - final stage (``make eco_revision``)
+     - 20:21
+     - setup -64.7 ps at SS, TNS -15,110.4 ps, hold +6.2 ps: the report equals r12's
+   * - own checks
+     - 20:35
+     - patch applied cleanly; eco-trace 9 of 9 and its twin failing as it must; the four
+       ``LOG_FIRST`` bench runs failed on the base RTL as they must and every base run passed there;
+       scan shift passed on all 16 chains (13,630 flops on chains)
+   * - ``signoff run signoff/charadrius_loe_eco.toml --out build/signoff/eco -j 8``
+     - 21:04
+     - **SIGNOFF FAIL**, 27 checks passed
+
+The sign-off run's figures equal r12's (setup at SS -64.7 ps, hold at FF +6.2 ps, 234.0 mW,
+66,551 synthesized cells). slack stood open (38 of 39 items passed), from its row in
+``signoff/pending``. frozen passed (10 of 10) with the exception list fixed after r12. record failed,
+since ``runs/signoff.csv`` holds no row for the ECO revision: a run with ``--record`` writes one, and
+none of a run that is not signed off is kept. lock was not applicable in the clone, as for the base.
+
+The views of both revisions were then written (``make views``, ``make eco-views``): GDS, abstract LEF,
+netlist, Liberty at SS and FF one corner a session, SPEF of each corner and the SDC of each mode, the
+ECO revision's from its database that is not signed off.
+
+``make signoff`` ended at 21:09:13 with "signoff: failed: base-signoff eco-signoff" and status 2, after
+6 h 36 min on 8 threads.
+
+Release bars
+------------
+
+``signoff run signoff/charadrius_loe.toml --release --out build/signoff/release -j 7`` ran in the
+working copy, on the base databases of r11 (the same figures as r13's, to the digit), 20:30 to 20:59,
+while r13's ECO sign-off ran beside it: **SIGNOFF PASS** with 29 checks passed (lock among them) and
+the release bars met. It was not run on the ECO revision, whose setup is open.

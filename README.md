@@ -25,13 +25,18 @@ signoff` in a clean clone, with an empty build folder, on 8 threads, starting at
   violation), the own checks 17 min and the sign-off run 25 min (`-j 8`), which passed 28 checks with
   the figures of r10 and r11 to the digit (`runs/signoff.csv`). Two own checks fail, as on r10 and
   r11: clock-tree (SRAM clock offsets) and select-loop (107.4 ps against 150).
-- **ECO revision (`charadrius_loe_eco`, `CTRL.LOG_FIRST`): not signed off.** Setup at SS misses by
-  64.7 ps (run r12), after three routed attempts (runs/r12_eco_timing.rst); the row stands in
-  `signoff/pending`. Its views are written from a routed database that is not signed off.
-  r13 ran the same ECO script (commit 31c0397) on its own base database after the base part; that
-  part had not ended when this README was written.
-- `make signoff` therefore ends failing, naming the parts that failed. `signoff run --release` passed
-  on the base revision at r10 (commit 1159e48); it is not run on the ECO revision, which is open.
+- **ECO revision (`charadrius_loe_eco`, `CTRL.LOG_FIRST`): not signed off.** The ECO part
+  (`make eco-signoff`, about 2 h 45 min) ran the ECO script of commit 31c0397 on r13's base database (198 of
+  200 cells, every wire routed again in 1 h 51 min with no violation) and gave r12's figures to the
+  digit. Its sign-off run ended in SIGNOFF FAIL with 27 checks passed, frozen and equiv among them:
+  setup at SS misses by 64.7 ps and stands open from its row in `signoff/pending`, after three routed
+  attempts (runs/r12_eco_timing.rst), and record fails because `runs/signoff.csv` holds no row of a
+  run that is not signed off. Its views are written from that routed database, which is not signed
+  off, and release 1.0 ships it so.
+- The views of both revisions were written last. `make signoff` took 6 h 36 min on 8 threads and
+  ended failing, naming base-signoff (its own clock-tree and select-loop checks) and eco-signoff.
+- `signoff run --release` passed on the base revision (SIGNOFF PASS, 29 checks, in the working copy on
+  r11's base databases, whose figures equal r13's); it is not run on the ECO revision, which is open.
 
 **Outline.** The block is built at 280.80 x 210.60 um with a 140.40 x 105.30 um notch, which is 48% of
 the L core for the synthesized cell area (48.5% as built). The frozen RTL's placed cell area
@@ -47,8 +52,8 @@ a failing test.
 
 ## Targets and results
 
-Base revision: run r13 (commit 83bbde0), with the figures of r10 and r11. ECO revision: run r12 (ECO
-script of commit 31c0397, sign-off at commit 32ae6f7). Bold marks a miss.
+Base revision: run r13 (commit 83bbde0), with the figures of r10 and r11. ECO revision: run r13
+(commit 83bbde0, ECO script of commit 31c0397), with the figures of r12. Bold marks a miss.
 
 | target | specification | base revision | ECO revision | source |
 |---|---|---|---|---|
@@ -179,7 +184,8 @@ Open:
   (see Release 1.0). A fourth structure (`LOG_FIRST` in the entries' terms) was tried on the
   closure-ECO database and read worse (-122.9 ps against -38.2 ps there), so it was not routed.
 - `make signoff` as one command ending in SIGNOFF PASS for both revisions: r13 gave it for the base
-  revision from a clean clone; the ECO revision's part fails as listed above, so the command fails.
+  revision from a clean clone in 6 h 36 min; the ECO revision's part fails as listed above (and its
+  record item, which needs a recorded, signed-off run), so the command fails.
 
 One control mutant of the r10 sign-off run survives and cannot be seen at the ports (#94): an
 overflowed transaction never holds an unpaired record without words (`loe_txn_table`, job choice). An
