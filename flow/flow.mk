@@ -11,6 +11,7 @@ export FLOW_BUILD
 export NETLIST = $(ORFS_RESULTS)/1_2_yosys.v
 export FUNC_SDC = $(PROJECT_HOME)/constraints/func.sdc
 export FLOW_SDC = $(PROJECT_HOME)/constraints/flow.sdc
+export LOOP_SDC = $(PROJECT_HOME)/constraints/loop_reserve.sdc
 export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
@@ -84,13 +85,13 @@ $(FLOW_BUILD)/scan_swap.stamp: $(FLOW_BUILD)/pdn.stamp stage_force
 	$(call run_stage,scan_swap,$< $(FLOW_SCRIPTS)/scan_swap.tcl,,$(call stage_command,scan_swap))
 
 $(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/scan_swap.stamp stage_force
-	$(call run_stage,place,$< $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SDC) $(FUNC_SDC),,$(call stage_command,place))
+	$(call run_stage,place,$< $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SDC) $(LOOP_SDC) $(FUNC_SDC),,$(call stage_command,place))
 
 $(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/place.stamp stage_force
-	$(call run_stage,cts,$< $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_gate_tree.tcl $(FLOW_SCRIPTS)/scan_order.tcl $(FLOW_SDC) $(FUNC_SDC),,$(call stage_command,cts))
+	$(call run_stage,cts,$< $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_gate_tree.tcl $(FLOW_SCRIPTS)/scan_order.tcl $(FLOW_SDC) $(LOOP_SDC) $(FUNC_SDC),,$(call stage_command,cts))
 
 $(FLOW_BUILD)/groute.stamp: $(FLOW_BUILD)/cts.stamp stage_force
-	$(call run_stage,groute,$< $(FLOW_SCRIPTS)/groute.tcl $(FLOW_SDC) $(FUNC_SDC),,$(call stage_command,groute))
+	$(call run_stage,groute,$< $(FLOW_SCRIPTS)/groute.tcl $(FLOW_SDC) $(LOOP_SDC) $(FUNC_SDC),,$(call stage_command,groute))
 
 $(FLOW_BUILD)/droute.stamp: $(FLOW_BUILD)/groute.stamp stage_force
 	$(call run_stage,droute,$< $(FLOW_SCRIPTS)/droute.tcl $(FLOW_SDC) $(FUNC_SDC),,$(call stage_command,droute))

@@ -9,6 +9,7 @@ foreach lib $::env(FAST_LIBS) {
 }
 read_db place.odb
 read_sdc $::env(FLOW_SDC)
+read_sdc $::env(LOOP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* SDFL*}
 
@@ -221,6 +222,7 @@ detailed_placement
 # Port budgets count from the registers' mean clock arrival, which the SDC measures once the tree is built.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+read_sdc $::env(LOOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

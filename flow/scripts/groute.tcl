@@ -10,6 +10,7 @@ foreach lib $::env(FAST_LIBS) {
 read_db cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+read_sdc $::env(LOOP_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* SDFL*}
@@ -41,4 +42,10 @@ tee -file groute.rpt -quiet {report_worst_slack -max -digits 1}
 tee -file groute.rpt -append -quiet {report_tns -digits 1}
 tee -file groute.rpt -append -quiet {report_worst_slack -min -digits 1}
 tee -file groute.rpt -append -quiet {report_design_area}
+set block [ord::get_db_block]
+foreach name {rst_core_n rst_apb_n} {
+  if {[$block findNet $name] eq "NULL"} {
+    error "the reset net $name lost its name in repair"
+  }
+}
 write_db groute.odb

@@ -9,6 +9,7 @@ foreach lib $::env(FAST_LIBS) {
 }
 read_db scan_swap.odb
 read_sdc $::env(FLOW_SDC)
+read_sdc $::env(LOOP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* SDFL*}
 
@@ -33,6 +34,22 @@ if {$eco_nets != 36} {
   error "$eco_nets nets kept for the ECO found, 36 expected"
 }
 remove_buffers
+# The two resets keep their names through buffer removal and are then left to the repair, which buffers
+# them as any other net. Held untouched to the end, rst_core_n kept 30 loads across the block on one
+# BUFx5 in r14, and 7 of them read up to 345.8 ps of slew at SS at sign-off against the 320 ps limit.
+# Their drivers are held instead, since the placer's repair removed rst_core_n's driving buffer, and the
+# net's name with it, once the net was free. The ECO takes the reset from a buffered copy beside the
+# select.
+set reset_nets {rst_core_n rst_apb_n}
+foreach name $reset_nets {
+  set net [$block findNet $name]
+  $net setDoNotTouch 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+}
 
 # window region
 # The window, the conflict check and the intake's control registers share one soft region in the corner
@@ -102,6 +119,11 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
+foreach name $reset_nets {
+  if {[$block findNet $name] eq "NULL"} {
+    error "the reset net $name lost its name in repair"
+  }
+}
 write_db place.odb
 
 # reports
