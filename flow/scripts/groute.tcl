@@ -38,6 +38,25 @@ detailed_placement
 global_route -end_incremental -congestion_report_file route_congestion_repair.rpt
 estimate_parasitics -global_routing
 
+# a second hold pass on the legalized block
+# Legalizing the first pass's buffers moves their neighbours and changes the routes. On the clone of
+# e6316fe the first pass left +15.0 ps at FF and the legalized block read -0.1 ps there (FF alone too),
+# on u_record_store/bitmap[3][148], whose capture clock comes 74.5 ps after the launch. At most two more
+# passes run, each while the worst hold slack lies under 5 ps.
+set hold_passes 0
+while {$hold_passes < 2 && [sta::worst_slack_cmd min] < 5e-12} {
+  puts [format "hold pass %d on the legalized block: worst hold %.1f ps" [expr {$hold_passes + 2}] \
+    [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+  repair_timing -hold -hold_margin 15
+  set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file route_congestion_repair.rpt
+  estimate_parasitics -global_routing
+  incr hold_passes
+}
+
 tee -file groute.rpt -quiet {report_worst_slack -max -digits 1}
 tee -file groute.rpt -append -quiet {report_tns -digits 1}
 tee -file groute.rpt -append -quiet {report_worst_slack -min -digits 1}
