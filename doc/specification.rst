@@ -635,7 +635,11 @@ gives the offset most nearly, so the achieved offsets spread around the design
 value.
 
 Each domain has a ``loe_reset_sync`` with asynchronous assertion and a two-flop
-synchronous release, and ``scan_mode`` bypasses both synchronizers. All other
+synchronous release, and ``scan_mode`` bypasses both synchronizers. The
+synchronized resets ``rst_core_n`` and ``rst_apb_n`` keep their names through
+synthesis and placement, since the ECO revision connects to them; the
+placement repair buffers them like any other net, and only their driving cells
+are held, so that the names stay on the driver's side. All other
 flops use a synchronous reset from the synchronized reset, or none for pure
 data flops, because ASAP7 has no scan flop with an asynchronous reset.
 ``cache_st_ready``, ``media_wr_valid`` and ``apb_pready`` are ANDed with their
@@ -933,6 +937,16 @@ The ECO adds one gate level to the loop and 116 gates to the select. The
 150 ps kept in reserve is meant for that level and the re-buffering of its
 fanout. The longer paths through the ECO's log-first term are timed in the
 ECO stage (`ECO revision`_, Timing).
+
+The flow holds the reserve by constraint. Its placement, clock tree and
+global-route stages time the loop, from the window's entry state to the data
+pins of the dependency rows and valid bits, as a path of at most 1,020 ps:
+the period less the 150 ps reserve and less the 78 ps by which placement
+estimates read the loop better than extraction of the routed block did in
+run r14. Timing-driven placement then weights the
+loop's nets, and repair treats a loop with less than the reserve as a missed
+path. The constraint only tightens paths that the clock already times, and
+sign-off's constraints do not contain it.
 
 Cache inputs go straight into the FIFO, and cache and media outputs leave from
 registers, with only the reset AND after ``cache_st_ready`` and
