@@ -209,3 +209,23 @@ sign-off figures.
      - 0 (router); SIGNOFF FAIL, 27 checks passed, electrical failed (7 slew pins on rst_core_n)
      - not read
      - ``r14_clock_tree.rst``
+   * - r15 resets buffered, loop constrained to the ECO's reserve, base revision
+     - e6316fe, global route b6e89d1
+     - sign-off
+     - +16.9 (sign-off, SS; -6.9 before the closure ECO)
+     - 0.0
+     - +6.7 (sign-off, FF)
+     - 0
+     - 0 (router); SIGNOFF FAIL, 26 checks passed, electrical (29 slew pins on 4 nets) and drc (V7.AUX.1, 7 markers in the grid) failed; select loop 222.8 ps
+     - 11,089
+     - ``r15_reset_loop.rst``
+   * - r15 ECO revision
+     - b6e89d1 (ECO script of 31c0397, configuration 0a99003)
+     - sign-off
+     - -42.6 (sign-off, SS)
+     - -3,965 (sign-off, 373 endpoints)
+     - see record
+     - 0
+     - 0 (router); SIGNOFF FAIL, slack open, electrical failed
+     - 180 cells added, 17 resized
+     - ``r15_reset_loop.rst``

@@ -9,10 +9,11 @@ before its undo log, no commit before its transaction's lines. It is one hardene
 
 ![routed block](doc/layout.png)
 
-The picture is the signed-off database of run r10, which r13 rebuilt with the same figures
-(`scripts/layout_picture.py`, cells only, wires not drawn): macros dark, the window red, the conflict
-check orange, the intake yellow, staging blue, drain and media cyan, the transaction table violet, the
-record store pink, the walker green. The northeast notch is left for the cache's tag pipeline.
+The picture is the base's final database of run r15, which is not signed off (`scripts/layout_picture.py`,
+cells only, wires not drawn): macros dark, the window red, the conflict check orange, the intake
+yellow, staging blue, drain and media cyan, the transaction table violet, the record store pink, the
+walker green. The northeast notch is left for the cache's tag pipeline. Release 1.0's database (r13)
+has the same floorplan.
 
 ## Release 1.0
 
@@ -39,26 +40,34 @@ below); release 1.0 is not rebuilt with them.
 - `signoff run --release` passed on the base revision (SIGNOFF PASS, 29 checks, in the working copy on
   r11's base databases, whose figures equal r13's); it is not run on the ECO revision, which is open.
 
-## After release 1.0: run r14
+## After release 1.0: runs r14 and r15
 
-Run r14 (runs/r14_clock_tree.rst) read where the ECO revision's setup goes: on r13's routed ECO
-database it reads -64.7 ps as built, -35.6 ps without the 5% derates on the clock, and +8.0 ps with
-ideal clocks, and the worst path through a masked base net already reads +0.3 ps, so no change of the
-ECO's own cells can close it on r13's base. The cause is the tree: the tree builder counted the 149
-clock gates as macros and built them a tree beside the registers', joined only at the port and
-balanced with delay chains to 387 ps of mean insertion, with 89 ps of the select loop going to the
-clock. Commits 984547c, 2bfdf45 and 679be1e change the flow: one register tree with the gates on a
-tree of their own from the clock port (`flow/scripts/clock_gate_tree.tcl`), SRAM clock taps that widen
-their reach while the near nets are late, and a closure-ECO hold guard timed at FF alone
-(`flow/scripts/hold_check.tcl`). r14's base (commit 2bfdf45 with the closure-ECO guard of 679be1e, `make base-signoff` on 8 threads
-in a clone, 00:26 to 03:46 from the global route on): routed with no violation, setup +3.5 ps at SS
-and hold +5.9 ps at FF at sign-off; the own clock-tree check **passes** at both corners for the first
-time (skew 81.9 ps at SS, SRAM pins -53.5 to -14.2 ps); the select loop reads 131.1 ps against 150
-(r13: 107.4). Its sign-off run ended **SIGNOFF FAIL** with 27 checks passed: electrical fails on 7
-loads of `rst_core_n` (one BUFx5 to 31 loads) at up to 345.8 ps of slew against 320, which a threshold
-swap cannot mend. So r14 is not signed off, and release 1.0 stays r13's. The ECO script, tried on
-r14's closure database without routing, read -13.5 ps there against -38.2 ps on r13's; the ECO
-revision has not been routed on this base.
+Run r14 (runs/r14_clock_tree.rst) found where the ECO revision's setup went on r13: the tree builder
+counted the 149 clock gates as macros and gave them a tree beside the registers', joined only at the
+port, with 89 ps of the select loop going to the clock. The flow now builds one register tree and
+hangs the gates on a tree of their own from the clock port (commits 984547c, 2bfdf45, 679be1e).
+
+Run r15 (runs/r15_reset_loop.rst) builds on it: the synchronized resets are now buffered by the
+placement repair with their drivers held, so that their names stay for the ECO (commit e6316fe); the
+placement, tree and global-route stages time the select loop against the ECO's 150 ps reserve with a
+flow-only constraint (`constraints/loop_reserve.sdc`, same commit); and global route repairs hold again
+after legalization (commit b6e89d1). Both revisions were built from a clean clone of e6316fe with
+b6e89d1 pulled before its global route; the serial `make signoff` was then split into its parts, run
+side by side (the record says how), and the views were not written.
+
+| figure, r15 (commit b6e89d1, ECO configuration 0a99003) | base revision | ECO revision |
+|---|---|---|
+| sign-off | **SIGNOFF FAIL**, 26 checks passed; failed electrical and drc | **SIGNOFF FAIL**; see below |
+| setup at SS, hold at FF (sign-off) | +16.9 ps, +6.7 ps | **-42.6 ps** on 373 of 30,248 endpoints (r13: -64.7) |
+| select loop at SS, reserve 150 ps (`make select-loop`) | **222.8 ps, passes** (r13 107.4, r14 131.1) | the ECO's masks join it as above |
+| clock tree (`make clock-tree`) | passes: skew 89.9 ps SS, 71.4 ps FF; SRAM pins -47.2 to +6.3 ps (SS), -32.3 to +14.7 ps (FF) | the base's tree, frozen (frozen passes) |
+| own checks | all pass, for the first time | eco-trace, bench twin and scan shift as in the record |
+| slew at SS, limit 320 ps | **29 pins over on 4 nets**, worst 362.9 ps (`u_record_store/net9098`, a buffer 70 um from its 20 loads) | **25 pins over**, worst 368.5 ps, the same nets |
+| drc | **7 markers of V7.AUX.1**: a row of V7 cuts in a 20 nm overlap of a macro grid's M7 strap end and an M8 strap (over `u_staging/g_bank[1].g_macro[2]`); r14's database has the same via, outside its sample windows | see the record |
+| detailed route | 0 violations, 1 h 29 min, 35.5 GB | 0 violations; 197 cells changed of 200 |
+
+So neither revision of r15 is signed off, and release 1.0 stays r13's. `rst_core_n`, r14's one miss,
+is clean (14 loads). The two new misses need new cells and a grid change, so they wait for a new run.
 
 **Outline.** The block is built at 280.80 x 210.60 um with a 140.40 x 105.30 um notch, which is 48% of
 the L core for the synthesized cell area (48.5% as built). The frozen RTL's placed cell area
@@ -104,7 +113,8 @@ Base revision: run r13 (commit 83bbde0), with the figures of r10 and r11. ECO re
 
 These run in `make signoff` after the flow. Each was seen to fail on a bad input. Results are on r13's
 final database after its closure ECO (the same as on r10 and r11), and for `make eco-trace` on the
-patched RTL.
+patched RTL. On r15's base every one of them passes: clock-tree with skew 89.9 ps at SS and SRAM pins
+-47.2 to +6.3 ps, select-loop with 222.8 ps (runs/r15_reset_loop.rst).
 
 | command | checks | result on r13 | seen to fail on |
 |---|---|---|---|
@@ -117,8 +127,9 @@ patched RTL.
 | `make trace` | window grants against the reference model in every vector case | 6 of 6 | `make trace-broken`: the workload grants with the first one a cycle late |
 | `make eco-trace` | window grants of the patched RTL against the reference model in the base and ECO vector cases, and a grant with every drain push | 9 of 9 | `make eco-trace-broken`: the `eco_log_first` grants with the first one a cycle late. A copy of the patched RTL with the drain push from `\|cand` fails `eco_lost_cycle` alone |
 
-`.ci/run` passed from a clean clone of commit d93f2ed in 935 s on 8 threads, with an empty HOME, with
-coverage among its sign-off groups and the floorplan check's twin failing as it must.
+`.ci/run` passed from a clean clone of commit 98483c7 in 832 s on 8 threads, with an empty HOME, with
+coverage among its sign-off groups and the floorplan check's twin failing as it must. It installs
+Verilator and Icarus from apt where the machine lacks them.
 
 On r13, from an empty build folder on 8 threads: synthesis 3 minutes, floorplan to grid 1, placement 6,
 clock tree 22, global route 17, detailed route 1 h 59 min (the router 1 h 55 min of it, 36.0 GB), final stage 3, sign-off
@@ -161,7 +172,7 @@ are read from the flow's platform folder and never copied here.
 | `tb/` | the self-checking testbench (`loe_tb`), the grant trace harness, and a clock-gate model for own simulations |
 | `model/` | the Python reference model, the vector generator and its cache agent, and the Murphi models |
 | `tests/` | model tests and the generated vectors (`tests/cases/`, written by `model/gen_vectors.py`) |
-| `constraints/` | SDC for the functional and scan-shift modes |
+| `constraints/` | SDC for the functional and scan-shift modes; the flow's own additions (`flow.sdc`: scan enable free; `loop_reserve.sdc`: the select loop timed with the ECO's reserve), which sign-off does not read |
 | `flow/` | synthesis settings and the Tcl stages from floorplan to GDS |
 | `signoff/` | sign-off configuration and the locked limits |
 | `scripts/` | the project's own checks, the grant trace and the layout picture |
@@ -178,38 +189,32 @@ detailed routing with no violation, the closure ECO on the routed block, fill, a
 within 3% on both rails, the whole sign-off run of the base revision in both modes (SIGNOFF PASS with
 no pending row of its own, `runs/signoff.csv`), from one `make signoff` in a clean clone (r13), its
 hand-off views (`make views`, with a SPEF file for each corner), and the own checks above in `make
-signoff`, of which two fail as listed.
+signoff`, of which two fail on r13's database (clock-tree, select-loop) and none on r15's.
 
 Open:
 
-- The own clock-tree check fails on r13's release database on the SRAM clock offsets (up to 53.6 ps
-  after the registers' mean at SS, against +30). It passes on r14's database (SRAM pins -53.5 to
-  -14.2 ps at SS), which is not signed off (slew on `rst_core_n`, see above).
-- The select loop has 107.4 ps at SS on sign-off's parasitics (r13) against the 150 ps that the
-  specification keeps for the ECO; 89 ps of its worst path went to the clock. r14's tree cut that
-  share to 32 ps and the loop reads 131.1 ps: still short. Attempts recorded: r13's tree, r14's one
-  tree; the next is offsets by kind of gate (runs/r14_clock_tree.rst).
-- The functional ECO revision (CTRL.LOG_FIRST) is functional but not signed off. The ECO script
-  finds the cut itself (every net that depends on all 31 dependency bits of an entry, a use of
-  `ready[i]`, 59 on this netlist) and masks each use (runs/r11_clean_rebuild.rst, specification ECO
-  revision, Cells). r12's routed revision (commit 31c0397, sign-off at 32ae6f7) passed 27 checks:
-  frozen (with the exception list fixed after the run and `signoff run --only frozen` passing on the same database),
-  equiv 6 of 6, rtl, gatesim 24 of 24 (the LOG_FIRST runs among them), bench, mutants, coverage,
-  electrical, drc, routing, lvs, ir and the rest; its own checks passed (eco-trace 9 of 9 and its twin,
-  the bench twin on the base RTL, scan shift on 16 chains of 13,630 flops). **Open: setup at SS
-  -64.7 ps** on 775 of 30,248 endpoints, from the counted term of an entry through the OR that `first`
-  needs, its buffer and a mask into the age select. Three routed attempts missed it: r10 -220.2 ps
-  (another cut, function failed), r11 -132.7 ps, r12 -64.7 ps (SL select cells, eight load splits, 11
-  base resizes). What limits it: the OR over 32 entries, from flops whose QN comes 150 to 175 ps
-  after the clock, joins the loop beside a three-level ready reduction, on base paths that had little
-  slack, and the 200-cell budget is spent (198). The row stands in `signoff/pending`, so the ECO
-  revision's run can end in SIGNOFF OPEN at best; `runs/signoff.csv` holds no row for it. `make
-  eco-views` wrote its views from this database, which is not signed off, and release 1.0 ships it so
-  (see Release 1.0). A fourth structure (`LOG_FIRST` in the entries' terms) was tried on the
-  closure-ECO database and read worse (-122.9 ps against -38.2 ps there), so it was not routed.
+- The base revision of r15 (the current flow) is not signed off: electrical fails on 29 pins at SS
+  over the 320 ps slew limit on four nets, worst 362.9 ps on `u_record_store/net9098`, a buffer 70 um
+  from its 20 loads that the estimates before routing read at 169.5 ps; and drc fails on 7 markers of
+  V7.AUX.1, a row of V7 cuts that the grid stage puts in a 20 nm overlap where a macro grid's M7 strap
+  ends on an M8 strap (over `u_staging/g_bank[1].g_macro[2]`; r14's and r13's databases have it too,
+  outside their drc sample windows). Both need a new run: a slew repair with new cells on the routed
+  block, or estimates that bound such wires before routing, and a grid change. Release 1.0 (r13) stays
+  signed off for the base.
+- The select loop's reserve is met on r15 (222.8 ps against 150; r13 107.4, r14 131.1), but not on
+  release 1.0's database.
+- The functional ECO revision (CTRL.LOG_FIRST) is functional but not signed off. **Setup at SS
+  -42.6 ps** on r15 (373 of 30,248 endpoints), after four routed attempts: r10 -220.2 ps (another cut,
+  function failed), r11 -132.7, r12 -64.7 (release 1.0), r15 -42.6. On r15 the worst paths start at the
+  window fields' kind flops, clocked late on the gate tree, run through the OR that `first` needs, the
+  age select and the drain push, and end at the media queue masks, clocked early on the register tree,
+  with no common clock path after the port (78 ps against the path); 197 of 200 cells are used. The
+  row stands in `signoff/pending`. Its electrical check fails on the base's slew nets as well. On r15 its
+  frozen (10 of 10, exception list for r15's base), equiv (6 of 6), gatesim, bench, eco-trace and scan
+  shift pass. Release 1.0 ships r13's ECO views, which are not signed off; r15's views were not written.
 - `make signoff` as one command ending in SIGNOFF PASS for both revisions: r13 gave it for the base
-  revision from a clean clone in 6 h 36 min; the ECO revision's part fails as listed above (and its
-  record item, which needs a recorded, signed-off run), so the command fails.
+  revision from a clean clone in 6 h 36 min; r15 ran its parts side by side in a clean clone and
+  neither revision passed.
 
 One control mutant of the r10 sign-off run survives and cannot be seen at the ports (#94): an
 overflowed transaction never holds an unpaired record without words (`loe_txn_table`, job choice). An
