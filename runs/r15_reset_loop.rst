@@ -203,3 +203,13 @@ Times: the flow to the base's second final stage took 2 h 42 min of wall time fr
 closure ECO's final stage at 08:09); the own checks 12 min on 4 threads; the base's sign-off run 25 min
 (``-j 8``, beside the ECO's own checks); the ECO revision 1 h 48 min from its script to its final
 stage (router 1 h 39 min, 37.9 GB peak), then its checks and its sign-off run.
+
+After the run
+-------------
+
+The grid stage now removes every V7 via whose overlap of M7 and M8 is under 100 nm (commit after this
+record's first landing). On r15's pin database the stage removed 16 such arrays, one at the top end of
+each staging macro's VSS strap in the lower staging row (y = 67.95 um), and ``check_power_grid`` still
+found every shape of VDD and VSS connected; an audit of the rebuilt grid found no M6-M7, M7-M8 or M8-M9
+via under 100 nm on a side. The change has not yet been through a run of the flow, so its drop and its
+drc are not measured.

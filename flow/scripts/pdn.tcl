@@ -59,6 +59,30 @@ add_pdn_connect -grid staging -layers {M7 M8} -cut_pitch 0.078
 
 pdngen
 
+# Sliver vias between M7 and M8
+# The staging M7 straps end at the macros' halo, and along the top edge of the lower staging row the
+# VSS strap ends 20 nm inside a core M8 strap. pdngen puts a row of V7 cuts in that overlap
+# (via7_8_544_8_1_7, 16 of them), which breaks V7.AUX.1 at sign-off (7 markers in r15's one sampled
+# window; the vias stood since the grid of commit 53f227a). Each is removed; each strap keeps its vias
+# at the M8 straps that cross it in full.
+set block [ord::get_db_block]
+set slivers 0
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {[[$via getBottomLayer] getName] eq "M7" && min([$box getDX], [$box getDY]) < 100} {
+        odb::dbSBox_destroy $box
+        incr slivers
+      }
+    }
+  }
+}
+puts "sliver V7 vias removed: $slivers"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
