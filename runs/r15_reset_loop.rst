@@ -169,10 +169,13 @@ Its own checks passed: eco-trace 9 of 9 and its twin failed as it must, the benc
 runs as expected on the base RTL (the four LOG_FIRST runs fail there), and the scan shift passed on
 all 16 chains of 13,630 flops of the ECO netlist.
 
-``signoff run signoff/charadrius_loe_eco.toml --out build/signoff/eco -j 8``: frozen 10 of 10, equiv
-6 of 6, bench 16 of 16, gatesim 24 of 24 and the rest as listed in the README passed; setup at SS misses
-by **42.6 ps** on 373 of 30,248 endpoints (r13: 64.7 ps on 775), and electrical fails on the base's
-slew nets (25 pins at SS, worst 368.5 ps on ``u_record_store/net9098``).
+``signoff run signoff/charadrius_loe_eco.toml --out build/signoff/eco -j 8`` (10:13 to 10:40):
+**SIGNOFF FAIL**, 26 checks passed, among them frozen (10 of 10), equiv (6 of 6), bench, gatesim (24
+of 24), coverage, mutants, rtl, lvs, routing, ir, clocks and drc. Open: slack, setup at SS misses by
+**42.6 ps** on 373 of 30,248 endpoints, 3.965 ns in all (r13: 64.7 ps on 775). Failed: electrical, on
+the base's slew nets (25 pins at SS, worst 368.5 ps on ``u_record_store/net9098``), and record, since
+``runs/signoff.csv`` holds no row of the ECO revision. Its drc passed with the same sliver V7 vias in
+its frozen grid: its sample of 128 windows did not include them.
 
 The worst path (final-stage parasitics, the same -42.6 ps) runs from ``g_entry[25].kind_q[0]``, whose
 clock arrives at 303.3 ps on the gate tree, through the ECO's ``eco_live``, ``eco_waiting``, the OR
@@ -202,13 +205,12 @@ Times: the flow to the base's second final stage took 2 h 42 min of wall time fr
 (synthesis 05:27 to 05:30, the restart of global route at 06:09, detailed route 06:27 to 07:59, the
 closure ECO's final stage at 08:09); the own checks 12 min on 4 threads; the base's sign-off run 25 min
 (``-j 8``, beside the ECO's own checks); the ECO revision 1 h 48 min from its script to its final
-stage (router 1 h 39 min, 37.9 GB peak), then its checks and its sign-off run.
+stage (router 1 h 39 min, 37.9 GB peak), then its checks (12 min) and its sign-off run (27 min).
 
 After the run
 -------------
 
-The grid stage now removes every V7 via whose overlap of M7 and M8 is under 100 nm (commit after this
-record's first landing). On r15's pin database the stage removed 16 such arrays, one at the top end of
+The grid stage now removes every V7 via whose overlap of M7 and M8 is under 100 nm (commit 00f4316). On r15's pin database the stage removed 16 such arrays, one at the top end of
 each staging macro's VSS strap in the lower staging row (y = 67.95 um), and ``check_power_grid`` still
 found every shape of VDD and VSS connected; an audit of the rebuilt grid found no M6-M7, M7-M8 or M8-M9
 via under 100 nm on a side. The change has not yet been through a run of the flow, so its drop and its

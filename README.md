@@ -57,13 +57,13 @@ side by side (the record says how), and the views were not written.
 
 | figure, r15 (commit b6e89d1, ECO configuration 0a99003) | base revision | ECO revision |
 |---|---|---|
-| sign-off | **SIGNOFF FAIL**, 26 checks passed; failed electrical and drc | **SIGNOFF FAIL**; see below |
+| sign-off | **SIGNOFF FAIL**, 26 checks passed; failed electrical and drc | **SIGNOFF FAIL**, 26 checks passed (frozen, equiv, drc among them); slack open; failed electrical and record (no row for an unsigned run) |
 | setup at SS, hold at FF (sign-off) | +16.9 ps, +6.7 ps | **-42.6 ps** on 373 of 30,248 endpoints (r13: -64.7) |
 | select loop at SS, reserve 150 ps (`make select-loop`) | **222.8 ps, passes** (r13 107.4, r14 131.1) | the ECO's masks join it as above |
 | clock tree (`make clock-tree`) | passes: skew 89.9 ps SS, 71.4 ps FF; SRAM pins -47.2 to +6.3 ps (SS), -32.3 to +14.7 ps (FF) | the base's tree, frozen (frozen passes) |
 | own checks | all pass, for the first time | eco-trace, bench twin and scan shift as in the record |
 | slew at SS, limit 320 ps | **29 pins over on 4 nets**, worst 362.9 ps (`u_record_store/net9098`, a buffer 70 um from its 20 loads) | **25 pins over**, worst 368.5 ps, the same nets |
-| drc | **7 markers of V7.AUX.1**: a row of V7 cuts in a 20 nm overlap of a macro grid's M7 strap end and an M8 strap (over `u_staging/g_bank[1].g_macro[2]`); r14's database has the same via, outside its sample windows | see the record |
+| drc | **7 markers of V7.AUX.1**: a row of V7 cuts in a 20 nm overlap of a macro grid's M7 strap end and an M8 strap (over `u_staging/g_bank[1].g_macro[2]`); r14's database has the same via, outside its sample windows; the grid stage removes such vias since commit 00f4316, not yet through a run | passes on its sample of windows, which holds none of the 16 sliver vias of the frozen grid |
 | detailed route | 0 violations, 1 h 29 min, 35.5 GB | 0 violations; 197 cells changed of 200 |
 
 So neither revision of r15 is signed off, and release 1.0 stays r13's. `rst_core_n`, r14's one miss,
