@@ -199,8 +199,8 @@ Open:
   V7.AUX.1, a row of V7 cuts that the grid stage puts in a 20 nm overlap where a macro grid's M7 strap
   ends on an M8 strap (over `u_staging/g_bank[1].g_macro[2]`; r14's and r13's databases have it too,
   outside their drc sample windows). Both need a new run: a slew repair with new cells on the routed
-  block, or estimates that bound such wires before routing, and a grid change. Release 1.0 (r13) stays
-  signed off for the base.
+  block, or estimates that bound such wires before routing (not yet written), and the grid change of
+  commit 00f4316 (written, not yet through a run). Release 1.0 (r13) stays signed off for the base.
 - The select loop's reserve is met on r15 (222.8 ps against 150; r13 107.4, r14 131.1), but not on
   release 1.0's database.
 - The functional ECO revision (CTRL.LOG_FIRST) is functional but not signed off. **Setup at SS
