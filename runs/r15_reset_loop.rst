@@ -215,3 +215,13 @@ each staging macro's VSS strap in the lower staging row (y = 67.95 um), and ``ch
 found every shape of VDD and VSS connected; an audit of the rebuilt grid found no M6-M7, M7-M8 or M8-M9
 via under 100 nm on a side. The change has not yet been through a run of the flow, so its drop and its
 drc are not measured.
+
+Slew against the estimates before routing, on r15's base database (OpenSTA at SS with
+``constraints/func.sdc``, once with sign-off's parasitics and once with placement estimates, the worst
+load pin of each net): 33 nets read over 256 ps extracted (the repair's target with its 20% margin)
+and 4 over 320 ps. Of the 25 worst, 21 are in ``u_record_store``, and extraction reads 1.14 to 2.14
+times the estimate there; over the 218 nets that read more than 200 ps extracted the ratio has a median
+of 1.16 and a 90th percentile of 1.50. A margin in the repair before routing large enough for the
+record store's nets (320 ps over 2.14, about 150 ps) would buffer most of the block, so the remedy is
+a slew repair on the routed block, or a look at why the record store's wires come out so much longer
+or more resistive than their estimates; neither has been done.
