@@ -225,3 +225,12 @@ of 1.16 and a 90th percentile of 1.50. A margin in the repair before routing lar
 record store's nets (320 ps over 2.14, about 150 ps) would buffer most of the block, so the remedy is
 a slew repair on the routed block, or a look at why the record store's wires come out so much longer
 or more resistive than their estimates; neither has been done.
+
+The ECO revision's 373 missed endpoints at SS on its final-stage parasitics, by register: 160 media
+queue tags (``u_media/g_queue[*].tag_q``, worst -24.1 ps), 157 window dependency rows (``row_q``,
+-22.0 ps), 43 media queue masks (``u_media/queue_mask``, -42.6 ps), 11 media queue block numbers
+(-3.2 ps), one walker row (-17.3 ps) and one transaction number (0.0 ps). The loop constraint covers
+only the window's rows and valid bits, from the window's entry state; the ECO's paths start at the
+kind and count flops, which it does not name, and half of them end in the media queue behind the
+grant. Naming those starts and ends in the flow constraint, at the same reserve, is one step for the
+next run; a designed clock offset between the window fields' gates and the media queue is another.
