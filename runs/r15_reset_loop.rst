@@ -234,3 +234,15 @@ only the window's rows and valid bits, from the window's entry state; the ECO's 
 kind and count flops, which it does not name, and half of them end in the media queue behind the
 grant. Naming those starts and ends in the flow constraint, at the same reserve, is one step for the
 next run; a designed clock offset between the window fields' gates and the media queue is another.
+
+The same paths on the base, from the window's entry state and kind flops, at SS (OpenSTA, sign-off's
+parasitics, propagated clocks; placement estimates on the placed database in brackets): to the
+dependency rows and valid bits 222.8 ps (255.8), to the media queue tags 197.6 ps (245.3), to the media
+queue masks 182.8 ps (266.0), to the media queue block numbers 246.7 ps (270.2), to the walker rows
+246.2 ps (294.3). Every one of them had more than the 150 ps reserve, and the ECO revision took 222 to
+225 ps from the first three. So the ECO costs these paths far more than the one gate level and
+re-buffering that the reserve was sized for: its ``first`` term, the OR over 32 entries from the kind
+flops (SDFHx1, whose QN took 191 ps into 24 fF on the worst path), reaches the masks at about 755 ps,
+well after the ready bits that the base's loop waits for. Extending the flow constraint to these
+starts and ends would not have moved placement, where every one of them already had more than the
+constraint's 230 ps.
