@@ -239,9 +239,10 @@ The same paths on the base, from the window's entry state and kind flops, at SS 
 parasitics, propagated clocks; placement estimates on the placed database in brackets): to the
 dependency rows and valid bits 222.8 ps (255.8), to the media queue tags 197.6 ps (245.3), to the media
 queue masks 182.8 ps (266.0), to the media queue block numbers 246.7 ps (270.2), to the walker rows
-246.2 ps (294.3). Every one of them had more than the 150 ps reserve, and the ECO revision took 222 to
-225 ps from the first three. So the ECO costs these paths far more than the one gate level and
-re-buffering that the reserve was sized for: its ``first`` term, the OR over 32 entries from the kind
+246.2 ps (294.3). Every one of them had more than the 150 ps reserve, and the ECO revision reads 222 to
+245 ps less on the first three (its wires differ from the base's everywhere, since it routes every wire
+again). So the ECO costs these paths far more than the one gate level and re-buffering that the
+reserve was sized for: its ``first`` term, the OR over 32 entries from the kind
 flops (SDFHx1, whose QN took 191 ps into 24 fF on the worst path), reaches the masks at about 755 ps,
 well after the ready bits that the base's loop waits for. Extending the flow constraint to these
 starts and ends would not have moved placement, where every one of them already had more than the
