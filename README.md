@@ -209,6 +209,10 @@ Open:
   window fields' kind flops, clocked late on the gate tree, run through the OR that `first` needs, the
   age select and the drain push, and end at the media queue masks, clocked early on the register tree,
   with no common clock path after the port (78 ps against the path); 197 of 200 cells are used. The
+  same path groups have 182.8 to 222.8 ps on the base, above the 150 ps reserve, and the ECO revision
+  reads 222 to 245 ps less there: its `first` term, an OR over 32 entries from the kind flops, reaches
+  the masks about 200 ps after the ready bits, far more than the one gate level that the reserve was
+  sized for (runs/r15_reset_loop.rst). The
   row stands in `signoff/pending`. Its electrical check fails on the base's slew nets as well. On r15 its
   frozen (10 of 10, exception list for r15's base), equiv (6 of 6), gatesim, bench, eco-trace and scan
   shift pass. Release 1.0 ships r13's ECO views, which are not signed off; r15's views were not written.
