@@ -127,7 +127,7 @@ patched RTL. On r15's base every one of them passes: clock-tree with skew 89.9 p
 | `make trace` | window grants against the reference model in every vector case | 6 of 6 | `make trace-broken`: the workload grants with the first one a cycle late |
 | `make eco-trace` | window grants of the patched RTL against the reference model in the base and ECO vector cases, and a grant with every drain push | 9 of 9 | `make eco-trace-broken`: the `eco_log_first` grants with the first one a cycle late. A copy of the patched RTL with the drain push from `\|cand` fails `eco_lost_cycle` alone |
 
-`.ci/run` passed from a clean clone of commit 98483c7 in 832 s on 8 threads, with an empty HOME, with
+`.ci/run` passed from a clean clone of commit 3dad5e7 (the grid change among it) in 974 s on 8 threads, with an empty HOME, with
 coverage among its sign-off groups and the floorplan check's twin failing as it must. It installs
 Verilator and Icarus from apt where the machine lacks them.
 
