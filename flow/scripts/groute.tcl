@@ -57,10 +57,59 @@ while {$hold_passes < 2 && [sta::worst_slack_cmd min] < 5e-12} {
   incr hold_passes
 }
 
+# slew repair on the block's last global routes
+# The hold passes add buffers (1,271 on r15) and legalizing them moves their neighbours, so the routes that
+# the first slew repair judged change. On r15's global-route database, the stage's end, 20 load pins on
+# 4 nets read over the 320 ps limit on global-route estimates (u_record_store/net9098 334.5 ps, a buffer
+# whose route runs 210 um to loads 72 um away), and sign-off's extraction later read up to 362.9 ps on the
+# same nets. A repair there with the same margin (23 buffers on 14 nets), then legalization and an
+# incremental route, kept setup and hold as they were (-5.0 and +15.0 ps), and the database read again
+# had no load pin over 256 ps (the limit less the margin; worst 255.9 ps). In the repairing session
+# itself the new nets read up to exactly 320.0 ps, so that count is only the trigger of a second pass.
+# The repair runs once after the hold passes, and once more while any load pin reads over 320 ps; a hold
+# pass follows each where the worst hold falls under 5 ps.
+proc slew_over {limit_ps} {
+  set count 0
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $limit_ps} {
+      incr count
+    }
+  }
+  return $count
+}
+set slew_passes 0
+while {$slew_passes == 0 || ($slew_passes < 2 && [slew_over 320] > 0)} {
+  puts "slew pass [expr {$slew_passes + 2}]: [slew_over 320] load pins over 320 ps on global-route estimates"
+  repair_design -slew_margin 20
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file route_congestion_repair.rpt
+  estimate_parasitics -global_routing
+  if {[sta::worst_slack_cmd min] < 5e-12} {
+    puts [format "hold pass after slew pass %d: worst hold %.1f ps" [expr {$slew_passes + 2}] \
+      [expr {[sta::worst_slack_cmd min] * 1e12}]]
+    unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+    repair_timing -hold -hold_margin 15
+    set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file route_congestion_repair.rpt
+    estimate_parasitics -global_routing
+  }
+  incr slew_passes
+}
+set over [slew_over 320]
+puts "load pins over 320 ps of slew at the stage's end on global-route estimates: $over"
+
 tee -file groute.rpt -quiet {report_worst_slack -max -digits 1}
 tee -file groute.rpt -append -quiet {report_tns -digits 1}
 tee -file groute.rpt -append -quiet {report_worst_slack -min -digits 1}
 tee -file groute.rpt -append -quiet {report_design_area}
+exec echo "load pins over 320 ps of slew on global-route estimates: $over" >> groute.rpt
 set block [ord::get_db_block]
 foreach name {rst_core_n rst_apb_n} {
   if {[$block findNet $name] eq "NULL"} {
