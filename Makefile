@@ -146,11 +146,13 @@ signoff:
 .PHONY: release
 release:
 	signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/release -j $(THREADS)
-	signoff run $(ECO_CONFIG) --release --out build/signoff/eco_release -j $(THREADS)
+	signoff run $(ECO_CONFIG) $(ECO_FROZEN) --release --out build/signoff/eco_release -j $(THREADS)
 
 # ECO revision (CTRL.LOG_FIRST): the patch applied to copies of rtl/ and tb/, which stay frozen
 ECO_SOURCE = build/eco/source
 ECO_CONFIG = signoff/charadrius_loe_eco.toml
+# the placement exceptions that the ECO stage writes for the base database it ran on
+ECO_FROZEN = -D frozen_except=build/eco/flow/eco_frozen.toml
 ECO_RUNS = +test=log_first +test=log_first_toggle +test=log_first_apb +test=log_first_lost
 .PHONY: base-signoff eco-synth eco-signoff eco-source eco-bench eco-bench-all eco-bench-broken eco-function eco-trace eco-trace-broken
 
@@ -196,7 +198,7 @@ ECO_CHECKS = eco-synth eco-trace eco-trace-broken eco-bench-broken
 eco-signoff: eco_revision
 	@$(call run_all,$(ECO_CHECKS)); \
 	python3 scripts/scan_shift.py build/eco/flow/final.v --out build/eco/scan_shift || failed="$$failed scan-shift"; \
-	signoff run $(ECO_CONFIG) --out build/signoff/eco -j $(THREADS) || failed="$$failed signoff"; \
+	signoff run $(ECO_CONFIG) $(ECO_FROZEN) --out build/signoff/eco -j $(THREADS) || failed="$$failed signoff"; \
 	$(call report_failed,eco-signoff)
 
 # hold buffers by cause on the final database

@@ -1,4 +1,4 @@
-include = ["signoff/charadrius_loe.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/charadrius_loe.limits.toml", "signoff/power_sources.toml", "$frozen_except"]
 design = "eco/design.json"
 patience = 4
 
@@ -14,26 +14,15 @@ gds = "build/eco/flow/final.gds"
 start = "build/flow/eco.odb"
 keep = ["clock_tree", "pins", "outline", "ports", "placement"]
 layers = ["M8", "V7", "V8", "M9"]
-# The base cells after the flops are those that the ECO script resized on the paths through the masks
-# and the legalizer then moved (its report, eco_log_first.rpt, lists every resized cell with its reason);
-# the four resized in place are no placement change. All 17 count toward the 200 changed cells. The list
-# follows the base database: these are the names on r15's base (a comparison of build/flow/eco.odb with
-# build/eco/flow/eco_log_first.odb), and a new base needs the list again.
-except = ["u_apb_regs.ctrl_log_first*", "u_apb_regs.u_log_first_sync.stage1*", "u_apb_regs.u_log_first_sync.q*",
-  "u_media/place8624",
-  "u_window/_17429_",
-  "u_window/_26183_",
-  "u_window/place8869",
-  "u_window/place8871",
-  "u_window/place8874",
-  "u_window/place8922",
-  "u_window/place9005",
-  "u_window/place9007",
-  "u_window/place9013",
-  "u_window/place9024",
-  "u_window/place9467",
-  "u_window/place9498"]
-reason = "the CTRL.LOG_FIRST flop joins a pclk leaf and its two synchronizer stages a clk leaf of the existing tree; the ECO resizes 17 base cells on the paths through its masks (weak buffers of the grants to stronger SL ones, slow gates to their SL twins), and 13 of them moved when legalized"
+# The exceptions follow the base database, so the ECO stage writes them: the three new flops, and every
+# base cell that the script resized on the paths through the masks and the legalizer then moved (its
+# report, eco_log_first.rpt, lists every resized cell with its reason and counts them toward the 200).
+# The ECO's sign-off run sets frozen_except to that file, build/eco/flow/eco_frozen.toml; the default
+# names the flops alone, so that a run without the ECO stage's file fails on any moved base cell.
+reason = "the CTRL.LOG_FIRST flop joins a pclk leaf and its two synchronizer stages a clk leaf of the existing tree; the ECO resizes base cells on the paths through its masks (weak buffers of the grants to stronger SL ones, slow gates to their SL twins), and the legalizer moves some of them"
+
+[vars]
+frozen_except = "signoff/charadrius_loe_eco.frozen.toml"
 
 [[mode]]
 name = "func"
