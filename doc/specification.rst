@@ -1400,7 +1400,8 @@ adds its own delay to the base paths through the use that it takes, the
 drain-full and eligibility paths among them. Sign-off judges the routed ECO
 revision; the trials of the cut are recorded with the runs (r11, r12).
 
-Three measures take time off these paths within the cell budget (r12):
+Four measures take time off these paths within the cell budget (the first
+three from r12, the fourth from r15):
 
 - every cell from the counted term to the masks is of the SL flavour, and the
   buffers that carry ``first`` and ``~first`` to the masks are BUFx6f. On
@@ -1414,7 +1415,16 @@ Three measures take time off these paths within the cell budget (r12):
 - with the rest of the budget, the ECO script changes the slowest base cell
   on the worst path through a mask, again and again: a buffer of a grant to a
   stronger SL one, another cell to its SL twin, and undoes a change that
-  leaves the worst path worse.
+  leaves the worst path worse;
+- for the twelve entries whose kind flop's QN would carry the most load with
+  the entry's high masks (those that set a use while the entry is not ready),
+  one AND of the inverted kind and wait bits beside the flops drives those
+  masks, which then take two inputs and the use. On r15's routed ECO revision every kind flop
+  fed its high masks from its QN across 44 to 95 um, which gave those QN nets
+  13 to 24 fF and 134 to 191 ps from the clock, and every missed path began
+  at a kind flop into the counted term on the same net; the extracted
+  parasitics of the base, on which the script times its changes, do not hold
+  that new branch, so the third measure did not see it.
 
 The synchronizer's reset term takes the core reset from a buffered copy of
 ``rst_core_n`` beside the select, so that the core reset net, whose 32 loads

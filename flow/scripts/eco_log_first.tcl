@@ -764,6 +764,48 @@ proc by_place {uses} {
   }
   return [lsort -integer -index 3 $placed]
 }
+# An entry's high masks stand at the uses of its ready bit, 44 to 95 um from its kind flop on r15's
+# routed revision, and read the kind and wait bits from the flops' QN. There the kind flops' QN nets
+# carried 13 to 24 fF (134 to 191 ps from the clock), and every missed path began at a kind flop into
+# the term of first, on the same QN (u_window/g_entry[25].kind_q[0]: 20.4 fF of wire, its high mask at
+# 94 um with 236 ps to spare, its term at -42.6 ps). The base's extracted parasitics of those nets do not
+# hold the new branch, so the estimates here did not see it. For the entries whose high masks lie
+# farthest from the kind flop, one AND of the two inverted bits (data line and wait below 32) beside the
+# flops drives the entry's high masks, which become AO21 cells: the kind flop's QN keeps its short
+# wires, and the far branch is a new net with an estimated wire load. The twelve entries whose kind QN
+# would carry the most load get one, so that the cell budget keeps room for resizing.
+proc far_um {inst uses} {
+  lassign [$inst getLocation] fx fy
+  set sum 0
+  foreach use $uses {
+    lassign [[[lindex $use 1] getFirstOutput] getInst] driver
+    lassign [$driver getLocation] x y
+    incr sum [expr {abs($x - $fx) + abs($y - $fy)}]
+  }
+  return [expr {double($sum) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+set high_of [dict create]
+foreach use $high {
+  dict lappend high_of [lindex $use 0] $use
+}
+# entries in order of the load that their kind flop's QN would carry: the base net's extracted
+# capacitance and the high masks' branch at the rate of the new nets' estimate below (0.35 fF a micron)
+set far_entries {}
+dict for {i uses} $high_of {
+  set distance [far_um [lindex $kind_flop $i] $uses]
+  set base_ff [expr {[sta::Net_capacitance [get_nets [[lindex $kind_n $i] getName]] [sta::cmd_scene] max] * 1e15}]
+  lappend far_entries [list $i $distance [expr {$base_ff + 0.35 * $distance}]]
+}
+set data_term [dict create]
+foreach item [lrange [lsort -real -decreasing -index 2 $far_entries] 0 11] {
+  lassign $item i distance load_ff
+  set gate [add_cell AND2x2_ASAP7_75t_SL eco_data_$i [centre [list [lindex $kind_flop $i] [lindex $waited_flop $i]]] \
+    [list A [lindex $kind_n $i] B [lindex $wait_n $i] Y new]]
+  dict set data_term $i [output_of $gate]
+  puts $report [format "entry %2d: data-line term eco_data_%d beside the kind flop, its high masks %.1f um away in all, QN load %.1f fF with them" \
+    $i $i $distance $load_ff]
+}
+
 set masks 0
 foreach {polarity uses master source} [list 1 $high AO31x2_ASAP7_75t_SL $first_high 0 $low OA31x2_ASAP7_75t_SL $first_low] {
   if {![llength $uses]} {
@@ -783,12 +825,16 @@ foreach {polarity uses master source} [list 1 $high AO31x2_ASAP7_75t_SL $first_h
           lappend loads $iterm
         }
       }
-      if {$polarity} {
+      set cell $master
+      if {$polarity && [dict exists $data_term $i]} {
+        set cell AO21x2_ASAP7_75t_SL
+        set pins [list A1 [output_of $copy] A2 [dict get $data_term $i] B $net Y new]
+      } elseif {$polarity} {
         set pins [list A1 [output_of $copy] A2 [lindex $kind_n $i] A3 [lindex $wait_n $i] B $net Y new]
       } else {
         set pins [list A1 [output_of $copy] A2 [positive_output [lindex $kind_flop $i]] A3 [positive_output [lindex $waited_flop $i]] B1 $net Y new]
       }
-      set masked [add_cell $master eco_keep_${i}_$masks [[$net getFirstOutput] getInst] $pins]
+      set masked [add_cell $cell eco_keep_${i}_$masks [[$net getFirstOutput] getInst] $pins]
       incr masks
       foreach iterm $loads {
         $iterm disconnect
