@@ -229,3 +229,13 @@ sign-off figures.
      - 0 (router); SIGNOFF FAIL, slack open, electrical failed
      - 180 cells added, 17 resized
      - ``r15_reset_loop.rst``
+   * - r16 slew repaired after the hold passes, grid slivers removed, base revision
+     - e20b6fa (clean clone, one ``make signoff``)
+     - sign-off
+     - +17.5 (sign-off, SS; -9.2 before the closure ECO)
+     - 0.0
+     - +6.2 (sign-off, FF)
+     - 0
+     - 0 (router); **SIGNOFF PASS**, 28 checks passed; every own check passes; select loop 225.2 ps
+     - 11,093
+     - ``r16_slew_grid.rst``

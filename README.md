@@ -9,11 +9,28 @@ before its undo log, no commit before its transaction's lines. It is one hardene
 
 ![routed block](doc/layout.png)
 
-The picture is the base's final database of run r15, which is not signed off (`scripts/layout_picture.py`,
+The picture is the base's final database of run r16, which is signed off (`scripts/layout_picture.py`,
 cells only, wires not drawn): macros dark, the window red, the conflict check orange, the intake
 yellow, staging blue, drain and media cyan, the transaction table violet, the record store pink, the
 walker green. The northeast notch is left for the cache's tag pipeline. Release 1.0's database (r13)
 has the same floorplan.
+
+## Run r16: the base revision signed off with every own check passing
+
+Run r16 (runs/r16_slew_grid.rst) built the block with one `make signoff THREADS=8` in a clean clone of
+commit e20b6fa, from an empty build folder, starting at 11:41 on 25 December. Commits ab252e7 and
+92b1d29, which change only the ECO revision's stage, configuration and specification text, were
+pulled into the clone before any ECO stage started; the record says when.
+
+- **Base revision (`charadrius_loe`): SIGNOFF PASS**, 28 checks passed, and every own check passes,
+  the clock-tree and select-loop checks among them (release 1.0's database failed both). Setup
+  +17.5 ps at SS, hold +6.2 ps at FF, no pin over the slew limit, IR drop 1.67%, drc clean on its
+  sample. `make base-signoff` took 3 h 10 min on 8 threads: the flow to GDS 2 h 32 min (detailed
+  route 1 h 38 min, 35.2 GB, no violation), the own checks 14 min, the sign-off run 24 min.
+- What changed since r15: the global-route stage repairs slew once more after its hold passes, on the
+  stage's last routes (commit e20b6fa; r15's four slew nets came from routes that the hold passes had
+  changed), and the grid stage removes the sliver V7 arrays that broke V7.AUX.1 (commit 00f4316).
+- **ECO revision (`charadrius_loe_eco`)**: see below and `signoff/pending`.
 
 ## Release 1.0
 
@@ -63,11 +80,11 @@ side by side (the record says how), and the views were not written.
 | clock tree (`make clock-tree`) | passes: skew 89.9 ps SS, 71.4 ps FF; SRAM pins -47.2 to +6.3 ps (SS), -32.3 to +14.7 ps (FF) | the base's tree, frozen (frozen passes) |
 | own checks | all pass, for the first time | eco-trace, bench twin and scan shift as in the record |
 | slew at SS, limit 320 ps | **29 pins over on 4 nets**, worst 362.9 ps (`u_record_store/net9098`, a buffer 70 um from its 20 loads) | **25 pins over**, worst 368.5 ps, the same nets |
-| drc | **7 markers of V7.AUX.1**: a row of V7 cuts in a 20 nm overlap of a macro grid's M7 strap end and an M8 strap (over `u_staging/g_bank[1].g_macro[2]`); r14's database has the same via, outside its sample windows; the grid stage removes such vias since commit 00f4316, not yet through a run | passes on its sample of windows, which holds none of the 16 sliver vias of the frozen grid |
+| drc | **7 markers of V7.AUX.1**: a row of V7 cuts in a 20 nm overlap of a macro grid's M7 strap end and an M8 strap (over `u_staging/g_bank[1].g_macro[2]`); r14's database has the same via, outside its sample windows; the grid stage removes such vias since commit 00f4316 (16 arrays in r16, whose drc passes) | passes on its sample of windows, which holds none of the 16 sliver vias of the frozen grid |
 | detailed route | 0 violations, 1 h 29 min, 35.5 GB | 0 violations; 197 cells changed of 200 |
 
 So neither revision of r15 is signed off, and release 1.0 stays r13's. `rst_core_n`, r14's one miss,
-is clean (14 loads). The two new misses need new cells and a grid change, so they wait for a new run.
+is clean (14 loads). r16 closed both misses (runs/r16_slew_grid.rst).
 
 **Outline.** The block is built at 280.80 x 210.60 um with a 140.40 x 105.30 um notch, which is 48% of
 the L core for the synthesized cell area (48.5% as built). The frozen RTL's placed cell area
@@ -83,61 +100,63 @@ a failing test.
 
 ## Targets and results
 
-Base revision: run r13 (commit 83bbde0), with the figures of r10 and r11. ECO revision: run r13
-(commit 83bbde0, ECO script of commit 31c0397), with the figures of r12. Bold marks a miss.
+Base revision: run r16 (commit e20b6fa, one `make signoff` in a clean clone; SIGNOFF PASS). ECO
+revision: run r15 (commit b6e89d1, ECO script of commit 31c0397, configuration 0a99003), not signed
+off; its r16 figures follow in runs/r16_slew_grid.rst. Release 1.0 (r13, commit 83bbde0) has the
+figures of runs/r13_release.rst. Bold marks a miss.
 
 | target | specification | base revision | ECO revision | source |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | 800 MHz | setup slack +4.8 ps at SS in func, extracted (-0.4 ps before the closure ECO) | **-64.7 ps** at SS on 775 of 30,248 endpoints | `signoff` slack |
-| hold at FF, 8 ps uncertainty | met | +5.6 ps at FF, +27.3 ps at SS | +6.2 ps at FF, +28.2 ps at SS | `signoff` slack |
-| scan shift at 100 MHz | met | setup +711.4 ps at SS in shift; hold as in func | setup +711.3 ps at SS in shift; hold as in func | `signoff` slack |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | 800 MHz | setup slack +17.5 ps at SS in func, extracted (-9.2 ps before the closure ECO) | **-42.6 ps** at SS on 373 of 30,248 endpoints | `signoff` slack |
+| hold at FF, 8 ps uncertainty | met | +6.2 ps at FF, +31.0 ps at SS | +7.3 ps at FF, +29.8 ps at SS | `signoff` slack |
+| scan shift at 100 MHz | met | setup +689.6 ps at SS in shift; hold as in func | setup +690.1 ps at SS in shift; hold as in func | `signoff` slack |
 | sustained intake | 51.2 GB/s | 51.20 GB/s | 51.20 GB/s | bench `test=workload` under `signoff` |
 | sustained media writes | 51.2 GB/s | 51.20 GB/s | 51.20 GB/s | bench `test=workload` under `signoff` |
 | data line after its log line | next cycle | 81 data grants the cycle after their log in the workload | grants equal to the model's in 9 of 9 cases, the base cases among them | `make trace`, `make eco-trace` |
 | response to an uncontended store | at most 4 cycles | 3 cycles | 3 cycles | bench, all runs |
-| ECO size | at most 200 cells added, moved or resized; about 110 gates and three flops | none | 187 added (3 flops, 8 load-split buffers, 176 other cells) and 11 resized, 7 of which also moved: 198 | ECO script report, `signoff` frozen |
+| ECO size | at most 200 cells added, moved or resized; about 110 gates and three flops | none | 180 added (3 flops, 8 load-split buffers, 169 other cells) and 17 resized, 13 of which also moved: 197 | ECO script report, `signoff` frozen |
 | ECO equivalence | ECO netlist equal to the changed RTL | none | 6 of 6 | `signoff` equiv |
 | window depth | 32 to 64, nearest 50,000 placed cells | 32, the smallest legal depth (66,712 synthesized cells at first synthesis, 67,096 for the frozen RTL; 82,122 at 48) | 32 | r01, r02, synthesis report |
-| placed standard cells | about 50,000 estimated; planned 66,712 synthesized at 32 entries (specification, Flops and cells), since the flops of the specified fields alone are 14,140 | 75,280 without fill, 2,600 of them hold buffers (r07: 87,109 with 16,290) | 75,467 | `make check-final`, `make hold-buffers`, `signoff` placement |
-| SLVT share of cells | at most 28% | 11.3% of 75,280 | not measured by an own check | `make check-final` |
+| placed standard cells | about 50,000 estimated; planned 66,712 synthesized at 32 entries (specification, Flops and cells), since the flops of the specified fields alone are 14,140 | 75,321 without fill, 2,566 of them hold buffers (r07: 87,109 with 16,290) | 75,478 | `make check-final`, `make hold-buffers`, `signoff` placement |
+| SLVT share of cells | at most 28% | 11.2% of 75,321 | not measured by an own check | `make check-final` |
 | starting utilization | 48% | 48.7% of the L core | the base's floorplan | floorplan, `make check-final` |
 | signal layers | M1 to M7, M8 and M9 power | signals M2 to M7, nothing routed on M8 or M9 | the same (`signoff` routing) | `make check-final`, `signoff` routing |
 | scan | full scan, 15 chains on clk, 1 on pclk | 905 to 906 flops a chain on clk, 47 on pclk; all 16 shift on the final netlist | 16 chains of 13,630 flops, all shift | `make check-final`, `make scan-shift` |
-| static IR drop per rail, macros at 6 mW | 3% | 1.60% at 234.0 mW (TT, workload run), fed at the 16 um pads of the integration notes | 1.60% at 234.0 mW | `signoff` ir |
-| DRC and LVS | clean | drc passes (258 rules, GDS equal to the database); LVS 7 of 7 | drc and lvs pass | `signoff` drc, lvs |
-| clock tree | skew 150 ps SS, 100 ps FF; insertion 600 ps SS, 400 ps FF | skew 90.8 and 55.0 ps, insertion at most 431.2 and 258.7 ps; SRAM clock pins -71.4 to +53.6 ps (SS) and -43.5 to +31.0 ps (FF) from the registers' mean, **outside the own check's ranges** of -110 to +30 and -80 to +20 | the base's tree, frozen | `make clock-tree`, `signoff` frozen |
-| select loop reserve for the ECO | 150 ps | **107.4 ps** at SS on sign-off's parasitics (r07: 96.9) | the loop with the ECO's masks misses setup as above | `make select-loop` |
+| static IR drop per rail, macros at 6 mW | 3% | 1.67% at 233.9 mW (TT, workload run), fed at the 16 um pads of the integration notes | 1.67% at 233.9 mW | `signoff` ir |
+| DRC and LVS | clean | drc 0 violations on its sample of 128 of 638 windows (GDS equal to the database); LVS 7 of 7 | drc and lvs pass | `signoff` drc, lvs |
+| clock tree | skew 150 ps SS, 100 ps FF; insertion 600 ps SS, 400 ps FF | skew 86.6 ps SS and 69.0 ps FF, insertion at most 327.8 ps SS; SRAM clock pins -47.0 to +9.2 ps (SS) and -32.3 to +17.0 ps (FF) from the registers' mean, within the own check's ranges of -110 to +30 and -80 to +20 | the base's tree, frozen | `make clock-tree`, `signoff` frozen |
+| select loop reserve for the ECO | 150 ps | 225.2 ps at SS on sign-off's parasitics (r13 107.4, r15 222.8) | the loop with the ECO's masks misses setup as above | `make select-loop` |
 | function | bench on RTL and netlists, coverage, mutants | 16 of 16 bench items on the RTL, 24 of 24 gate-simulation items on the synthesized and final netlists; coverage 100% of lines and 98.9% of branches; mutants 30 of 30 over all modules and 19 of 20 in control logic | the same counts on the patched RTL and the ECO netlists, the `LOG_FIRST` runs among them; mutants 100% and 95% | `signoff` bench, gatesim, coverage, mutants |
 
 ## Own checks
 
-These run in `make signoff` after the flow. Each was seen to fail on a bad input. Results are on r13's
-final database after its closure ECO (the same as on r10 and r11), and for `make eco-trace` on the
-patched RTL. On r15's base every one of them passes: clock-tree with skew 89.9 ps at SS and SRAM pins
--47.2 to +6.3 ps, select-loop with 222.8 ps (runs/r15_reset_loop.rst).
+These run in `make signoff` after the flow. Each was seen to fail on a bad input. Results are on r16's
+final database after its closure ECO (runs/r16_slew_grid.rst), where every one of them passes, and for
+`make eco-trace` on the patched RTL. On release 1.0's database (r13) clock-tree failed (SRAM clock pins
+up to +53.6 ps after the registers' mean at SS) and select-loop failed (107.4 ps).
 
-| command | checks | result on r13 | seen to fail on |
+| command | checks | result on r16 | seen to fail on |
 |---|---|---|---|
 | `make scan-shift` | a pseudo-random sequence through every chain of `build/flow/final.v` in Verilator, delayed by the traced flop count with the traced polarity | 16 of 16 chains pass | `make scan-shift-broken`: one scan enable on chain 3 tied low |
 | `make xcheck` | four-state Icarus run of the RTL: no control output unknown after either reset, alone or together | pass | `make xcheck-broken`: five copies each without one control reset |
-| `make clock-tree` | skew and insertion delay at the registers, and the SRAM clock pins' offset from the registers' mean, one corner a session, against the limits above | **fails**: skew and insertion pass at both corners, but SRAM clock pins lie up to +53.6 ps (SS) and +31.0 ps (FF) after the registers' mean, against +30 and +20 | `make clock-tree-broken`: the placed database, which has no tree |
+| `make clock-tree` | skew and insertion delay at the registers, and the SRAM clock pins' offset from the registers' mean, one corner a session, against the limits above | pass: skew 86.6 ps (SS) and 69.0 ps (FF), SRAM clock pins -47.0 to +9.2 ps (SS) and -32.3 to +17.0 ps (FF) from the registers' mean | `make clock-tree-broken`: the placed database, which has no tree |
 | `make check-final` | floorplan, keep-outs, pin sides, macro orientation, chains, routing layers and SLVT share on the final database | pass (chains are now traced through hold delay cells too; before that fix the check failed on r10 with every chain broken at an HB cell) | a macro turned R90 in a DEF |
 | `make power-sources` | the committed feed points equal those generated from the grid | pass | the floorplan database, which has no M9 straps |
-| `make select-loop` | the select loop's slack at SS on sign-off's parasitics against the 150 ps that the specification keeps for the ECO | **fails**: 107.4 ps | `make select-loop-broken`: the period cut to 1000 ps |
+| `make select-loop` | the select loop's slack at SS on sign-off's parasitics against the 150 ps that the specification keeps for the ECO | pass: 225.2 ps | `make select-loop-broken`: the period cut to 1000 ps |
 | `make trace` | window grants against the reference model in every vector case | 6 of 6 | `make trace-broken`: the workload grants with the first one a cycle late |
 | `make eco-trace` | window grants of the patched RTL against the reference model in the base and ECO vector cases, and a grant with every drain push | 9 of 9 | `make eco-trace-broken`: the `eco_log_first` grants with the first one a cycle late. A copy of the patched RTL with the drain push from `\|cand` fails `eco_lost_cycle` alone |
 
-`.ci/run` passed from a clean clone of commit 3dad5e7 (the grid change among it) in 974 s on 8 threads, with an empty HOME, with
+`.ci/run` passed from a clean clone of commit ab252e7 in 1,028 s on 8 threads, with an empty HOME, with
 coverage among its sign-off groups and the floorplan check's twin failing as it must. It installs
 Verilator and Icarus from apt where the machine lacks them.
 
-On r13, from an empty build folder on 8 threads: synthesis 3 minutes, floorplan to grid 1, placement 6,
-clock tree 22, global route 17, detailed route 1 h 59 min (the router 1 h 55 min of it, 36.0 GB), final stage 3, sign-off
-extraction, closure ECO and the second final stage 11; the flow to the base's GDS took 3 h 2 min in
-all. The own checks of `make base-signoff` then took 17 minutes and its sign-off run 25 minutes
-(`-j 8`). `make base-signoff`, `make eco-signoff` and `make signoff` run every part even when one
-before fails, and fail at the end naming each failed part. r13 repeated r10's and r11's figures at
-every stage reported (runs/r13_release.rst, runs/r11_clean_rebuild.rst).
+On r16, from an empty build folder on 8 threads: synthesis 4 minutes, floorplan to grid 3, placement 6,
+clock tree 6, global route 24, detailed route 1 h 38 min (35.2 GB), final stage 3, sign-off extraction,
+closure ECO and the second final stage 9; the flow to the base's GDS took 2 h 32 min in all. The own
+checks of `make base-signoff` then took 14 minutes and its sign-off run 24 minutes (`-j 8`). `make
+base-signoff`, `make eco-signoff` and `make signoff` run every part even when one before fails, and
+fail at the end naming each failed part. r16 repeated r15's figures at every stage up to global
+route's new slew pass (runs/r16_slew_grid.rst).
 
 ## Using the repository
 
@@ -186,39 +205,27 @@ reference model and its vectors, the full RTL at 32 entries (frozen), the testbe
 passing on the RTL and on both netlists, coverage, the grant trace, the Murphi models, constraints for
 both modes, full scan stitched by location and ordered after the tree, the clock tree, global and
 detailed routing with no violation, the closure ECO on the routed block, fill, a GDS, static IR drop
-within 3% on both rails, the whole sign-off run of the base revision in both modes (SIGNOFF PASS with
-no pending row of its own, `runs/signoff.csv`), from one `make signoff` in a clean clone (r13), its
-hand-off views (`make views`, with a SPEF file for each corner), and the own checks above in `make
-signoff`, of which two fail on r13's database (clock-tree, select-loop) and none on r15's.
+within 3% on both rails, and the whole sign-off run of the base revision in both modes (SIGNOFF PASS
+with no pending row of its own) from one `make signoff` in a clean clone: r13 (release 1.0, two own
+checks failing) and r16 (every own check passing, the select loop's reserve met with 225.2 ps against
+150, hold buffers counted by cause: 2,566). Release 1.0's hand-off views (r13) were written by `make
+views`.
 
 Open:
 
-- The base revision of r15 (the current flow) is not signed off: electrical fails on 29 pins at SS
-  over the 320 ps slew limit on four nets, worst 362.9 ps on `u_record_store/net9098`, a buffer 70 um
-  from its 20 loads that the estimates before routing read at 169.5 ps; and drc fails on 7 markers of
-  V7.AUX.1, a row of V7 cuts that the grid stage puts in a 20 nm overlap where a macro grid's M7 strap
-  ends on an M8 strap (over `u_staging/g_bank[1].g_macro[2]`; r14's and r13's databases have it too,
-  outside their drc sample windows). Both need a new run: a slew repair with new cells on the routed
-  block, or estimates that bound such wires before routing (not yet written), and the grid change of
-  commit 00f4316 (written, not yet through a run). Release 1.0 (r13) stays signed off for the base.
-- The select loop's reserve is met on r15 (222.8 ps against 150; r13 107.4, r14 131.1), but not on
-  release 1.0's database.
 - The functional ECO revision (CTRL.LOG_FIRST) is functional but not signed off. **Setup at SS
   -42.6 ps** on r15 (373 of 30,248 endpoints), after four routed attempts: r10 -220.2 ps (another cut,
-  function failed), r11 -132.7, r12 -64.7 (release 1.0), r15 -42.6. On r15 the worst paths start at the
-  window fields' kind flops, clocked late on the gate tree, run through the OR that `first` needs, the
-  age select and the drain push, and end at the media queue masks, clocked early on the register tree,
-  with no common clock path after the port (78 ps against the path); 197 of 200 cells are used. The
-  same path groups have 182.8 to 222.8 ps on the base, above the 150 ps reserve, and the ECO revision
-  reads 222 to 245 ps less there: its `first` term, an OR over 32 entries from the kind flops, reaches
-  the masks about 200 ps after the ready bits, far more than the one gate level that the reserve was
-  sized for (runs/r15_reset_loop.rst). The
-  row stands in `signoff/pending`. Its electrical check fails on the base's slew nets as well. On r15 its
-  frozen (10 of 10, exception list for r15's base), equiv (6 of 6), gatesim, bench, eco-trace and scan
-  shift pass. Release 1.0 ships r13's ECO views, which are not signed off; r15's views were not written.
-- `make signoff` as one command ending in SIGNOFF PASS for both revisions: r13 gave it for the base
-  revision from a clean clone in 6 h 36 min; r15 ran its parts side by side in a clean clone and
-  neither revision passed.
+  function failed), r11 -132.7, r12 -64.7 (release 1.0), r15 -42.6; r16's attempt, with data-line
+  terms beside the kind flops (commit 92b1d29), follows in runs/r16_slew_grid.rst. On r15 every missed
+  path began at a window entry's kind flop, clocked late on the gate tree, whose QN also fed the
+  entry's high masks 44 to 95 um away (13 to 24 fF, 134 to 191 ps from the clock), and ran through the
+  OR that `first` needs, the age select and the drain push to the media queue masks, clocked early on
+  the register tree, with no common clock path after the port. The row stands in `signoff/pending`.
+  On r15 its frozen, equiv (6 of 6), gatesim, bench, eco-trace and scan shift pass, and its electrical
+  check failed on the base's slew nets, which r16 repaired. Release 1.0 ships r13's ECO views, which
+  are not signed off.
+- `make signoff` ending in SIGNOFF PASS for both revisions, views of r16's revisions, and `signoff run
+  --release` on r16's base: in progress in r16 (the record says what ran).
 
 One control mutant of the r10 sign-off run survives and cannot be seen at the ports (#94): an
 overflowed transaction never holds an unpaired record without words (`loe_txn_table`, job choice). An
@@ -236,8 +243,12 @@ Known weaknesses, found by the checks or by reasoning, and not yet closed:
   window, lookup and intake control cells end inside its 75 um square.
 - The clock tree and global route do not repeat bit for bit at 8 threads (within 0.1 ps of WNS and
   35 ps of TNS in a clean clone), so a clean rebuild gives an equivalent routed database, not this one.
-- The SRAM clock offsets spread from 71.4 ps early to 53.6 ps late at SS on extracted parasitics in
-  r10, around the design value of 50 ps early, because few tree nets lie within reach of each macro.
+- The SRAM clock offsets on r16 lie from 47.0 ps early to 9.2 ps late at SS on extracted parasitics,
+  within the own check's range but short of the design value of 50 ps early for most macros, because
+  few tree nets lie within reach of each macro.
+- The record store holds the block's slowest nets: on r16's sign-off parasitics 122 load pins read over
+  256 ps of slew at SS and the worst 307.4 ps, 13 ps inside the limit; their routes run up to twice
+  their Steiner length (r15's `net9098`: 210 um to loads in a 72 x 15 um box).
 - The closure ECO repairs setup by threshold swaps only, which keep every wire. A miss that needs a
   new cell would need the block routed again: an incremental detailed route swept the whole block in
   every pass and stopped on DRT-1231 at an untouched flop's scan input (runs/r10_closure.rst), and its
