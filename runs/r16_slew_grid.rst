@@ -105,3 +105,35 @@ register data, 614 on scan inputs, 45 on SRAM inputs alone.
 Times: the flow to the base's second final stage took 2 h 32 min of wall time (synthesis 11:41 to
 11:45, detailed route 12:24 to 14:01); the own checks 14 min and the sign-off run 24 min on 8 threads;
 ``make base-signoff`` therefore 3 h 10 min from an empty build folder.
+
+The figures of ``runs/signoff.csv`` were then written from r16's final database by ``signoff run
+signoff/charadrius_loe.toml --record --out build/signoff/record -j 6`` in the clone (16:44 to 17:10,
+SIGNOFF PASS, 27 checks passed, record written and not compared): setup 0.01754 ns, hold 0.006245 ns,
+233.885 mW, 11,093.4 um2 of cells, 658,580 um of wire, in place of r13's.
+
+ECO revision
+------------
+
+The ECO stage of commit 92b1d29 ran on r16's closure-ECO database from 14:51. For the twelve entries
+whose kind flop's QN would carry the most load with their high masks (4, 18, 25, 14, 19, 26, 2, 8, 1,
+6, 22, 31; 30.0 to 69.1 fF by the script's estimate) it put a data-line term beside the flops; then 8
+load splits (``eligible_count`` flops, as in r15) and 5 base cells resized on the mask paths, after
+which its own timing (sign-off parasitics on base nets, estimated wire load on new nets, which now
+include the twelve far branches) read a worst mask path of -12.7 ps: 192 cells added, 5 resized, 197
+of 200. Every signal wire (75,780 nets) was removed and routed again: 0 violations at 16:40 (the router
+1 h 45 min). The legalizer moved 3 base cells, which the stage wrote to ``eco_frozen.toml`` for the
+frozen check.
+
+The ECO's final stage, on the flow's own extraction, read **-33.0 ps** of setup at SS with 555.7 ps
+of negative slack in all (r15: -42.6 ps and 3,965 ps), and 36 missed endpoints on a path search to
+2,000 (20 media queue masks, 15 media queue tags, one dependency row; r15: 373). By kind flop, at SS
+on that extraction (QN delay from the clock, QN net capacitance, slack at the term pin of ``first``):
+the twelve entries with a data-line term no longer lead; the worst are the entries without one, 16
+(153.3 ps, 17.7 fF, -33.0 ps), 12 (164.7 ps, 18.3 fF, -31.0), 7 (160.2, 18.5, -25.8), 20 (147.5,
+15.9, -23.6), 11 (157.4, 18.0, -21.9), 24 (-16.4), 27 (-10.1), 15 (-6.7), 28 (-5.7), 29 (-5.0) and
+13 (-1.3), each still feeding its high masks from the QN across 53 to 76 um. The valid flops' terms
+have 18.5 ps and more, the split count flops' 34.2 ps and more. The selection by the script's
+estimate (the base net's extracted capacitance and the branch at 0.35 fF a micron) missed entries 16,
+12, 7, 20 and 11, whose QN nets are loaded mostly by base wire. A data-line term on each of the eleven
+entries still missing needs eleven more cells, which the budget does not hold (197 of 200 used); the
+next attempt needs a cheaper per-entry term structure or cells freed elsewhere.

@@ -1,16 +1,16 @@
 name,figure,value
 charadrius_loe,bench_intake_gbps,51.2
 charadrius_loe,bench_media_gbps,51.2
-charadrius_loe,cell_area_um2,11091.6
+charadrius_loe,cell_area_um2,11093.4
 charadrius_loe,core_area_um2,57032.3
 charadrius_loe,die_area_um2,59136.5
 charadrius_loe,excepted_endpoints,27734
 charadrius_loe,exceptions,16
-charadrius_loe,hold_slack_ns,0.005609
+charadrius_loe,hold_slack_ns,0.006245
 charadrius_loe,max_delays_ns,1.25
 charadrius_loe,period_ns,1.25
-charadrius_loe,power_mw,233.979
-charadrius_loe,setup_slack_ns,0.004834
+charadrius_loe,power_mw,233.885
+charadrius_loe,setup_slack_ns,0.01754
 charadrius_loe,synth_cells,67096
 charadrius_loe,timed_endpoints,75477
-charadrius_loe,wire_length_um,660321
+charadrius_loe,wire_length_um,658580
