@@ -30,7 +30,13 @@ pulled into the clone before any ECO stage started; the record says when.
 - What changed since r15: the global-route stage repairs slew once more after its hold passes, on the
   stage's last routes (commit e20b6fa; r15's four slew nets came from routes that the hold passes had
   changed), and the grid stage removes the sliver V7 arrays that broke V7.AUX.1 (commit 00f4316).
-- **ECO revision (`charadrius_loe_eco`)**: see below and `signoff/pending`.
+- **ECO revision (`charadrius_loe_eco`): not signed off.** The ECO script of commit 92b1d29 on r16's
+  base: 192 cells added and 5 resized (197 of 200), every wire routed again with no violation (router
+  1 h 45 min). Sign-off: SIGNOFF FAIL with 27 checks passed (frozen, equiv, electrical, drc, gatesim,
+  bench among them); setup at SS misses by **33.0 ps** on 36 endpoints (r15: 42.6 ps on 373) and stands
+  open in `signoff/pending`; record failed since `runs/signoff.csv` held no row of the revision.
+- The views of both revisions were written last (`make views`, `make eco-views`). `make signoff` took
+  5 h 41 min on 8 threads (11:41 to 17:22) and ended failing, naming eco-signoff alone.
 
 ## Release 1.0
 
@@ -100,24 +106,24 @@ a failing test.
 
 ## Targets and results
 
-Base revision: run r16 (commit e20b6fa, one `make signoff` in a clean clone; SIGNOFF PASS). ECO
-revision: run r15 (commit b6e89d1, ECO script of commit 31c0397, configuration 0a99003), not signed
-off; its r16 figures follow in runs/r16_slew_grid.rst. Release 1.0 (r13, commit 83bbde0) has the
-figures of runs/r13_release.rst. Bold marks a miss.
+Both revisions: run r16 (runs/r16_slew_grid.rst), one `make signoff` in a clean clone; the base from
+commit e20b6fa (SIGNOFF PASS), the ECO revision from the ECO script of commit 92b1d29 on that base (not
+signed off). Release 1.0 (r13, commit 83bbde0) has the figures of runs/r13_release.rst. Bold marks a
+miss.
 
 | target | specification | base revision | ECO revision | source |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | 800 MHz | setup slack +17.5 ps at SS in func, extracted (-9.2 ps before the closure ECO) | **-42.6 ps** at SS on 373 of 30,248 endpoints | `signoff` slack |
-| hold at FF, 8 ps uncertainty | met | +6.2 ps at FF, +31.0 ps at SS | +7.3 ps at FF, +29.8 ps at SS | `signoff` slack |
-| scan shift at 100 MHz | met | setup +689.6 ps at SS in shift; hold as in func | setup +690.1 ps at SS in shift; hold as in func | `signoff` slack |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | 800 MHz | setup slack +17.5 ps at SS in func, extracted (-9.2 ps before the closure ECO) | **-33.0 ps** at SS on 36 of 30,248 endpoints | `signoff` slack |
+| hold at FF, 8 ps uncertainty | met | +6.2 ps at FF, +31.0 ps at SS | +7.0 ps at FF, +28.7 ps at SS | `signoff` slack |
+| scan shift at 100 MHz | met | setup +689.6 ps at SS in shift; hold as in func | setup +694.2 ps at SS in shift; hold as in func | `signoff` slack |
 | sustained intake | 51.2 GB/s | 51.20 GB/s | 51.20 GB/s | bench `test=workload` under `signoff` |
 | sustained media writes | 51.2 GB/s | 51.20 GB/s | 51.20 GB/s | bench `test=workload` under `signoff` |
 | data line after its log line | next cycle | 81 data grants the cycle after their log in the workload | grants equal to the model's in 9 of 9 cases, the base cases among them | `make trace`, `make eco-trace` |
 | response to an uncontended store | at most 4 cycles | 3 cycles | 3 cycles | bench, all runs |
-| ECO size | at most 200 cells added, moved or resized; about 110 gates and three flops | none | 180 added (3 flops, 8 load-split buffers, 169 other cells) and 17 resized, 13 of which also moved: 197 | ECO script report, `signoff` frozen |
+| ECO size | at most 200 cells added, moved or resized; about 110 gates and three flops | none | 192 added (3 flops, 12 data-line terms, 8 load-split buffers, 169 other cells) and 5 resized, 3 of which also moved: 197 | ECO script report, `signoff` frozen |
 | ECO equivalence | ECO netlist equal to the changed RTL | none | 6 of 6 | `signoff` equiv |
 | window depth | 32 to 64, nearest 50,000 placed cells | 32, the smallest legal depth (66,712 synthesized cells at first synthesis, 67,096 for the frozen RTL; 82,122 at 48) | 32 | r01, r02, synthesis report |
-| placed standard cells | about 50,000 estimated; planned 66,712 synthesized at 32 entries (specification, Flops and cells), since the flops of the specified fields alone are 14,140 | 75,321 without fill, 2,566 of them hold buffers (r07: 87,109 with 16,290) | 75,478 | `make check-final`, `make hold-buffers`, `signoff` placement |
+| placed standard cells | about 50,000 estimated; planned 66,712 synthesized at 32 entries (specification, Flops and cells), since the flops of the specified fields alone are 14,140 | 75,321 without fill, 2,566 of them hold buffers (r07: 87,109 with 16,290) | 75,513 | `make check-final`, `make hold-buffers`, `signoff` placement |
 | SLVT share of cells | at most 28% | 11.2% of 75,321 | not measured by an own check | `make check-final` |
 | starting utilization | 48% | 48.7% of the L core | the base's floorplan | floorplan, `make check-final` |
 | signal layers | M1 to M7, M8 and M9 power | signals M2 to M7, nothing routed on M8 or M9 | the same (`signoff` routing) | `make check-final`, `signoff` routing |
@@ -214,18 +220,20 @@ views`.
 Open:
 
 - The functional ECO revision (CTRL.LOG_FIRST) is functional but not signed off. **Setup at SS
-  -42.6 ps** on r15 (373 of 30,248 endpoints), after four routed attempts: r10 -220.2 ps (another cut,
-  function failed), r11 -132.7, r12 -64.7 (release 1.0), r15 -42.6; r16's attempt, with data-line
-  terms beside the kind flops (commit 92b1d29), follows in runs/r16_slew_grid.rst. On r15 every missed
-  path began at a window entry's kind flop, clocked late on the gate tree, whose QN also fed the
-  entry's high masks 44 to 95 um away (13 to 24 fF, 134 to 191 ps from the clock), and ran through the
-  OR that `first` needs, the age select and the drain push to the media queue masks, clocked early on
-  the register tree, with no common clock path after the port. The row stands in `signoff/pending`.
-  On r15 its frozen, equiv (6 of 6), gatesim, bench, eco-trace and scan shift pass, and its electrical
-  check failed on the base's slew nets, which r16 repaired. Release 1.0 ships r13's ECO views, which
-  are not signed off.
-- `make signoff` ending in SIGNOFF PASS for both revisions, views of r16's revisions, and `signoff run
-  --release` on r16's base: in progress in r16 (the record says what ran).
+  -33.0 ps** on r16 (36 of 30,248 endpoints, 0.556 ns in all), after five routed attempts: r10
+  -220.2 ps (another cut, function failed), r11 -132.7, r12 -64.7 (release 1.0), r15 -42.6, r16 -33.0.
+  On r15 every missed path began at a window entry's kind flop, clocked late on the gate tree, whose
+  QN also fed the entry's high masks 44 to 95 um away (13 to 24 fF, 134 to 191 ps from the clock), and
+  ran through the OR that `first` needs, the age select and the drain push to the media queue masks,
+  clocked early on the register tree, with no common clock path after the port. r16 gave twelve
+  entries a data-line term beside the flops (commit 92b1d29); its misses now start at eleven of the
+  other twenty kind flops (worst entry 16), and a term for each needs more cells than the 200 allow
+  (197 used). The row stands in `signoff/pending`. On r16 its frozen (with the exceptions that the
+  ECO stage writes), equiv (6 of 6), electrical, drc, gatesim, bench, eco-trace and scan shift pass.
+  Release 1.0 ships r13's ECO views, which are not signed off.
+- `make signoff` ending in SIGNOFF PASS for both revisions: r16's ended with the base signed off and
+  the ECO revision open on setup; both revisions' views were written from r16's routed databases, the
+  ECO's not signed off.
 
 One control mutant of the r10 sign-off run survives and cannot be seen at the ports (#94): an
 overflowed transaction never holds an unpaired record without words (`loe_txn_table`, job choice). An
