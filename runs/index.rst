@@ -239,3 +239,13 @@ sign-off figures.
      - 0 (router); **SIGNOFF PASS**, 28 checks passed; every own check passes; select loop 225.2 ps
      - 11,093
      - ``r16_slew_grid.rst``
+   * - r16 ECO revision
+     - 92b1d29 (ECO script with data-line terms, on r16's base)
+     - sign-off
+     - -33.0 (sign-off, SS)
+     - -556 (sign-off, 36 endpoints)
+     - +7.0 (sign-off, FF)
+     - 0
+     - 0 (router); SIGNOFF FAIL, 27 checks passed, slack open, record failed (no row)
+     - 192 cells added, 5 resized
+     - ``r16_slew_grid.rst``

@@ -138,11 +138,11 @@ estimate (the base net's extracted capacitance and the branch at 0.35 fF a micro
 entries still missing needs eleven more cells, which the budget does not hold (197 of 200 used); the
 next attempt needs a cheaper per-entry term structure or cells freed elsewhere.
 
-The ECO's own checks passed (16:45 to 16:58): eco-synth, eco-trace 9 of 9 and its twin failing as it
+The ECO's own checks passed (16:43 to 16:56): eco-synth, eco-trace 9 of 9 and its twin failing as it
 must, the bench twin (16 of 16 runs as expected on the base RTL, the four LOG_FIRST runs failing
 there), and the scan shift on all 16 chains of the ECO netlist. ``signoff run
 signoff/charadrius_loe_eco.toml -D frozen_except=build/eco/flow/eco_frozen.toml --out build/signoff/eco
--j 8`` (16:58 to 17:18): **SIGNOFF FAIL**, 27 checks passed, among them frozen (10 of 10, with the
+-j 8`` (16:56 to 17:18): **SIGNOFF FAIL**, 27 checks passed, among them frozen (10 of 10, with the
 three flops and the three moved cells that the stage wrote), equiv (6 of 6), electrical (13 of 13),
 drc, gatesim (24 of 24), bench, coverage, mutants, ir (1.67%) and routing. Open: slack, setup at SS
 **-33.0 ps** from ``u_window/g_entry[16].kind_q[0]`` to ``u_media/queue_mask[1][0]``, 36 of 30,248
