@@ -155,3 +155,15 @@ GDS, abstract LEF, Liberty at SS and at FF (one corner a session, from the funct
 driving cell), netlist, the SPEF of each corner from the revision's sign-off run, and the SDC of each
 mode, under ``build/flow/views/`` and ``build/eco/flow/views/``. ``make signoff`` ended at 17:22, after
 5 h 41 min on 8 threads, failing and naming eco-signoff alone.
+
+After the run, in the clone, with ``runs/signoff.csv`` holding r16's figures: ``signoff run
+signoff/charadrius_loe.toml --release --out build/signoff/release -j 6`` (17:11 to 17:37): **SIGNOFF
+PASS**, 28 checks passed, record 17 of 17. It was not run on the ECO revision, whose slack is open.
+Release 1.1 (tag ``v1.1``) is this run's content.
+
+``signoff run signoff/charadrius_loe_eco.toml -D frozen_except=build/eco/flow/eco_frozen.toml --record
+--out build/signoff/eco_record -j 6`` (17:28 to 17:54) wrote the ECO revision's figures to
+``runs/signoff.csv`` beside the base's (setup -0.032998 ns, hold 0.006981 ns, 233.904 mW): **SIGNOFF
+OPEN**, 27 checks passed, slack open from its pending row, record written and not compared. Its
+figures are those of a revision that is not signed off; they are kept so that the next ECO run is
+compared with them.

@@ -15,12 +15,14 @@ yellow, staging blue, drain and media cyan, the transaction table violet, the re
 walker green. The northeast notch is left for the cache's tag pipeline. Release 1.0's database (r13)
 has the same floorplan.
 
-## Run r16: the base revision signed off with every own check passing
+## Release 1.1 (run r16)
 
-Run r16 (runs/r16_slew_grid.rst) built the block with one `make signoff THREADS=8` in a clean clone of
-commit e20b6fa, from an empty build folder, starting at 11:41 on 25 December. Commits ab252e7 and
-92b1d29, which change only the ECO revision's stage, configuration and specification text, were
-pulled into the clone before any ECO stage started; the record says when.
+Release 1.1 is tagged `v1.1`. Run r16 (runs/r16_slew_grid.rst) built it with one `make signoff
+THREADS=8` in a clean clone of commit e20b6fa, from an empty build folder, starting at 11:41 on
+25 December. Commits ab252e7 and 92b1d29, which change only the ECO revision's stage, configuration
+and specification text, were pulled into the clone before any ECO stage started (the record says
+when), so the clone built the content of 92b1d29. The commits from there to the tag change only
+records, the README, the picture, `signoff/pending` and `runs/signoff.csv`.
 
 - **Base revision (`charadrius_loe`): SIGNOFF PASS**, 28 checks passed, and every own check passes,
   the clock-tree and select-loop checks among them (release 1.0's database failed both). Setup
@@ -36,7 +38,13 @@ pulled into the clone before any ECO stage started; the record says when.
   bench among them); setup at SS misses by **33.0 ps** on 36 endpoints (r15: 42.6 ps on 373) and stands
   open in `signoff/pending`; record failed since `runs/signoff.csv` held no row of the revision.
 - The views of both revisions were written last (`make views`, `make eco-views`). `make signoff` took
-  5 h 41 min on 8 threads (11:41 to 17:22) and ended failing, naming eco-signoff alone.
+  5 h 41 min on 8 threads (11:41 to 17:22) and ended failing, naming eco-signoff alone. Release 1.1
+  ships the ECO revision's views from its routed database, which is not signed off.
+- After the run, in the clone: `signoff run --record` wrote r16's base figures to `runs/signoff.csv`
+  (SIGNOFF PASS, 27 checks), and `signoff run --release` then passed on the base revision (SIGNOFF
+  PASS, 28 checks). It is not run on the ECO revision, which is open. `signoff run --record` on the
+  ECO revision (with its stage's exceptions) then wrote its figures as well: SIGNOFF OPEN, 27 checks
+  passed, slack the one open item, from its row in `signoff/pending`.
 
 ## Release 1.0
 
