@@ -222,8 +222,10 @@ detailed routing with no violation, the closure ECO on the routed block, fill, a
 within 3% on both rails, and the whole sign-off run of the base revision in both modes (SIGNOFF PASS
 with no pending row of its own) from one `make signoff` in a clean clone: r13 (release 1.0, two own
 checks failing) and r16 (every own check passing, the select loop's reserve met with 225.2 ps against
-150, hold buffers counted by cause: 2,566). Release 1.0's hand-off views (r13) were written by `make
-views`.
+150, hold buffers counted by cause: 2,566), with `signoff run --release` passing on r16's base
+(release 1.1). The hand-off views of both revisions are written by `make views` and `make eco-views`:
+r13's for release 1.0, r16's for release 1.1 (the ECO revision's from its routed database, not signed
+off).
 
 Open:
 
