@@ -160,9 +160,9 @@ up to +53.6 ps after the registers' mean at SS) and select-loop failed (107.4 ps
 | `make trace` | window grants against the reference model in every vector case | 6 of 6 | `make trace-broken`: the workload grants with the first one a cycle late |
 | `make eco-trace` | window grants of the patched RTL against the reference model in the base and ECO vector cases, and a grant with every drain push | 9 of 9 | `make eco-trace-broken`: the `eco_log_first` grants with the first one a cycle late. A copy of the patched RTL with the drain push from `\|cand` fails `eco_lost_cycle` alone |
 
-`.ci/run` passed from a clean clone of commit ab252e7 in 1,028 s on 8 threads, with an empty HOME, with
-coverage among its sign-off groups and the floorplan check's twin failing as it must. It installs
-Verilator and Icarus from apt where the machine lacks them.
+`.ci/run` passed from a clean clone of commit 4104b4b (release 1.1's content) in 802 s on 8 threads,
+with an empty HOME, with coverage among its sign-off groups and the floorplan check's twin failing as
+it must (ab252e7: 1,028 s). It installs Verilator and Icarus from apt where the machine lacks them.
 
 On r16, from an empty build folder on 8 threads: synthesis 4 minutes, floorplan to grid 3, placement 6,
 clock tree 6, global route 24, detailed route 1 h 38 min (35.2 GB), final stage 3, sign-off extraction,
