@@ -156,11 +156,12 @@ set write_ctrl_n [add_cell INVx1_ASAP7_75t_L eco_ctrl_write_n $ctrl_enable [list
 set log_first_apb [add_cell SDFHx1_ASAP7_75t_L {u_apb_regs.ctrl_log_first$_SDFFE_PN0P_} $ctrl_enable [list \
   CLK [[$ctrl_enable findITerm CLK] getNet] SE [[$ctrl_enable findITerm SE] getNet] QN new]]
 set log_first_value [add_cell INVx1_ASAP7_75t_L eco_ctrl_value $ctrl_enable [list A [inverted_output $log_first_apb] Y new]]
-set ctrl_next [add_cell AO22x1_ASAP7_75t_L eco_ctrl_next $ctrl_enable [list \
-  A1 [output_of $write_ctrl] A2 [buffered_input {apb_pwdata[1]}] B1 [output_of $write_ctrl_n] B2 [output_of $log_first_value] Y new]]
-set ctrl_reset [add_cell AND2x2_ASAP7_75t_L eco_ctrl_reset $ctrl_enable [list \
-  A [named_net rst_apb_n] B [output_of $ctrl_next] Y new]]
-[$log_first_apb findITerm D] connect [output_of $ctrl_reset]
+# next value: (write & pwdata[1] & reset_n) | (no write & value & reset_n), one AO33 for the write
+# select and the synchronous reset together
+set ctrl_next [add_cell AO33x2_ASAP7_75t_L eco_ctrl_next $ctrl_enable [list \
+  A1 [output_of $write_ctrl] A2 [buffered_input {apb_pwdata[1]}] A3 [named_net rst_apb_n] \
+  B1 [output_of $write_ctrl_n] B2 [output_of $log_first_value] B3 [named_net rst_apb_n] Y new]]
+[$log_first_apb findITerm D] connect [output_of $ctrl_next]
 
 # read-back in bit 1 of CTRL
 # The base loads 0 into bit 1 of the read data when a CTRL access starts, so the bit is ORed in there.
@@ -739,10 +740,12 @@ set first_low [add_cell OAI21x1_ASAP7_75t_SL eco_first_n [centre $any] [list \
   A1 [output_of [lindex $any 0]] A2 [output_of [lindex $any 1]] B [output_of $log_first] Y new]]
 
 # masks: a use that is 1 while not ready becomes use | (first & data line & wait below 32), one that is
-# 0 becomes use & (first_n | log line | wait 32 or more); first and first_n each reach their masks
-# through buffers, one for every eight masks, each at the centre of the masks that it drives (copies
-# of the first gates, one for every seven or four masks, were 23 ps slower in a trial on the rebuilt
-# global route, since the two OR outputs then drive them all)
+# 0 becomes use & (first_n | log line | wait 32 or more); first reaches its masks through buffers, one
+# for every eight masks, each at the centre of the masks that it drives (copies of the first gates, one
+# for every seven or four masks, were 23 ps slower in a trial on the rebuilt global route, since the two
+# OR outputs then drive them all). first_n reaches all the low masks through one BUFx12f: on r16's
+# routed revision its three BUFx6f left the low masks' paths 83.3 ps or more to spare at SS, against
+# -33.0 ps on the high side, and the two cells saved go to the data-line terms.
 set high {}
 set low {}
 for {set i 0} {$i < $entries} {incr i} {
@@ -769,11 +772,11 @@ proc by_place {uses} {
 # carried 13 to 24 fF (134 to 191 ps from the clock), and every missed path began at a kind flop into
 # the term of first, on the same QN (u_window/g_entry[25].kind_q[0]: 20.4 fF of wire, its high mask at
 # 94 um with 236 ps to spare, its term at -42.6 ps). The base's extracted parasitics of those nets do not
-# hold the new branch, so the estimates here did not see it. For the entries whose high masks lie
-# farthest from the kind flop, one AND of the two inverted bits (data line and wait below 32) beside the
-# flops drives the entry's high masks, which become AO21 cells: the kind flop's QN keeps its short
-# wires, and the far branch is a new net with an estimated wire load. The twelve entries whose kind QN
-# would carry the most load get one, so that the cell budget keeps room for resizing.
+# hold the new branch, so the estimates here do not see it. One AND of the two inverted bits (data line
+# and wait below 32) beside the flops drives the entry's high masks, which become AO21 cells: the kind
+# flop's QN keeps its short wires, and the far branch is a new net with an estimated wire load. Every
+# entry with a high mask gets one here; where the cell budget is short, the entries that need it least
+# give theirs back below, once the whole change can be timed.
 proc far_um {inst uses} {
   lassign [$inst getLocation] fx fy
   set sum 0
@@ -788,22 +791,11 @@ set high_of [dict create]
 foreach use $high {
   dict lappend high_of [lindex $use 0] $use
 }
-# entries in order of the load that their kind flop's QN would carry: the base net's extracted
-# capacitance and the high masks' branch at the rate of the new nets' estimate below (0.35 fF a micron)
-set far_entries {}
-dict for {i uses} $high_of {
-  set distance [far_um [lindex $kind_flop $i] $uses]
-  set base_ff [expr {[sta::Net_capacitance [get_nets [[lindex $kind_n $i] getName]] [sta::cmd_scene] max] * 1e15}]
-  lappend far_entries [list $i $distance [expr {$base_ff + 0.35 * $distance}]]
-}
 set data_term [dict create]
-foreach item [lrange [lsort -real -decreasing -index 2 $far_entries] 0 11] {
-  lassign $item i distance load_ff
+foreach i [lsort -integer [dict keys $high_of]] {
   set gate [add_cell AND2x2_ASAP7_75t_SL eco_data_$i [centre [list [lindex $kind_flop $i] [lindex $waited_flop $i]]] \
     [list A [lindex $kind_n $i] B [lindex $wait_n $i] Y new]]
   dict set data_term $i [output_of $gate]
-  puts $report [format "entry %2d: data-line term eco_data_%d beside the kind flop, its high masks %.1f um away in all, QN load %.1f fF with them" \
-    $i $i $distance $load_ff]
 }
 
 set masks 0
@@ -812,11 +804,17 @@ foreach {polarity uses master source} [list 1 $high AO31x2_ASAP7_75t_SL $first_h
     continue
   }
   set uses [by_place $uses]
-  set group_size [expr {int(ceil([llength $uses] / ceil([llength $uses] / 8.0)))}]
+  if {$polarity} {
+    set group_size [expr {int(ceil([llength $uses] / ceil([llength $uses] / 8.0)))}]
+    set buffer BUFx6f_ASAP7_75t_SL
+  } else {
+    set group_size [llength $uses]
+    set buffer BUFx12f_ASAP7_75t_SL
+  }
   for {set k 0} {$k < [llength $uses]} {incr k $group_size} {
     set group [lrange $uses $k [expr {$k + $group_size - 1}]]
     set drivers [lmap use $group {[[lindex $use 1] getFirstOutput] getInst}]
-    set copy [add_cell BUFx6f_ASAP7_75t_SL eco_first_${polarity}_$k [centre $drivers] [list A [output_of $source] Y new]]
+    set copy [add_cell $buffer eco_first_${polarity}_$k [centre $drivers] [list A [output_of $source] Y new]]
     foreach use $group {
       lassign $use i net
       set loads {}
@@ -912,7 +910,13 @@ foreach net $held {
 # parasitics here, so each is given a wire load from the half perimeter of its pins at 0.35 fF a micron
 # (on r11's routed revision first's net had 16.6 fF of wire). At 0.25 fF a micron the worst mask path read
 # -46.4 ps before the changes, where the routed revision with the same cells read -67.1 ps, so the rate
-# was raised for the routes' detours.
+# was raised for the routes' detours. Only base cells after the mask on the path are changed: the cells
+# ahead of it are the terms of first, whose timing here was off by 20 to 60 ps against r16's routed
+# revision (the count and valid terms read 17 to 23 ps worse here, the kind flops without a data-line
+# term 43 to 71 ps better), while the select after the mask runs on base nets with their extracted
+# parasitics. On r16's routed revision the two worst paths ran from first through the masks of entries
+# 8 and 11 into the age select; u_window/_18617_ to its SL twin and place9032 and place9472 to BUFx10
+# took 25.8 ps off them there.
 proc hpwl_um {net} {
   set xs {}
   set ys {}
@@ -984,52 +988,118 @@ proc split_loads {flop} {
   return "[$buffer getName] takes [llength $spare] loads"
 }
 
-# The flops that the counted terms read (valid, kind and elig_count) first: every high mask waits for
-# first, and first for the latest of the 32 terms, so the flops whose term pins have the least slack,
-# down to 40 ps above the worst and at most eight of them, have their spare loads split off.
-set term_pins {}
-foreach pin [get_pins {eco_live_*/A eco_live_*/B eco_counted_*/A eco_counted_*/B eco_counted_*/C}] {
-  lappend term_pins [list $pin [get_property $pin slack_max]]
-}
-set term_pins [lsort -real -index 1 $term_pins]
-set worst_term [lindex $term_pins 0 1]
-set split {}
-set spent 0
-foreach item $term_pins {
-  lassign $item pin pin_slack
-  if {$pin_slack > $worst_term + 40.0 || $spent >= 8} {
-    break
+proc new_cells {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $::before [$inst getName]]} {
+      incr count
+    }
   }
-  set term [file tail [get_full_name $pin]]
-  set term_inst [$block findInst [file dirname [get_full_name $pin]]]
-  set driver [[[$term_inst findITerm $term] getNet] getFirstOutput]
-  set flop [$driver getInst]
-  if {[$flop getName] in $split || ![dict exists $before [$flop getName]] || [[$driver getMTerm] getName] ne "QN"} {
-    continue
-  }
-  lappend split [$flop getName]
-  set done [split_loads $flop]
-  if {$done ne ""} {
-    incr spent
-    puts $report [format "%-50s QN loads: %s (term pin %s at %.1f ps)" [$flop getName] $done [get_full_name $pin] $pin_slack]
-  }
+  return $count
 }
 
-set count 0
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    incr count
+# The cell budget: 200 cells added, moved or resized in all, of which one is kept for the hold repair
+# and three for the base cells that the loop below resizes (r16's routed revision needed three of its
+# five: reverted one at a time there, u_window/_26183_, place9007 and place9019 left their paths at
+# -8.1, 1.6 and 7.0 ps, u_window/_18071_ and place8922 at 94.8 and 26.5 ps). Until the rest fits, the
+# entry that needs its data-line term least gives it back, its high masks becoming AO31 cells that read
+# the two bits from the flops' QN again. The need is the entry's slack at the kind pin of its live term,
+# as timed here with the term in place, less what the far branch would cost the kind flop: on r15's and
+# r16's routed revisions, the entries that gained a term in r16 read 0.64 to 0.86 ps a micron of their
+# high masks' distance sooner there, once the common shift of the entries without one (about 20 ps
+# later in r16) is taken out, so the cost is taken as 0.75 ps a micron. An entry whose estimate without
+# the term is 10 ps or more gives it back in any case, since a cell on the select after the masks then
+# gains more: every path through first shares those cells. (On r16's base this estimate read 30.0, 27.2,
+# 13.8 and 11.7 ps for entries 30, 3, 10 and 17, whose live terms read 32.3, 38.6, 16.2 and 13.4 ps on
+# r16's routed revision without a term.) (r16 gave the twelve entries of
+# most estimated load a term, and the count flops' spare loads went to eight split buffers; there the
+# split flops' QN pins had 53 to 83 ps to spare, and the five entries of worst slack had no term.)
+set budget_limit 200
+set hold_reserve 1
+set resize_reserve 3
+set need {}
+dict for {i term_net} $data_term {
+  set kind_slack [get_property [get_pins eco_live_$i/B] slack_max]
+  set distance [far_um [lindex $kind_flop $i] [dict get $high_of $i]]
+  lappend need [list $i [expr {$kind_slack - 0.75 * $distance}] $kind_slack $distance]
+}
+set need [lsort -real -decreasing -index 1 $need]
+proc drop_term {i} {
+  set term_net [dict get $::data_term $i]
+  set term_inst [[$term_net getFirstOutput] getInst]
+  foreach iterm [$term_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set mask [$iterm getInst]
+    set name [$mask getName]
+    if {![string match eco_keep_* $name]} {
+      error "the data-line term of entry $i drives [$mask getName], not a mask"
+    }
+    set location [$mask getLocation]
+    set first_copy [[$mask findITerm A1] getNet]
+    set use [[$mask findITerm B] getNet]
+    set masked [[$mask findITerm Y] getNet]
+    odb::dbInst_destroy $mask
+    add_cell AO31x2_ASAP7_75t_SL $name $location [list A1 $first_copy A2 [lindex $::kind_n $i] \
+      A3 [lindex $::wait_n $i] B $use Y $masked]
+  }
+  dict unset ::touched [$term_net getName]
+  set ::estimated [lsearch -all -inline -not -exact $::estimated [$term_net getName]]
+  odb::dbInst_destroy $term_inst
+  odb::dbNet_destroy $term_net
+  dict unset ::data_term $i
+}
+foreach item $need {
+  lassign $item i estimate kind_slack distance
+  if {$estimate < 10.0 && [new_cells] + $hold_reserve + $resize_reserve <= $budget_limit} {
+    puts $report [format "entry %2d: data-line term kept, live term's kind pin at %.1f ps with it, high masks %.1f um away in all, %.1f ps estimated without it" \
+      $i $kind_slack $distance $estimate]
+  } else {
+    drop_term $i
+    puts $report [format "entry %2d: no data-line term, live term's kind pin at %.1f ps with one, high masks %.1f um away in all, %.1f ps estimated without it" \
+      $i $kind_slack $distance $estimate]
   }
 }
+puts $report "data-line terms: [dict size $data_term] of [dict size $high_of] entries with high masks"
+
+set count [new_cells]
+set split {}
 # Each resized base cell and each new buffer counts toward the 200; the ECO's own cells are resized
 # freely (a BUFx6f to a stronger buffer, a NOR2x1p5 to a NOR2x2), each at most once.
-set sizing_budget [expr {196 - $count}]
+set sizing_budget [expr {$budget_limit - $hold_reserve - $count}]
 set sized {}
 set upsized [dict create]
 set kept {}
 set strengthened {}
-set splits_before $spent
 set spent 0
+# The select cells that the routed revision showed on its worst paths come first. On r16's routed ECO
+# revision, with its sign-off parasitics, the worst paths through first ran through the masks of
+# entries 8 and 11 (-33.0 and -32.9 ps, the next mask -5.4 ps) into the age select, and these three
+# changes, made there one at a time with every wire as routed, took them to -7.2 and -2.4 ps; the loop
+# below, on the estimates here, picked none of them in a trial on r16's base and left those two masks
+# where they were. Each is checked against the base's master and counted like the loop's changes.
+foreach {name original target} {
+  u_window/_18617_  OA33x2_ASAP7_75t_L  OA33x2_ASAP7_75t_SL
+  u_window/place9032 BUFx5_ASAP7_75t_L  BUFx10_ASAP7_75t_SL
+  u_window/place9472 BUFx6f_ASAP7_75t_L BUFx10_ASAP7_75t_SL
+} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $original} {
+    error "the select cell $name is not a $original in the base netlist"
+  }
+  if {$spent >= $sizing_budget} {
+    error "no cell budget left for the select cell $name"
+  }
+  set before_slack [get_property [lindex [find_timing_paths -path_delay max -corner slow \
+    -through [get_pins eco_keep_*/Y] -group_path_count 1 -sort_by_slack] 0] slack]
+  replace_cell [get_cells $name] $target
+  lappend sized $name
+  lappend kept $name
+  incr spent
+  puts $report [format "%-50s %s -> %s (on the routed revision's worst paths; worst mask path %.1f ps before it)" \
+    $name $original $target $before_slack]
+}
 puts "[clock format [clock seconds] -format %T] base cells on the mask paths: budget $sizing_budget"
 while {1} {
   set path [lindex [find_timing_paths -path_delay max -corner slow -through [get_pins eco_keep_*/Y] \
@@ -1042,6 +1112,7 @@ while {1} {
   set best_kind {}
   set best_delay 0.0
   set previous {}
+  set after_mask 0
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     set arrival [get_property $point arrival]
@@ -1049,7 +1120,10 @@ while {1} {
       set cell [get_cells -of_objects $pin]
       set inst [sta::sta_to_db_inst $cell]
       set delay [expr {$arrival - $previous}]
-      if {$inst ne "NULL" && $delay > $best_delay} {
+      if {$inst ne "NULL" && [string match eco_keep_* [$inst getName]]} {
+        set after_mask 1
+      }
+      if {$inst ne "NULL" && $delay > $best_delay && ($after_mask || ![dict exists $before [$inst getName]])} {
         set name [$inst getName]
         set base [dict exists $before $name]
         if {$base && [string match */QN [get_full_name $pin]]} {
@@ -1118,7 +1192,7 @@ while {1} {
 set path [lindex [find_timing_paths -path_delay max -corner slow -through [get_pins eco_keep_*/Y] \
   -group_path_count 1 -sort_by_slack] 0]
 puts $report [format "base cells resized on the mask paths: %d, flops whose loads were split: %d, ECO cells made stronger: %d; worst mask path then %.1f ps (new nets at estimated wire load)" \
-  [llength $kept] [expr {$splits_before + $spent - [llength $kept]}] [llength $strengthened] [get_property $path slack]]
+  [llength $kept] [expr {$spent - [llength $kept]}] [llength $strengthened] [get_property $path slack]]
 foreach name $estimated {
   set_load 0 [get_nets $name]
 }
@@ -1137,15 +1211,28 @@ repair_timing -hold -hold_margin 5
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 
 # cell budget
-set added_count 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    incr added_count
-  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    incr resized
+proc changed_cells {} {
+  set added_count 0
+  set resized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::before $name]} {
+      incr added_count
+    } elseif {[lindex [dict get $::before $name] 0] ne [[$inst getMaster] getName]} {
+      incr resized
+    }
   }
+  return [list $added_count $resized]
+}
+lassign [changed_cells] added_count resized
+# Should the hold repair have taken more than its reserve, the last base cells resized go back to
+# their masters until the count fits.
+while {$added_count + $resized > $budget_limit && [llength $kept]} {
+  set name [lindex $kept end]
+  set kept [lrange $kept 0 end-1]
+  replace_cell [get_cells $name] [lindex [dict get $before $name] 0]
+  puts $report "$name back to [lindex [dict get $before $name] 0]: the hold repair left the count above $budget_limit"
+  lassign [changed_cells] added_count resized
 }
 puts $report "cells added $added_count, resized $resized, before legalization"
 if {$added_count + $resized > 200} {
