@@ -1400,31 +1400,49 @@ adds its own delay to the base paths through the use that it takes, the
 drain-full and eligibility paths among them. Sign-off judges the routed ECO
 revision; the trials of the cut are recorded with the runs (r11, r12).
 
-Four measures take time off these paths within the cell budget (the first
-three from r12, the fourth from r15):
+Four measures take time off these paths within the cell budget:
 
-- every cell from the counted term to the masks is of the SL flavour, and the
-  buffers that carry ``first`` and ``~first`` to the masks are BUFx6f. On
-  r11's routed ECO revision the same cells in SL read 65.6 ps better at SS
-  with every wire as routed;
-- the flops that the counted terms read and whose term pins have the least
-  slack (at most eight, within 40 ps of the worst) hand their loads with more
-  than 300 ps of slack to a new buffer beside them, so that their QN carries
-  less load. On r11 a valid flop's QN came 158 ps after its clock with 11
-  loads, all but the counted term's with 127 ps or more to spare;
+- every cell from the counted term to the masks is of the SL flavour, and
+  ``first`` reaches the masks that set a use (the high masks) through BUFx6f
+  buffers, one for every eight masks or fewer. On r11's routed ECO revision
+  the same cells in SL read 65.6 ps better at SS with every wire as routed.
+  ``~first`` reaches all the masks that clear a use (the low masks) through
+  one BUFx12f: on r16's routed revision, with three BUFx6f, their paths had
+  83.3 ps or more to spare;
+- each entry's high masks read one AND of the inverted kind and wait bits
+  beside the entry's flops (a data-line term), and then take two inputs and
+  the use. On r15's routed revision every kind flop fed its high masks from
+  its QN across 44 to 95 um, which gave those QN nets 13 to 24 fF and 134 to
+  191 ps from the clock, and every missed path began at a kind flop into the
+  counted term on the same net. The script gives every entry a term, times
+  the whole change, and takes the term back from an entry whose estimated
+  slack without it is 10 ps or more, or while the cell budget is short: the
+  estimate is the slack of the entry's counted term at the kind flop, less
+  0.75 ps for each micron from the flop to its high masks (on r15 and r16
+  the entries that gained a term read 0.64 to 0.86 ps a micron sooner);
+- three base cells of the age select (an OA33 to its SL twin and two grant
+  buffers to BUFx10) are changed first. On r16's routed revision the worst
+  paths through ``first`` ran through the masks of entries 8 and 11 into the
+  age select, and these three changes, timed one at a time on its routed
+  database, took those paths from -33.0 and -32.9 ps to -7.2 and -2.4 ps;
 - with the rest of the budget, the ECO script changes the slowest base cell
-  on the worst path through a mask, again and again: a buffer of a grant to a
-  stronger SL one, another cell to its SL twin, and undoes a change that
-  leaves the worst path worse;
-- for the twelve entries whose kind flop's QN would carry the most load with
-  the entry's high masks (those that set a use while the entry is not ready),
-  one AND of the inverted kind and wait bits beside the flops drives those
-  masks, which then take two inputs and the use. On r15's routed ECO revision every kind flop
-  fed its high masks from its QN across 44 to 95 um, which gave those QN nets
-  13 to 24 fF and 134 to 191 ps from the clock, and every missed path began
-  at a kind flop into the counted term on the same net; the extracted
-  parasitics of the base, on which the script times its changes, do not hold
-  that new branch, so the third measure did not see it.
+  after the mask on the worst path through a mask, again and again: a buffer
+  to a stronger SL one, another cell to its SL twin, and undoes a change that
+  leaves the worst path worse. Cells ahead of the mask are not changed there:
+  the script times the new nets on estimated loads, and against r16's routed
+  revision its estimates of the terms of ``first`` were 17 to 23 ps
+  pessimistic for the count and valid flops and 43 to 71 ps optimistic for
+  kind flops without a data-line term, while the select after the mask runs
+  on base nets with their extracted parasitics.
+
+On r17's routed ECO revision, built so, the paths through the ECO's cells
+have 14.9 ps and more at SS on sign-off's extraction, and the revision signs
+off.
+
+Until r16 the flops read by the counted terms with the least slack also
+handed their spare loads to a new buffer (eight on r12 and r16); on r16's
+routed revision those flops' QN pins had 53 to 83 ps to spare, and the cells
+went to the data-line terms.
 
 The synchronizer's reset term takes the core reset from a buffered copy of
 ``rst_core_n`` beside the select, so that the core reset net, whose 32 loads
@@ -1458,7 +1476,7 @@ Wherever the select uses ``ready[i]`` it then uses ``ready[i] & keep[i]``,
 which is ``pick[i]`` in the place of ``cand[i]``. The equivalence proof of
 the ECO netlist against the changed RTL is the check of the whole.
 
-.. list-table:: ECO cells at ``WINDOW_DEPTH`` = 32, as the script builds them on r10
+.. list-table:: ECO cells at ``WINDOW_DEPTH`` = 32, as the script builds them on r16's base
    :header-rows: 1
    :widths: 76 24
 
@@ -1470,30 +1488,33 @@ the ECO netlist against the changed RTL is the check of the whole.
    * - OR of the counted terms with the keep-out (ten AO333 and one AO33,
        three NOR3 and one NOR2, two NAND2)
      - 17
-   * - ``first`` with ``LOG_FIRST`` (OA21) and ``~first`` (OAI21), each
-       with a buffer for every eight masks or fewer
-     - 10
+   * - ``first`` with ``LOG_FIRST`` (OA21) and ``~first`` (OAI21), five
+       buffers for the high masks and one for the low masks
+     - 8
    * - masks, one for each use of ``ready[i]``
      - 59
-   * - inverters for ``kind[i][0]`` and ``waited[i][5]`` where the base has
-       none on the flop's QN, and hold buffers
-     - 15 on r11
-   * - ``CTRL`` bit write, read and reset, synchronizer resets and the
-       ``LOG_FIRST`` inverters
-     - 11
+   * - data-line terms, one for each entry that keeps one
+     - 27
+   * - inverters for ``waited[i][5]`` where the base has none on the flop's
+       QN, and hold buffers
+     - 8
+   * - ``CTRL`` bit write select and reset (AND5, inverter, AO33), read-back
+       (AND4, OR2), synchronizer resets and the ``LOG_FIRST`` inverters
+     - 10
    * - ``LOG_FIRST`` flop and two synchronizer stages
      - 3
-   * - buffers that take the spare loads of a flop read by a counted term
-     - 8 on r12
    * - base cells resized on the paths through the masks (counted, and
-       listed under ``frozen.except`` in the ECO configuration)
-     - 11 on r12
+       listed under ``frozen.except`` where the legalizer moved them)
+     - 4
 
 The script counts the cells that it adds, moves or resizes on the patched
-database and fails above 200. The base nets are held while the new nets are
-repaired for slew, and the hold repair on the new scan hops and the
+database and fails above 200. It keeps one cell of the 200 for the hold
+repair and three for resized base cells while it decides the data-line terms;
+should the hold repair take more, the last base cells resized go back to
+their masters until the count fits. The base nets are held while the new nets
+are repaired for slew, and the hold repair on the new scan hops and the
 synchronizer path adds buffers only. The script finds the control and reset
-nets by name: ``ctrl_select`` and ``start`` in ``u_apb_regs`` and the core and
+nets and the three select cells by name: ``ctrl_select`` and ``start`` in ``u_apb_regs`` and the core and
 APB synchronized resets; every other input of the ECO cells is a flop output.
 
 

@@ -249,3 +249,13 @@ sign-off figures.
      - 0 (router); SIGNOFF FAIL, 27 checks passed, slack open, record failed (no row)
      - 192 cells added, 5 resized
      - ``r16_slew_grid.rst``
+   * - r17 ECO revision: a data-line term for every entry that needs one, the routed worst paths' select cells
+     - 40f6965 (ECO stage only, on r16's base in r16's clone)
+     - sign-off
+     - +13.9 (sign-off, SS; the ECO's own paths +14.9)
+     - 0.0
+     - +6.8 (sign-off, FF)
+     - 0
+     - 0 (router); **SIGNOFF PASS**, 28 checks passed (``--record``; then ``--release``, see record)
+     - 196 cells added, 4 resized (200); 11,125
+     - ``r17_eco_terms.rst``

@@ -16,16 +16,16 @@ charadrius_loe,timed_endpoints,75477
 charadrius_loe,wire_length_um,658580
 charadrius_loe_eco,bench_intake_gbps,51.2
 charadrius_loe_eco,bench_media_gbps,51.2
-charadrius_loe_eco,cell_area_um2,11127.1
+charadrius_loe_eco,cell_area_um2,11125.4
 charadrius_loe_eco,core_area_um2,57032.3
 charadrius_loe_eco,die_area_um2,59136.5
 charadrius_loe_eco,excepted_endpoints,27744
 charadrius_loe_eco,exceptions,16
-charadrius_loe_eco,hold_slack_ns,0.006981
+charadrius_loe_eco,hold_slack_ns,0.006807
 charadrius_loe_eco,max_delays_ns,1.25
 charadrius_loe_eco,period_ns,1.25
-charadrius_loe_eco,power_mw,233.904
-charadrius_loe_eco,setup_slack_ns,-0.032998
+charadrius_loe_eco,power_mw,233.908
+charadrius_loe_eco,setup_slack_ns,0.013919
 charadrius_loe_eco,synth_cells,66551
 charadrius_loe_eco,timed_endpoints,75492
-charadrius_loe_eco,wire_length_um,667507
+charadrius_loe_eco,wire_length_um,667489

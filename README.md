@@ -9,13 +9,39 @@ before its undo log, no commit before its transaction's lines. It is one hardene
 
 ![routed block](doc/layout.png)
 
-The picture is the base's final database of run r16, which is signed off (`scripts/layout_picture.py`,
-cells only, wires not drawn): macros dark, the window red, the conflict check orange, the intake
-yellow, staging blue, drain and media cyan, the transaction table violet, the record store pink, the
-walker green. The northeast notch is left for the cache's tag pipeline. Release 1.0's database (r13)
-has the same floorplan.
+The picture is the base's final database of run r16, which is signed off and is release 1.2's base
+(`scripts/layout_picture.py`, cells only, wires not drawn): macros dark, the window red, the conflict
+check orange, the intake yellow, staging blue, drain and media cyan, the transaction table violet, the
+record store pink, the walker green. The northeast notch is left for the cache's tag pipeline. The ECO
+revision keeps the base's placement, and release 1.0's database (r13) has the same floorplan.
 
-## Release 1.1 (run r16)
+## Release 1.2 (runs r16 and r17): both revisions signed off
+
+Release 1.2 is tagged `v1.2`. Both revisions give SIGNOFF PASS, every own check passes, and
+`signoff/pending` is empty.
+
+- **Base revision (`charadrius_loe`): SIGNOFF PASS**, from run r16 (runs/r16_slew_grid.rst): one
+  `make signoff THREADS=8` in a clean clone of commit e20b6fa, from an empty build folder. No input of
+  a base stage or check has changed since; `signoff run --release` passed on it in r16 (28 checks).
+  Setup +17.5 ps at SS, hold +6.2 ps at FF.
+- **ECO revision (`charadrius_loe_eco`, `CTRL.LOG_FIRST`): SIGNOFF PASS**, from run r17
+  (runs/r17_eco_terms.rst): the ECO stage of commit 40f6965 on r16's base database, run with `make
+  eco-signoff THREADS=8` and `make eco-views` in r16's clone after pulling that commit (1 h 55 min and
+  2 min; every base stage reported its inputs unchanged). 196 cells added and 4 resized, 200 of 200;
+  every wire routed again with no violation (router 1 h 25 min, 38.4 GB). Setup **+13.9 ps** at SS
+  (r16: -33.0 ps), hold +6.8 ps at FF; frozen, equiv, electrical, drc, lvs, bench and gatesim pass.
+  `signoff run --record` wrote its figures to `runs/signoff.csv` (SIGNOFF PASS, 28 checks), and
+  `signoff run --release` then ran on it (see below).
+- What closed it: every entry with a high mask now gets a data-line term unless the script's estimate
+  shows it does not need one (27 of 32 keep one), the count flops' load splits are gone, one buffer
+  carries `~first` to the low masks, and the three select cells that r16's routed database showed on
+  its two worst paths are resized first (commit 40f6965; the specification's ECO section, Timing).
+- How the figures were made: r16's `make signoff` built the base and r16's ECO revision from an empty
+  build folder; r17 then ran again exactly the stages whose inputs had changed (the ECO stage, its
+  checks, its sign-off and its views) in the same build folder. One uninterrupted `make signoff` of
+  release 1.2's commit in a clean clone, about 5 h 40 min on 8 threads, has not been run.
+
+## Release 1.1 (run r16): base signed off, ECO revision open
 
 Release 1.1 is tagged `v1.1`. Run r16 (runs/r16_slew_grid.rst) built it with one `make signoff
 THREADS=8` in a clean clone of commit e20b6fa, from an empty build folder, starting at 11:41 on
@@ -114,32 +140,33 @@ a failing test.
 
 ## Targets and results
 
-Both revisions: run r16 (runs/r16_slew_grid.rst), one `make signoff` in a clean clone; the base from
-commit e20b6fa (SIGNOFF PASS), the ECO revision from the ECO script of commit 92b1d29 on that base (not
-signed off). Release 1.0 (r13, commit 83bbde0) has the figures of runs/r13_release.rst. Bold marks a
+Release 1.2: the base revision from run r16 (runs/r16_slew_grid.rst), one `make signoff` in a clean
+clone of commit e20b6fa (SIGNOFF PASS); the ECO revision from run r17 (runs/r17_eco_terms.rst), the ECO
+stage of commit 40f6965 on that base in r16's build folder (SIGNOFF PASS). Release 1.0 (r13, commit
+83bbde0) has the figures of runs/r13_release.rst, release 1.1 r16's for both revisions. Bold marks a
 miss.
 
 | target | specification | base revision | ECO revision | source |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | 800 MHz | setup slack +17.5 ps at SS in func, extracted (-9.2 ps before the closure ECO) | **-33.0 ps** at SS on 36 of 30,248 endpoints | `signoff` slack |
-| hold at FF, 8 ps uncertainty | met | +6.2 ps at FF, +31.0 ps at SS | +7.0 ps at FF, +28.7 ps at SS | `signoff` slack |
-| scan shift at 100 MHz | met | setup +689.6 ps at SS in shift; hold as in func | setup +694.2 ps at SS in shift; hold as in func | `signoff` slack |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | 800 MHz | setup slack +17.5 ps at SS in func, extracted (-9.2 ps before the closure ECO) | +13.9 ps at SS in func, on a base path; the ECO's own paths +14.9 ps (r16: -33.0 ps) | `signoff` slack |
+| hold at FF, 8 ps uncertainty | met | +6.2 ps at FF, +31.0 ps at SS | +6.8 ps at FF, +27.2 ps at SS | `signoff` slack |
+| scan shift at 100 MHz | met | setup +689.6 ps at SS in shift; hold as in func | setup +692.2 ps at SS in shift; hold as in func | `signoff` slack |
 | sustained intake | 51.2 GB/s | 51.20 GB/s | 51.20 GB/s | bench `test=workload` under `signoff` |
 | sustained media writes | 51.2 GB/s | 51.20 GB/s | 51.20 GB/s | bench `test=workload` under `signoff` |
 | data line after its log line | next cycle | 81 data grants the cycle after their log in the workload | grants equal to the model's in 9 of 9 cases, the base cases among them | `make trace`, `make eco-trace` |
 | response to an uncontended store | at most 4 cycles | 3 cycles | 3 cycles | bench, all runs |
-| ECO size | at most 200 cells added, moved or resized; about 110 gates and three flops | none | 192 added (3 flops, 12 data-line terms, 8 load-split buffers, 169 other cells) and 5 resized, 3 of which also moved: 197 | ECO script report, `signoff` frozen |
+| ECO size | at most 200 cells added, moved or resized; about 110 gates and three flops | none | 196 added (3 flops, 27 data-line terms, 1 hold buffer, 165 other cells) and 4 resized, 2 of which also moved: 200 | ECO script report, `signoff` frozen |
 | ECO equivalence | ECO netlist equal to the changed RTL | none | 6 of 6 | `signoff` equiv |
 | window depth | 32 to 64, nearest 50,000 placed cells | 32, the smallest legal depth (66,712 synthesized cells at first synthesis, 67,096 for the frozen RTL; 82,122 at 48) | 32 | r01, r02, synthesis report |
-| placed standard cells | about 50,000 estimated; planned 66,712 synthesized at 32 entries (specification, Flops and cells), since the flops of the specified fields alone are 14,140 | 75,321 without fill, 2,566 of them hold buffers (r07: 87,109 with 16,290) | 75,513 | `make check-final`, `make hold-buffers`, `signoff` placement |
+| placed standard cells | about 50,000 estimated; planned 66,712 synthesized at 32 entries (specification, Flops and cells), since the flops of the specified fields alone are 14,140 | 75,321 without fill, 2,566 of them hold buffers (r07: 87,109 with 16,290) | 75,517 (the base's and the 196 added) | `make check-final`, `make hold-buffers`, `signoff` placement |
 | SLVT share of cells | at most 28% | 11.2% of 75,321 | not measured by an own check | `make check-final` |
 | starting utilization | 48% | 48.7% of the L core | the base's floorplan | floorplan, `make check-final` |
 | signal layers | M1 to M7, M8 and M9 power | signals M2 to M7, nothing routed on M8 or M9 | the same (`signoff` routing) | `make check-final`, `signoff` routing |
 | scan | full scan, 15 chains on clk, 1 on pclk | 905 to 906 flops a chain on clk, 47 on pclk; all 16 shift on the final netlist | 16 chains of 13,630 flops, all shift | `make check-final`, `make scan-shift` |
-| static IR drop per rail, macros at 6 mW | 3% | 1.67% at 233.9 mW (TT, workload run), fed at the 16 um pads of the integration notes | 1.67% at 233.9 mW | `signoff` ir |
+| static IR drop per rail, macros at 6 mW | 3% | 1.67% at 233.9 mW (TT, workload run), fed at the 16 um pads of the integration notes | 1.62% (VDD) and 1.67% (VSS) at 233.9 mW | `signoff` ir |
 | DRC and LVS | clean | drc 0 violations on its sample of 128 of 638 windows (GDS equal to the database); LVS 7 of 7 | drc and lvs pass | `signoff` drc, lvs |
 | clock tree | skew 150 ps SS, 100 ps FF; insertion 600 ps SS, 400 ps FF | skew 86.6 ps SS and 69.0 ps FF, insertion at most 327.8 ps SS; SRAM clock pins -47.0 to +9.2 ps (SS) and -32.3 to +17.0 ps (FF) from the registers' mean, within the own check's ranges of -110 to +30 and -80 to +20 | the base's tree, frozen | `make clock-tree`, `signoff` frozen |
-| select loop reserve for the ECO | 150 ps | 225.2 ps at SS on sign-off's parasitics (r13 107.4, r15 222.8) | the loop with the ECO's masks misses setup as above | `make select-loop` |
+| select loop reserve for the ECO | 150 ps | 225.2 ps at SS on sign-off's parasitics (r13 107.4, r15 222.8) | the loop with the ECO's masks: its paths through them +14.9 ps and more at SS (OpenSTA on sign-off's extraction) | `make select-loop`, r17 record |
 | function | bench on RTL and netlists, coverage, mutants | 16 of 16 bench items on the RTL, 24 of 24 gate-simulation items on the synthesized and final netlists; coverage 100% of lines and 98.9% of branches; mutants 30 of 30 over all modules and 19 of 20 in control logic | the same counts on the patched RTL and the ECO netlists, the `LOG_FIRST` runs among them; mutants 100% and 95% | `signoff` bench, gatesim, coverage, mutants |
 
 ## Own checks
@@ -219,31 +246,23 @@ reference model and its vectors, the full RTL at 32 entries (frozen), the testbe
 passing on the RTL and on both netlists, coverage, the grant trace, the Murphi models, constraints for
 both modes, full scan stitched by location and ordered after the tree, the clock tree, global and
 detailed routing with no violation, the closure ECO on the routed block, fill, a GDS, static IR drop
-within 3% on both rails, and the whole sign-off run of the base revision in both modes (SIGNOFF PASS
-with no pending row of its own) from one `make signoff` in a clean clone: r13 (release 1.0, two own
-checks failing) and r16 (every own check passing, the select loop's reserve met with 225.2 ps against
-150, hold buffers counted by cause: 2,566), with `signoff run --release` passing on r16's base
-(release 1.1). The hand-off views of both revisions are written by `make views` and `make eco-views`:
-r13's for release 1.0, r16's for release 1.1 (the ECO revision's from its routed database, not signed
-off).
+within 3% on both rails, and the whole sign-off run of the base revision in both modes (SIGNOFF PASS)
+from one `make signoff` in a clean clone: r13 (release 1.0, two own checks failing) and r16 (every own
+check passing, the select loop's reserve met with 225.2 ps against 150, hold buffers counted by
+cause: 2,566), with `signoff run --release` passing on r16's base. The functional ECO revision
+(`CTRL.LOG_FIRST`): the patch, the model and its vectors, the trace and bench twins, and the ECO stage
+on the base's routed database, which in r17 changed 200 of the 200 cells allowed, routed with no
+violation and gave SIGNOFF PASS (28 checks; frozen, equiv 6 of 6, setup +13.9 ps, hold +6.8 ps), after
+six routed attempts (r10 -220.2 ps, r11 -132.7, r12 -64.7, r15 -42.6, r16 -33.0, r17 +13.9).
+`signoff/pending` is empty. The hand-off views of both revisions are written by `make views` and `make
+eco-views`: r13's for release 1.0, r16's for release 1.1, r16's base and r17's ECO revision for
+release 1.2.
 
 Open:
 
-- The functional ECO revision (CTRL.LOG_FIRST) is functional but not signed off. **Setup at SS
-  -33.0 ps** on r16 (36 of 30,248 endpoints, 0.556 ns in all), after five routed attempts: r10
-  -220.2 ps (another cut, function failed), r11 -132.7, r12 -64.7 (release 1.0), r15 -42.6, r16 -33.0.
-  On r15 every missed path began at a window entry's kind flop, clocked late on the gate tree, whose
-  QN also fed the entry's high masks 44 to 95 um away (13 to 24 fF, 134 to 191 ps from the clock), and
-  ran through the OR that `first` needs, the age select and the drain push to the media queue masks,
-  clocked early on the register tree, with no common clock path after the port. r16 gave twelve
-  entries a data-line term beside the flops (commit 92b1d29); its misses now start at eleven of the
-  other twenty kind flops (worst entry 16), and a term for each needs more cells than the 200 allow
-  (197 used). The row stands in `signoff/pending`. On r16 its frozen (with the exceptions that the
-  ECO stage writes), equiv (6 of 6), electrical, drc, gatesim, bench, eco-trace and scan shift pass.
-  Release 1.0 ships r13's ECO views, which are not signed off.
-- `make signoff` ending in SIGNOFF PASS for both revisions: r16's ended with the base signed off and
-  the ECO revision open on setup; both revisions' views were written from r16's routed databases, the
-  ECO's not signed off.
+- One uninterrupted `make signoff` of release 1.2's commit in a clean clone: release 1.2's figures come
+  from r16's clean `make signoff` (base) and r17's `make eco-signoff` and `make eco-views` in the same
+  build folder, which ran again exactly the stages whose inputs had changed (runs/r17_eco_terms.rst).
 
 One control mutant of the r10 sign-off run survives and cannot be seen at the ports (#94): an
 overflowed transaction never holds an unpaired record without words (`loe_txn_table`, job choice). An
@@ -273,6 +292,15 @@ Known weaknesses, found by the checks or by reasoning, and not yet closed:
   cause was not found.
 - The functional ECO's stage reroutes every signal wire, so the ECO revision's wires differ from the
   base's everywhere on M2 to M7; the frozen check holds only cells, the tree, pins and the power layers.
+- The ECO script names three select cells of the base netlist (`u_window/_18617_`, `place9032`,
+  `place9472`), found on r16's routed ECO revision, and checks each against its base master. A base
+  rebuilt to another netlist (the clock tree and global route need not repeat bit for bit) stops the
+  stage with an error naming the cell; the script does not look for the new worst paths itself. Its own
+  resize loop, on its estimated wire loads, picked none of those three in a trial on r16's base.
+- The ECO revision's margin is small on its own paths (+14.9 ps at SS; the counted term of
+  `eligible_count[29][0]`, whose spare loads now stay on its QN), and the block's worst path moved to
+  the base's intake-to-staging path (+13.9 ps, +17.5 ps in the base revision), since the ECO routes
+  every wire again.
 - The wait-32 exemption and the first-cycle rule of the ECO select are deviations from the
   requirement's "over any data line", stated with their reasons in the specification (ECO revision).
 - Rule 3 and the per-copy data rule with several lines in a block are checked by the testbench and the
