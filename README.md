@@ -22,16 +22,18 @@ Release 1.2 is tagged `v1.2`. Both revisions give SIGNOFF PASS, every own check 
 
 - **Base revision (`charadrius_loe`): SIGNOFF PASS**, from run r16 (runs/r16_slew_grid.rst): one
   `make signoff THREADS=8` in a clean clone of commit e20b6fa, from an empty build folder. No input of
-  a base stage or check has changed since; `signoff run --release` passed on it in r16 (28 checks).
-  Setup +17.5 ps at SS, hold +6.2 ps at FF.
+  a base stage or check has changed since; `signoff run --release` passed on it in r16 and again on
+  commit 9ffe1b5's content in the same clone (SIGNOFF PASS, 28 checks, record 17 of 17). Setup
+  +17.5 ps at SS, hold +6.2 ps at FF.
 - **ECO revision (`charadrius_loe_eco`, `CTRL.LOG_FIRST`): SIGNOFF PASS**, from run r17
   (runs/r17_eco_terms.rst): the ECO stage of commit 40f6965 on r16's base database, run with `make
   eco-signoff THREADS=8` and `make eco-views` in r16's clone after pulling that commit (1 h 55 min and
   2 min; every base stage reported its inputs unchanged). 196 cells added and 4 resized, 200 of 200;
   every wire routed again with no violation (router 1 h 25 min, 38.4 GB). Setup **+13.9 ps** at SS
   (r16: -33.0 ps), hold +6.8 ps at FF; frozen, equiv, electrical, drc, lvs, bench and gatesim pass.
-  `signoff run --record` wrote its figures to `runs/signoff.csv` (SIGNOFF PASS, 28 checks), and
-  `signoff run --release` then ran on it (see below).
+  `signoff run --record` wrote its figures to `runs/signoff.csv` (SIGNOFF PASS, 28 checks), and then
+  `signoff run --release` (SIGNOFF PASS, 29 checks, record 17 of 17) and the run of `make eco-signoff`
+  (SIGNOFF PASS, 29 checks) passed on it.
 - What closed it: every entry with a high mask now gets a data-line term unless the script's estimate
   shows it does not need one (27 of 32 keep one), the count flops' load splits are gone, one buffer
   carries `~first` to the low masks, and the three select cells that r16's routed database showed on
@@ -187,9 +189,10 @@ up to +53.6 ps after the registers' mean at SS) and select-loop failed (107.4 ps
 | `make trace` | window grants against the reference model in every vector case | 6 of 6 | `make trace-broken`: the workload grants with the first one a cycle late |
 | `make eco-trace` | window grants of the patched RTL against the reference model in the base and ECO vector cases, and a grant with every drain push | 9 of 9 | `make eco-trace-broken`: the `eco_log_first` grants with the first one a cycle late. A copy of the patched RTL with the drain push from `\|cand` fails `eco_lost_cycle` alone |
 
-`.ci/run` passed from a clean clone of commit 4104b4b (release 1.1's content) in 802 s on 8 threads,
-with an empty HOME, with coverage among its sign-off groups and the floorplan check's twin failing as
-it must (ab252e7: 1,028 s). It installs Verilator and Icarus from apt where the machine lacks them.
+`.ci/run` passed from a clean clone of commit 9ffe1b5 (release 1.2's content but for the README and
+the run record) in 820 s on 8 threads, with an empty HOME and a sign-off run of the base beside it,
+with coverage among its sign-off groups and the floorplan check's twin failing as it must (4104b4b:
+802 s). It installs Verilator and Icarus from apt where the machine lacks them.
 
 On r16, from an empty build folder on 8 threads: synthesis 4 minutes, floorplan to grid 3, placement 6,
 clock tree 6, global route 24, detailed route 1 h 38 min (35.2 GB), final stage 3, sign-off extraction,
@@ -249,10 +252,12 @@ detailed routing with no violation, the closure ECO on the routed block, fill, a
 within 3% on both rails, and the whole sign-off run of the base revision in both modes (SIGNOFF PASS)
 from one `make signoff` in a clean clone: r13 (release 1.0, two own checks failing) and r16 (every own
 check passing, the select loop's reserve met with 225.2 ps against 150, hold buffers counted by
-cause: 2,566), with `signoff run --release` passing on r16's base. The functional ECO revision
+cause: 2,566), with `signoff run --release` passing on r16's base (in r16 and again on release 1.2's content). The
+functional ECO revision
 (`CTRL.LOG_FIRST`): the patch, the model and its vectors, the trace and bench twins, and the ECO stage
 on the base's routed database, which in r17 changed 200 of the 200 cells allowed, routed with no
-violation and gave SIGNOFF PASS (28 checks; frozen, equiv 6 of 6, setup +13.9 ps, hold +6.8 ps), after
+violation and gave SIGNOFF PASS (29 checks; frozen, equiv 6 of 6, setup +13.9 ps, hold +6.8 ps) and
+passed `signoff run --release`, after
 six routed attempts (r10 -220.2 ps, r11 -132.7, r12 -64.7, r15 -42.6, r16 -33.0, r17 +13.9).
 `signoff/pending` is empty. The hand-off views of both revisions are written by `make views` and `make
 eco-views`: r13's for release 1.0, r16's for release 1.1, r16's base and r17's ECO revision for
