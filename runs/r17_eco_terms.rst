@@ -134,13 +134,14 @@ gone, through its counted term (14.9 ps); next the kind flops of entries 25 (23.
 10, 29, 9 and 8 at 16.0 to 22.3 ps); the low masks 154.5 ps and more. No endpoint is within 10 ps of
 a miss on a search of 5,000 paths.
 
-With ``runs/signoff.csv`` holding those figures (commit 9ffe1b5), two runs side by side in the clone
-(21:52 to 22:17, ``-j 7`` each):
+With the clone's ``runs/signoff.csv`` holding those figures as the ``--record`` run wrote them (the same
+rows were committed in 9ffe1b5), two runs side by side in the clone (21:52 to 22:17, ``-j 7`` each):
 
 - ``signoff run signoff/charadrius_loe_eco.toml -D frozen_except=build/eco/flow/eco_frozen.toml
   --release --out build/signoff/eco_release``: **SIGNOFF PASS**, 29 checks passed, record 17 of 17;
 - ``signoff run signoff/charadrius_loe_eco.toml -D frozen_except=build/eco/flow/eco_frozen.toml --out
-  build/signoff/eco``, the run of ``make eco-signoff``: **SIGNOFF PASS**, 29 checks passed.
+  build/signoff/eco``, the command that ``make eco-signoff`` runs, given by hand: **SIGNOFF PASS**, 29
+  checks passed.
 
 Then, on commit 9ffe1b5's content in the clone, ``signoff run signoff/charadrius_loe.toml --release
 --out build/signoff/release -j 7`` (22:18 to 22:41, beside the CI run below): **SIGNOFF PASS**, 28

@@ -32,8 +32,8 @@ Release 1.2 is tagged `v1.2`. Both revisions give SIGNOFF PASS, every own check 
   every wire routed again with no violation (router 1 h 25 min, 38.4 GB). Setup **+13.9 ps** at SS
   (r16: -33.0 ps), hold +6.8 ps at FF; frozen, equiv, electrical, drc, lvs, bench and gatesim pass.
   `signoff run --record` wrote its figures to `runs/signoff.csv` (SIGNOFF PASS, 28 checks), and then
-  `signoff run --release` (SIGNOFF PASS, 29 checks, record 17 of 17) and the run of `make eco-signoff`
-  (SIGNOFF PASS, 29 checks) passed on it.
+  `signoff run --release` (SIGNOFF PASS, 29 checks, record 17 of 17) and the sign-off command of `make
+  eco-signoff`, given by hand (SIGNOFF PASS, 29 checks), passed on it.
 - What closed it: every entry with a high mask now gets a data-line term unless the script's estimate
   shows it does not need one (27 of 32 keep one), the count flops' load splits are gone, one buffer
   carries `~first` to the low masks, and the three select cells that r16's routed database showed on
