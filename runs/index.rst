@@ -259,3 +259,13 @@ sign-off figures.
      - 0 (router); **SIGNOFF PASS**, 28 checks passed (``--record``; then ``--release``, see record)
      - 196 cells added, 4 resized (200); 11,125
      - ``r17_eco_terms.rst``
+   * - r18 clean ``make signoff`` of release 1.2 (stopped by the session's end)
+     - b3c48b5 (``v1.2``, clean clone)
+     - global route, compared
+     - -5.0 (global route, as r16)
+     - -11.4 (r16 -12.4)
+     - +15.0 (global route)
+     - 0
+     - not reached
+     - 22,860 (design area)
+     - ``r18_clean_rebuild.rst``

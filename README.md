@@ -268,6 +268,10 @@ Open:
 - One uninterrupted `make signoff` of release 1.2's commit in a clean clone: release 1.2's figures come
   from r16's clean `make signoff` (base) and r17's `make eco-signoff` and `make eco-views` in the same
   build folder, which ran again exactly the stages whose inputs had changed (runs/r17_eco_terms.rst).
+  Run r18, a clean `make signoff` of `v1.2` started at 22:52, could not end within the session; up to
+  global route it gave r16's figures (placement equal byte for byte, one cell turned in the clock
+  tree, 14 more instances at global route), with the ECO script's three named cells present
+  (runs/r18_clean_rebuild.rst).
 
 One control mutant of the r10 sign-off run survives and cannot be seen at the ports (#94): an
 overflowed transaction never holds an unpaired record without words (`loe_txn_table`, job choice). An
