@@ -41,8 +41,8 @@ Release 1.2 is tagged `v1.2`. Both revisions give SIGNOFF PASS, every own check 
 - How the figures were made: r16's `make signoff` built the base and r16's ECO revision from an empty
   build folder; r17 then ran again exactly the stages whose inputs had changed (the ECO stage, its
   checks, its sign-off and its views) in the same build folder. One uninterrupted `make signoff` of
-  release 1.2's commit in a clean clone, about 5 h 40 min on 8 threads, has not run to its end (r18
-  stopped with the session; see Closed and open).
+  release 1.2's commit in a clean clone, about 5 h 40 min on 8 threads, has not run to its end (r18,
+  started for it, could not end within the session; see Closed and open).
 
 ## Release 1.1 (run r16): base signed off, ECO revision open
 
