@@ -1439,6 +1439,12 @@ On r17's routed ECO revision, built so, the paths through the ECO's cells
 have 14.9 ps and more at SS on sign-off's extraction, and the revision signs
 off.
 
+On r19, a clean rebuild of the same commit whose base differs slightly
+from r16's after the clock tree, the same script keeps the same 27 terms,
+resizes ``u_window/place9024`` as its fourth cell, and the revision signs
+off with 7.2 ps at SS, on the kind flop of entry 10, which has no data-line
+term (the script's estimate had 15.5 ps without one).
+
 Until r16 the flops read by the counted terms with the least slack also
 handed their spare loads to a new buffer (eight on r12 and r16); on r16's
 routed revision those flops' QN pins had 53 to 83 ps to spare, and the cells

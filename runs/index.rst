@@ -269,3 +269,23 @@ sign-off figures.
      - not reached
      - 22,860 (design area)
      - ``r18_clean_rebuild.rst``
+   * - r19 clean ``make signoff`` of release 1.2, base revision
+     - b3c48b5 (``v1.2``, clean clone)
+     - sign-off
+     - +18.9 (sign-off, SS; -3.0 before the closure ECO)
+     - 0.0
+     - +6.7 (sign-off, FF)
+     - 0
+     - 0 (router); **SIGNOFF PASS**, 28 checks passed; ``--release`` SIGNOFF PASS
+     - 11,094 (cells)
+     - ``r19_clean_release.rst``
+   * - r19 clean ``make signoff`` of release 1.2, ECO revision
+     - b3c48b5 (``v1.2``, clean clone)
+     - sign-off
+     - +7.2 (sign-off, SS)
+     - 0.0
+     - +6.3 (sign-off, FF)
+     - 0
+     - 0 (router); **SIGNOFF PASS**, 29 checks passed; ``--release`` SIGNOFF PASS
+     - 196 cells added, 4 resized (200); 11,126
+     - ``r19_clean_release.rst``

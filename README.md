@@ -9,40 +9,43 @@ before its undo log, no commit before its transaction's lines. It is one hardene
 
 ![routed block](doc/layout.png)
 
-The picture is the base's final database of run r16, which is signed off and is release 1.2's base
+The picture is the base's final database of run r19, release 1.2's clean build, which is signed off
 (`scripts/layout_picture.py`, cells only, wires not drawn): macros dark, the window red, the conflict
 check orange, the intake yellow, staging blue, drain and media cyan, the transaction table violet, the
 record store pink, the walker green. The northeast notch is left for the cache's tag pipeline. The ECO
 revision keeps the base's placement, and release 1.0's database (r13) has the same floorplan.
 
-## Release 1.2 (runs r16 and r17): both revisions signed off
+## Release 1.2 (run r19): one clean `make signoff`, both revisions signed off
 
-Release 1.2 is tagged `v1.2`. Both revisions give SIGNOFF PASS, every own check passes, and
-`signoff/pending` is empty.
+Release 1.2 is commit b3c48b5, tagged `v1.2`. Run r19 (runs/r19_clean_release.rst) built it with one
+`make signoff THREADS=8` in a clean clone of the tag, from an empty build folder, starting at 23:43 on
+25 December and ending at 04:45 on 26 December (**5 h 2 min**, 38.5 GB peak, the ECO stage's router),
+with "signoff: every part passed": both revisions to GDS, every own check, both sign-off runs and the
+views of both. Both revisions give SIGNOFF PASS, both pass `signoff run --release`, and
+`signoff/pending` is empty. The commits after the tag add only run records, the README, the picture
+and the specification's note on r19.
 
-- **Base revision (`charadrius_loe`): SIGNOFF PASS**, from run r16 (runs/r16_slew_grid.rst): one
-  `make signoff THREADS=8` in a clean clone of commit e20b6fa, from an empty build folder. No input of
-  a base stage or check has changed since; `signoff run --release` passed on it in r16 and again on
-  commit 9ffe1b5's content in the same clone (SIGNOFF PASS, 28 checks, record 17 of 17). Setup
-  +17.5 ps at SS, hold +6.2 ps at FF.
-- **ECO revision (`charadrius_loe_eco`, `CTRL.LOG_FIRST`): SIGNOFF PASS**, from run r17
-  (runs/r17_eco_terms.rst): the ECO stage of commit 40f6965 on r16's base database, run with `make
-  eco-signoff THREADS=8` and `make eco-views` in r16's clone after pulling that commit (1 h 55 min and
-  2 min; every base stage reported its inputs unchanged). 196 cells added and 4 resized, 200 of 200;
-  every wire routed again with no violation (router 1 h 25 min, 38.4 GB). Setup **+13.9 ps** at SS
-  (r16: -33.0 ps), hold +6.8 ps at FF; frozen, equiv, electrical, drc, lvs, bench and gatesim pass.
-  `signoff run --record` wrote its figures to `runs/signoff.csv` (SIGNOFF PASS, 28 checks), and then
-  `signoff run --release` (SIGNOFF PASS, 29 checks, record 17 of 17) and the sign-off command of `make
-  eco-signoff`, given by hand (SIGNOFF PASS, 29 checks), passed on it.
-- What closed it: every entry with a high mask now gets a data-line term unless the script's estimate
-  shows it does not need one (27 of 32 keep one), the count flops' load splits are gone, one buffer
-  carries `~first` to the low masks, and the three select cells that r16's routed database showed on
-  its two worst paths are resized first (commit 40f6965; the specification's ECO section, Timing).
-- How the figures were made: r16's `make signoff` built the base and r16's ECO revision from an empty
-  build folder; r17 then ran again exactly the stages whose inputs had changed (the ECO stage, its
-  checks, its sign-off and its views) in the same build folder. One uninterrupted `make signoff` of
-  release 1.2's commit in a clean clone, about 5 h 40 min on 8 threads, has not run to its end (r18,
-  started for it, could not end within the session; see Closed and open).
+- **Base revision (`charadrius_loe`): SIGNOFF PASS**, 28 checks passed. Setup **+18.9 ps** at SS
+  (-3.0 ps before the closure ECO's 28 threshold swaps), hold **+6.7 ps** at FF; every own check
+  passes (select loop 222.2 ps against the 150 ps reserve). `make base-signoff` took 2 h 46 min: the
+  flow to GDS with its closure ECO 2 h 13 min (detailed route 1 h 27 min, 34.8 GB, no violation), the
+  own checks 13 min, the sign-off run 20 min. `signoff run --release`: SIGNOFF PASS, 28 checks.
+- **ECO revision (`charadrius_loe_eco`, `CTRL.LOG_FIRST`): SIGNOFF PASS**, 29 checks passed, frozen
+  10 of 10 and equiv 6 of 6 among them. The ECO stage on r19's base: 196 cells added and 4 resized,
+  200 of 200; every wire routed again with no violation (router 1 h 32 min, 37.6 GB). Setup
+  **+7.2 ps** at SS (entry 10's kind flop to a media queue mask, an entry without a data-line term),
+  hold **+6.3 ps** at FF. `make eco-signoff` took 2 h 12 min. `signoff run --release`: SIGNOFF
+  PASS, 29 checks.
+- The ECO revision's margin is smaller than on r16's base (r17: +13.9 ps): the flow repeats placement
+  byte for byte but not the clock tree and what follows, so the ECO script met a slightly different
+  base and resized another fourth cell, and entry 10, left without a data-line term by the script's
+  estimate as in r17, now leads (Known weaknesses).
+- `runs/signoff.csv` holds the figures that r16 (base) and r17 (ECO revision) recorded, and the record
+  check passed 17 of 17 against them in each of r19's sign-off and release runs.
+- Earlier builds of the same content: r16's clean `make signoff` (base, +17.5 ps) and r17's ECO stage
+  of commit 40f6965 on r16's database in r16's build folder (+13.9 ps), both signed off
+  (runs/r16_slew_grid.rst, runs/r17_eco_terms.rst); r18, a clean start that the session's end stopped
+  at detailed route (runs/r18_clean_rebuild.rst).
 
 ## Release 1.1 (run r16): base signed off, ECO revision open
 
@@ -143,17 +146,16 @@ a failing test.
 
 ## Targets and results
 
-Release 1.2: the base revision from run r16 (runs/r16_slew_grid.rst), one `make signoff` in a clean
-clone of commit e20b6fa (SIGNOFF PASS); the ECO revision from run r17 (runs/r17_eco_terms.rst), the ECO
-stage of commit 40f6965 on that base in r16's build folder (SIGNOFF PASS). Release 1.0 (r13, commit
-83bbde0) has the figures of runs/r13_release.rst, release 1.1 r16's for both revisions. Bold marks a
-miss.
+Release 1.2: both revisions from run r19 (runs/r19_clean_release.rst), one `make signoff` in a clean
+clone of commit b3c48b5 (`v1.2`), SIGNOFF PASS for both. The same content built before as r16 (base)
+and r17 (ECO revision) gave the figures in brackets. Release 1.0 (r13, commit 83bbde0) has the figures
+of runs/r13_release.rst, release 1.1 r16's for both revisions. Bold marks a miss.
 
 | target | specification | base revision | ECO revision | source |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | 800 MHz | setup slack +17.5 ps at SS in func, extracted (-9.2 ps before the closure ECO) | +13.9 ps at SS in func, on a base path; the ECO's own paths +14.9 ps (r16: -33.0 ps) | `signoff` slack |
-| hold at FF, 8 ps uncertainty | met | +6.2 ps at FF, +31.0 ps at SS | +6.8 ps at FF, +27.2 ps at SS | `signoff` slack |
-| scan shift at 100 MHz | met | setup +689.6 ps at SS in shift; hold as in func | setup +692.2 ps at SS in shift; hold as in func | `signoff` slack |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | 800 MHz | setup slack +18.9 ps at SS in func, extracted (-3.0 ps before the closure ECO; r16 +17.5) | +7.2 ps at SS in func, on the ECO's own path from entry 10's kind flop to a media queue mask (r17 +13.9) | `signoff` slack |
+| hold at FF, 8 ps uncertainty | met | +6.7 ps at FF, +36.2 ps at SS (r16 +6.2) | +6.3 ps at FF, +35.0 ps at SS (r17 +6.8) | `signoff` slack |
+| scan shift at 100 MHz | met | setup +694.2 ps at SS in shift; hold as in func | setup +689.9 ps at SS in shift; hold as in func | `signoff` slack |
 | sustained intake | 51.2 GB/s | 51.20 GB/s | 51.20 GB/s | bench `test=workload` under `signoff` |
 | sustained media writes | 51.2 GB/s | 51.20 GB/s | 51.20 GB/s | bench `test=workload` under `signoff` |
 | data line after its log line | next cycle | 81 data grants the cycle after their log in the workload | grants equal to the model's in 9 of 9 cases, the base cases among them | `make trace`, `make eco-trace` |
@@ -161,32 +163,32 @@ miss.
 | ECO size | at most 200 cells added, moved or resized; about 110 gates and three flops | none | 196 added (3 flops, 27 data-line terms, 1 hold buffer, 165 other cells) and 4 resized, 2 of which also moved: 200 | ECO script report, `signoff` frozen |
 | ECO equivalence | ECO netlist equal to the changed RTL | none | 6 of 6 | `signoff` equiv |
 | window depth | 32 to 64, nearest 50,000 placed cells | 32, the smallest legal depth (66,712 synthesized cells at first synthesis, 67,096 for the frozen RTL; 82,122 at 48) | 32 | r01, r02, synthesis report |
-| placed standard cells | about 50,000 estimated; planned 66,712 synthesized at 32 entries (specification, Flops and cells), since the flops of the specified fields alone are 14,140 | 75,321 without fill, 2,566 of them hold buffers (r07: 87,109 with 16,290) | 75,517 (the base's and the 196 added) | `make check-final`, `make hold-buffers`, `signoff` placement |
-| SLVT share of cells | at most 28% | 11.2% of 75,321 | not measured by an own check | `make check-final` |
+| placed standard cells | about 50,000 estimated; planned 66,712 synthesized at 32 entries (specification, Flops and cells), since the flops of the specified fields alone are 14,140 | 75,328 without fill (r16 75,321, of them 2,566 hold buffers by `make hold-buffers`; r07: 87,109 with 16,290) | 75,524 (the base's and the 196 added) | `make check-final`, `make hold-buffers`, `signoff` placement |
+| SLVT share of cells | at most 28% | 11.2% of 75,328 | not measured by an own check | `make check-final` |
 | starting utilization | 48% | 48.7% of the L core | the base's floorplan | floorplan, `make check-final` |
 | signal layers | M1 to M7, M8 and M9 power | signals M2 to M7, nothing routed on M8 or M9 | the same (`signoff` routing) | `make check-final`, `signoff` routing |
 | scan | full scan, 15 chains on clk, 1 on pclk | 905 to 906 flops a chain on clk, 47 on pclk; all 16 shift on the final netlist | 16 chains of 13,630 flops, all shift | `make check-final`, `make scan-shift` |
-| static IR drop per rail, macros at 6 mW | 3% | 1.67% at 233.9 mW (TT, workload run), fed at the 16 um pads of the integration notes | 1.62% (VDD) and 1.67% (VSS) at 233.9 mW | `signoff` ir |
+| static IR drop per rail, macros at 6 mW | 3% | 1.62% (VDD) and 1.67% (VSS) at 233.9 mW (TT, workload run), fed at the 16 um pads of the integration notes | 1.62% (VDD) and 1.67% (VSS) at 233.9 mW | `signoff` ir |
 | DRC and LVS | clean | drc 0 violations on its sample of 128 of 638 windows (GDS equal to the database); LVS 7 of 7 | drc and lvs pass | `signoff` drc, lvs |
-| clock tree | skew 150 ps SS, 100 ps FF; insertion 600 ps SS, 400 ps FF | skew 86.6 ps SS and 69.0 ps FF, insertion at most 327.8 ps SS; SRAM clock pins -47.0 to +9.2 ps (SS) and -32.3 to +17.0 ps (FF) from the registers' mean, within the own check's ranges of -110 to +30 and -80 to +20 | the base's tree, frozen | `make clock-tree`, `signoff` frozen |
-| select loop reserve for the ECO | 150 ps | 225.2 ps at SS on sign-off's parasitics (r13 107.4, r15 222.8) | the loop with the ECO's masks: its paths through them +14.9 ps and more at SS (OpenSTA on sign-off's extraction) | `make select-loop`, r17 record |
+| clock tree | skew 150 ps SS, 100 ps FF; insertion 600 ps SS, 400 ps FF | skew 87.0 ps SS and 69.1 ps FF, insertion at most 327.4 ps SS; SRAM clock pins -47.3 to +8.9 ps (SS) and -32.1 to +16.7 ps (FF) from the registers' mean, within the own check's ranges of -110 to +30 and -80 to +20 | the base's tree, frozen | `make clock-tree`, `signoff` frozen |
+| select loop reserve for the ECO | 150 ps | 222.2 ps at SS on sign-off's parasitics (r13 107.4, r16 225.2) | the loop with the ECO's masks: sign-off's worst path runs through them, +7.2 ps at SS (r17 +14.9) | `make select-loop`, `signoff` slack |
 | function | bench on RTL and netlists, coverage, mutants | 16 of 16 bench items on the RTL, 24 of 24 gate-simulation items on the synthesized and final netlists; coverage 100% of lines and 98.9% of branches; mutants 30 of 30 over all modules and 19 of 20 in control logic | the same counts on the patched RTL and the ECO netlists, the `LOG_FIRST` runs among them; mutants 100% and 95% | `signoff` bench, gatesim, coverage, mutants |
 
 ## Own checks
 
-These run in `make signoff` after the flow. Each was seen to fail on a bad input. Results are on r16's
-final database after its closure ECO (runs/r16_slew_grid.rst), where every one of them passes, and for
+These run in `make signoff` after the flow. Each was seen to fail on a bad input. Results are on r19's
+final database after its closure ECO (runs/r19_clean_release.rst), where every one of them passes, and for
 `make eco-trace` on the patched RTL. On release 1.0's database (r13) clock-tree failed (SRAM clock pins
 up to +53.6 ps after the registers' mean at SS) and select-loop failed (107.4 ps).
 
-| command | checks | result on r16 | seen to fail on |
+| command | checks | result on r19 | seen to fail on |
 |---|---|---|---|
 | `make scan-shift` | a pseudo-random sequence through every chain of `build/flow/final.v` in Verilator, delayed by the traced flop count with the traced polarity | 16 of 16 chains pass | `make scan-shift-broken`: one scan enable on chain 3 tied low |
 | `make xcheck` | four-state Icarus run of the RTL: no control output unknown after either reset, alone or together | pass | `make xcheck-broken`: five copies each without one control reset |
-| `make clock-tree` | skew and insertion delay at the registers, and the SRAM clock pins' offset from the registers' mean, one corner a session, against the limits above | pass: skew 86.6 ps (SS) and 69.0 ps (FF), SRAM clock pins -47.0 to +9.2 ps (SS) and -32.3 to +17.0 ps (FF) from the registers' mean | `make clock-tree-broken`: the placed database, which has no tree |
+| `make clock-tree` | skew and insertion delay at the registers, and the SRAM clock pins' offset from the registers' mean, one corner a session, against the limits above | pass: skew 87.0 ps (SS) and 69.1 ps (FF), SRAM clock pins -47.3 to +8.9 ps (SS) and -32.1 to +16.7 ps (FF) from the registers' mean | `make clock-tree-broken`: the placed database, which has no tree |
 | `make check-final` | floorplan, keep-outs, pin sides, macro orientation, chains, routing layers and SLVT share on the final database | pass (chains are now traced through hold delay cells too; before that fix the check failed on r10 with every chain broken at an HB cell) | a macro turned R90 in a DEF |
 | `make power-sources` | the committed feed points equal those generated from the grid | pass | the floorplan database, which has no M9 straps |
-| `make select-loop` | the select loop's slack at SS on sign-off's parasitics against the 150 ps that the specification keeps for the ECO | pass: 225.2 ps | `make select-loop-broken`: the period cut to 1000 ps |
+| `make select-loop` | the select loop's slack at SS on sign-off's parasitics against the 150 ps that the specification keeps for the ECO | pass: 222.2 ps | `make select-loop-broken`: the period cut to 1000 ps |
 | `make trace` | window grants against the reference model in every vector case | 6 of 6 | `make trace-broken`: the workload grants with the first one a cycle late |
 | `make eco-trace` | window grants of the patched RTL against the reference model in the base and ECO vector cases, and a grant with every drain push | 9 of 9 | `make eco-trace-broken`: the `eco_log_first` grants with the first one a cycle late. A copy of the patched RTL with the drain push from `\|cand` fails `eco_lost_cycle` alone |
 
@@ -195,13 +197,16 @@ the run record) in 820 s on 8 threads, with an empty HOME and a sign-off run of 
 with coverage among its sign-off groups and the floorplan check's twin failing as it must (4104b4b:
 802 s). It installs Verilator and Icarus from apt where the machine lacks them.
 
-On r16, from an empty build folder on 8 threads: synthesis 4 minutes, floorplan to grid 3, placement 6,
-clock tree 6, global route 24, detailed route 1 h 38 min (35.2 GB), final stage 3, sign-off extraction,
-closure ECO and the second final stage 9; the flow to the base's GDS took 2 h 32 min in all. The own
-checks of `make base-signoff` then took 14 minutes and its sign-off run 24 minutes (`-j 8`). `make
-base-signoff`, `make eco-signoff` and `make signoff` run every part even when one before fails, and
-fail at the end naming each failed part. r16 repeated r15's figures at every stage up to global
-route's new slew pass (runs/r16_slew_grid.rst).
+On r19, from an empty build folder on 8 threads: synthesis 3 minutes, floorplan to scan swap 1,
+placement 5, clock tree 5, global route 16, detailed route 1 h 31 min (the router 1 h 27 min,
+34.8 GB), final stage 2, sign-off extraction, closure ECO and the second final stage 9; the flow to the
+base's GDS took 2 h 13 min in all. The own checks of `make base-signoff` then took 13 minutes and its
+sign-off run 20 minutes (`-j 8`); the ECO revision's stage 1 h 39 min (its router 1 h 32 min,
+37.6 GB), its checks 11 minutes and its sign-off run 22; the views 3 minutes: `make signoff` 5 h 2 min.
+`make base-signoff`, `make eco-signoff` and `make signoff` run every part even when one before fails,
+and fail at the end naming each failed part. r19 repeated r16's placement byte for byte and r18's
+global route to the figure; the clock tree and the stages after it differ slightly from r16's
+(runs/r18_clean_rebuild.rst, runs/r19_clean_release.rst).
 
 ## Using the repository
 
@@ -251,28 +256,21 @@ passing on the RTL and on both netlists, coverage, the grant trace, the Murphi m
 both modes, full scan stitched by location and ordered after the tree, the clock tree, global and
 detailed routing with no violation, the closure ECO on the routed block, fill, a GDS, static IR drop
 within 3% on both rails, and the whole sign-off run of the base revision in both modes (SIGNOFF PASS)
-from one `make signoff` in a clean clone: r13 (release 1.0, two own checks failing) and r16 (every own
+from one `make signoff` in a clean clone: r13 (release 1.0, two own checks failing), r16 (every own
 check passing, the select loop's reserve met with 225.2 ps against 150, hold buffers counted by
-cause: 2,566), with `signoff run --release` passing on r16's base (in r16 and again on release 1.2's content). The
-functional ECO revision
-(`CTRL.LOG_FIRST`): the patch, the model and its vectors, the trace and bench twins, and the ECO stage
-on the base's routed database, which in r17 changed 200 of the 200 cells allowed, routed with no
-violation and gave SIGNOFF PASS (29 checks; frozen, equiv 6 of 6, setup +13.9 ps, hold +6.8 ps) and
-passed `signoff run --release`, after
-six routed attempts (r10 -220.2 ps, r11 -132.7, r12 -64.7, r15 -42.6, r16 -33.0, r17 +13.9).
-`signoff/pending` is empty. The hand-off views of both revisions are written by `make views` and `make
-eco-views`: r13's for release 1.0, r16's for release 1.1, r16's base and r17's ECO revision for
-release 1.2.
+cause: 2,566) and r19 (release 1.2, every own check passing, 222.2 ps), with `signoff run --release`
+passing on r16's and on r19's base. The functional ECO revision (`CTRL.LOG_FIRST`): the patch, the
+model and its vectors, the trace and bench twins, and the ECO stage on the base's routed database,
+which in r17 (on r16's base) and in r19 (in the same clean run as its base) changed 200 of the 200
+cells allowed, routed with no violation and gave SIGNOFF PASS (29 checks; frozen, equiv 6 of 6; setup
++13.9 ps and +7.2 ps, hold +6.8 ps and +6.3 ps) and passed `signoff run --release`, after six routed
+attempts (r10 -220.2 ps, r11 -132.7, r12 -64.7, r15 -42.6, r16 -33.0, r17 +13.9). One uninterrupted
+`make signoff` of release 1.2's commit from an empty build folder (r19, 5 h 2 min) builds both
+revisions to GDS and gives SIGNOFF PASS for both with every own check passing. `signoff/pending` is
+empty. The hand-off views of both revisions are written by `make views` and `make eco-views`: r13's
+for release 1.0, r16's for release 1.1, r19's for release 1.2.
 
-Open:
-
-- One uninterrupted `make signoff` of release 1.2's commit in a clean clone: release 1.2's figures come
-  from r16's clean `make signoff` (base) and r17's `make eco-signoff` and `make eco-views` in the same
-  build folder, which ran again exactly the stages whose inputs had changed (runs/r17_eco_terms.rst).
-  Run r18, a clean `make signoff` of `v1.2` started at 22:52, could not end within the session; up to
-  global route it gave r16's figures (placement equal byte for byte, one cell turned in the clock
-  tree, 14 more instances at global route), with the ECO script's three named cells present
-  (runs/r18_clean_rebuild.rst).
+Open: nothing that release 1.2 asks for; the weaknesses below stay listed.
 
 One control mutant of the r10 sign-off run survives and cannot be seen at the ports (#94): an
 overflowed transaction never holds an unpaired record without words (`loe_txn_table`, job choice). An
@@ -288,9 +286,11 @@ Known weaknesses, found by the checks or by reasoning, and not yet closed:
   possible, and checks rule 3 by block and line write order rather than by tracking block copies.
 - The window's placement region is a seed for the global placer, not a fence. About half of the
   window, lookup and intake control cells end inside its 75 um square.
-- The clock tree and global route do not repeat bit for bit at 8 threads (within 0.1 ps of WNS and
-  35 ps of TNS in a clean clone), so a clean rebuild gives an equivalent routed database, not this one.
-- The SRAM clock offsets on r16 lie from 47.0 ps early to 9.2 ps late at SS on extracted parasitics,
+- The clock tree and the stages after it do not repeat bit for bit at 8 threads: r19 repeated r16's
+  placement byte for byte and r18's global route to the figure, but its signed-off figures differ from
+  r16's and r17's by up to 6.7 ps (base setup +18.9 against +17.5 ps, ECO revision +7.2 against
+  +13.9 ps). A clean rebuild gives an equivalent routed database, not the same one.
+- The SRAM clock offsets on r19 lie from 47.3 ps early to 8.9 ps late at SS on extracted parasitics,
   within the own check's range but short of the design value of 50 ps early for most macros, because
   few tree nets lie within reach of each macro.
 - The record store holds the block's slowest nets: on r16's sign-off parasitics 122 load pins read over
@@ -303,14 +303,15 @@ Known weaknesses, found by the checks or by reasoning, and not yet closed:
 - The functional ECO's stage reroutes every signal wire, so the ECO revision's wires differ from the
   base's everywhere on M2 to M7; the frozen check holds only cells, the tree, pins and the power layers.
 - The ECO script names three select cells of the base netlist (`u_window/_18617_`, `place9032`,
-  `place9472`), found on r16's routed ECO revision, and checks each against its base master. A base
-  rebuilt to another netlist (the clock tree and global route need not repeat bit for bit) stops the
+  `place9472`), found on r16's routed ECO revision, and checks each against its base master. They
+  stood with those masters in r19's clean rebuild, but a base rebuilt to another netlist would stop the
   stage with an error naming the cell; the script does not look for the new worst paths itself. Its own
   resize loop, on its estimated wire loads, picked none of those three in a trial on r16's base.
-- The ECO revision's margin is small on its own paths (+14.9 ps at SS; the counted term of
-  `eligible_count[29][0]`, whose spare loads now stay on its QN), and the block's worst path moved to
-  the base's intake-to-staging path (+13.9 ps, +17.5 ps in the base revision), since the ECO routes
-  every wire again.
+- The ECO revision's margin is small on its own paths: +7.2 ps at SS in r19, from the kind flop of
+  entry 10, which gets no data-line term because the script's estimate gave it 15.5 ps without one
+  (r17, on r16's base: +14.9 ps on the counted term of `eligible_count[29][0]`, the block's worst path
+  then the base's intake-to-staging path at +13.9 ps). The estimate's error on entries without a term
+  is about 8 ps here, and the ECO uses all 200 cells, so no term can be added.
 - The wait-32 exemption and the first-cycle rule of the ECO select are deviations from the
   requirement's "over any data line", stated with their reasons in the specification (ECO revision).
 - Rule 3 and the per-copy data rule with several lines in a block are checked by the testbench and the
