@@ -150,3 +150,34 @@ revisions to GDS with every own check passing and SIGNOFF PASS for both configur
 tree and everything after it differ slightly (as r18 found), and the figures moved by up to 6.7 ps
 (base setup +18.9 ps against +17.5, ECO revision +7.2 ps against +13.9). ``runs/signoff.csv`` keeps
 r16's and r17's rows; the record check passed 17 of 17 against them in every run above.
+
+Excerpts
+--------
+
+The last lines of the ECO stage's report (``build/eco/flow/eco_log_first.rpt``), and the figure and
+verdict lines of r19's two sign-off runs and the last line of ``make signoff``, as printed (long
+lines broken at spaces):
+
+::
+
+   base cells resized on the mask paths: 4, flops whose loads were split: 0, ECO cells made stronger: 
+   0; worst mask path then -26.9 ps (new nets at estimated wire load)
+   cells added 196, resized 4, before legalization
+   core synchronizer on clknet_leaf_810_clk beside u_window/entry_valid\[16\]$_SDFF_PN0_
+   changed cells 200, every signal wire removed (75786 nets) and routed again
+   detailed route violations 0
+   cells added 196, resized 4, moved 0, total 200 of at most 200
+   placement exceptions written to eco_frozen.toml: 2 base cells moved
+
+   figures: bench_intake_gbps=51.2 bench_media_gbps=51.2 synth_cells=67096 die_area_um2=59136 
+   core_area_um2=57032 cell_area_um2=11094 wire_length_um=6.585e+05 power_mw=233.88 period_ns=1.25 
+   setup_slack_ns=0.018939 hold_slack_ns=0.006687 timed_endpoints=75477 exceptions=16 
+   excepted_endpoints=27734 max_delays_ns=1.25
+   SIGNOFF PASS charadrius_loe: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, 
+   faults
+   figures: bench_intake_gbps=51.2 bench_media_gbps=51.2 synth_cells=66551 die_area_um2=59136 
+   core_area_um2=57032 cell_area_um2=11126 wire_length_um=6.6745e+05 power_mw=233.9 period_ns=1.25 
+   setup_slack_ns=0.007231 hold_slack_ns=0.006283 timed_endpoints=75492 exceptions=16 
+   excepted_endpoints=27744 max_delays_ns=1.25
+   SIGNOFF PASS charadrius_loe_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   signoff: every part passed
