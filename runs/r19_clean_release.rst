@@ -160,7 +160,7 @@ lines broken at spaces):
 
 ::
 
-   base cells resized on the mask paths: 4, flops whose loads were split: 0, ECO cells made stronger: 
+   base cells resized on the mask paths: 4, flops whose loads were split: 0, ECO cells made stronger:
    0; worst mask path then -26.9 ps (new nets at estimated wire load)
    cells added 196, resized 4, before legalization
    core synchronizer on clknet_leaf_810_clk beside u_window/entry_valid\[16\]$_SDFF_PN0_
@@ -169,15 +169,15 @@ lines broken at spaces):
    cells added 196, resized 4, moved 0, total 200 of at most 200
    placement exceptions written to eco_frozen.toml: 2 base cells moved
 
-   figures: bench_intake_gbps=51.2 bench_media_gbps=51.2 synth_cells=67096 die_area_um2=59136 
-   core_area_um2=57032 cell_area_um2=11094 wire_length_um=6.585e+05 power_mw=233.88 period_ns=1.25 
-   setup_slack_ns=0.018939 hold_slack_ns=0.006687 timed_endpoints=75477 exceptions=16 
+   figures: bench_intake_gbps=51.2 bench_media_gbps=51.2 synth_cells=67096 die_area_um2=59136
+   core_area_um2=57032 cell_area_um2=11094 wire_length_um=6.585e+05 power_mw=233.88 period_ns=1.25
+   setup_slack_ns=0.018939 hold_slack_ns=0.006687 timed_endpoints=75477 exceptions=16
    excepted_endpoints=27734 max_delays_ns=1.25
-   SIGNOFF PASS charadrius_loe: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, 
+   SIGNOFF PASS charadrius_loe: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
    faults
-   figures: bench_intake_gbps=51.2 bench_media_gbps=51.2 synth_cells=66551 die_area_um2=59136 
-   core_area_um2=57032 cell_area_um2=11126 wire_length_um=6.6745e+05 power_mw=233.9 period_ns=1.25 
-   setup_slack_ns=0.007231 hold_slack_ns=0.006283 timed_endpoints=75492 exceptions=16 
+   figures: bench_intake_gbps=51.2 bench_media_gbps=51.2 synth_cells=66551 die_area_um2=59136
+   core_area_um2=57032 cell_area_um2=11126 wire_length_um=6.6745e+05 power_mw=233.9 period_ns=1.25
+   setup_slack_ns=0.007231 hold_slack_ns=0.006283 timed_endpoints=75492 exceptions=16
    excepted_endpoints=27744 max_delays_ns=1.25
    SIGNOFF PASS charadrius_loe_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
    signoff: every part passed
