@@ -192,10 +192,11 @@ up to +53.6 ps after the registers' mean at SS) and select-loop failed (107.4 ps
 | `make trace` | window grants against the reference model in every vector case | 6 of 6 | `make trace-broken`: the workload grants with the first one a cycle late |
 | `make eco-trace` | window grants of the patched RTL against the reference model in the base and ECO vector cases, and a grant with every drain push | 9 of 9 | `make eco-trace-broken`: the `eco_log_first` grants with the first one a cycle late. A copy of the patched RTL with the drain push from `\|cand` fails `eco_lost_cycle` alone |
 
-`.ci/run` passed from a clean clone of commit 9ffe1b5 (release 1.2's content but for the README and
-the run record) in 820 s on 8 threads, with an empty HOME and a sign-off run of the base beside it,
-with coverage among its sign-off groups and the floorplan check's twin failing as it must (4104b4b:
-802 s). It installs Verilator and Icarus from apt where the machine lacks them.
+`.ci/run` passed from a clean clone of commit b65be93 in 858 s on 8 threads, with an empty HOME and a
+bare PATH (`/usr/local/bin:/usr/bin:/bin`, so the system Python, which refuses pip, from which it then
+installed pytest by apt), with coverage among its sign-off groups and the floorplan check's twin
+failing as it must (9ffe1b5: 820 s with the machine's own PATH). It installs Verilator, Icarus and
+pytest from apt where the machine lacks them.
 
 On r19, from an empty build folder on 8 threads: synthesis 3 minutes, floorplan to scan swap 1,
 placement 5, clock tree 5, global route 16, detailed route 1 h 31 min (the router 1 h 27 min,
