@@ -56,8 +56,8 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=holds",
-      "+test=commits",
+      "+test=holds,stale_line",
+      "+test=commits,walk_retry",
       "+test=many_txns",
       "+test=overflow",
       "+test=backpressure",

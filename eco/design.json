@@ -59,8 +59,8 @@
       "+test=log_first_toggle",
       "+test=log_first_apb",
       "+test=workload",
-      "+test=holds",
-      "+test=commits",
+      "+test=holds,stale_line",
+      "+test=commits,walk_retry",
       "+test=directed +seed=1",
       "+test=apb +seed=2",
       "+test=random +seed=3",

@@ -1,5 +1,4 @@
-diff --git a/rtl/charadrius_loe.sv b/rtl/charadrius_loe.sv
-index 152ad94..b55edd3 100644
+diff -rup a/rtl/charadrius_loe.sv b/rtl/charadrius_loe.sv
 --- a/rtl/charadrius_loe.sv
 +++ b/rtl/charadrius_loe.sv
 @@ -47,6 +47,7 @@ module charadrius_loe #(
@@ -10,7 +9,7 @@ index 152ad94..b55edd3 100644
    logic [5:0]          flush_delay;
  
    logic                s1_valid;
-@@ -265,6 +266,7 @@ module charadrius_loe #(
+@@ -273,6 +274,7 @@ module charadrius_loe #(
      .scan_en           (scan_en),
      .flush_delay       (flush_delay),
      .drain_full        (drain_full),
@@ -18,7 +17,7 @@ index 152ad94..b55edd3 100644
      .target_entry      (s2_entry),
      .keepout_row       (keepout_row),
      .insert_valid      (insert_valid),
-@@ -439,6 +441,7 @@ module charadrius_loe #(
+@@ -448,6 +450,7 @@ module charadrius_loe #(
      .rst_n        (rst_core_n),
      .flush_delay  (flush_delay),
      .enable       (enable_core),
@@ -26,8 +25,7 @@ index 152ad94..b55edd3 100644
      .init_done    (init_done),
      .status       (status),
      .accepted     (accepted),
-diff --git a/rtl/loe_apb_regs.sv b/rtl/loe_apb_regs.sv
-index 09758bd..c999e8c 100644
+diff -rup a/rtl/loe_apb_regs.sv b/rtl/loe_apb_regs.sv
 --- a/rtl/loe_apb_regs.sv
 +++ b/rtl/loe_apb_regs.sv
 @@ -17,6 +17,7 @@ module loe_apb_regs (
@@ -81,8 +79,7 @@ index 09758bd..c999e8c 100644
    loe_sync #(.WIDTH(6), .RESET_VALUE(6'd8)) u_flush_delay_sync (
      .clk   (clk),
      .rst_n (rst_n),
-diff --git a/rtl/loe_window.sv b/rtl/loe_window.sv
-index 7de96cf..8e998b0 100644
+diff -rup a/rtl/loe_window.sv b/rtl/loe_window.sv
 --- a/rtl/loe_window.sv
 +++ b/rtl/loe_window.sv
 @@ -6,6 +6,7 @@ module loe_window #(
@@ -93,7 +90,7 @@ index 7de96cf..8e998b0 100644
  
    input  logic [5:0]          target_entry,
    input  logic [DEPTH-1:0]    keepout_row,
-@@ -79,6 +80,10 @@ module loe_window #(
+@@ -80,6 +81,10 @@ module loe_window #(
    logic [DEPTH-1:0] eligible;
    logic [DEPTH-1:0] ready;
    logic [DEPTH-1:0] candidate;
@@ -104,7 +101,7 @@ index 7de96cf..8e998b0 100644
  
    function automatic logic [2:0] lowest_of_eight(input logic [7:0] bits);
      lowest_of_eight = 3'd0;
-@@ -147,14 +152,33 @@ module loe_window #(
+@@ -148,14 +153,33 @@ module loe_window #(
      end
    end
  
@@ -141,7 +138,7 @@ index 7de96cf..8e998b0 100644
  
    // granted entry to the drain queue
    always_comb begin
-@@ -304,6 +328,13 @@ module loe_window #(
+@@ -305,6 +329,13 @@ module loe_window #(
      end
    end
  
@@ -155,8 +152,7 @@ index 7de96cf..8e998b0 100644
    // state for the conflict check and the walker
    assign entry_valid = valid;
  
-diff --git a/tb/loe_tb.sv b/tb/loe_tb.sv
-index d28145f..185fe1e 100644
+diff -rup a/tb/loe_tb.sv b/tb/loe_tb.sv
 --- a/tb/loe_tb.sv
 +++ b/tb/loe_tb.sv
 @@ -17,7 +17,8 @@ module loe_tb;
@@ -169,15 +165,7 @@ index d28145f..185fe1e 100644
    localparam logic [31:0] STATUS_IDLE = 32'h0000_0003;
  
    localparam int INIT_CYCLES = 256;
-@@ -107,6 +108,7 @@ module loe_tb;
- 
-   string test_name;
-   string vector_directory;
-+  string vector_name;
-   int unsigned seed;
-   real period_ns;
-   real pclk_start_ns;
-@@ -1168,6 +1170,7 @@ module loe_tb;
+@@ -1212,6 +1213,7 @@ module loe_tb;
      logic [7:0] txid;
      logic [1:0] kind;
      bit media_ready;
@@ -185,16 +173,16 @@ index d28145f..185fe1e 100644
      bit ready;
      bit rsp_valid;
      bit rsp_hold;
-@@ -1179,6 +1182,8 @@ module loe_tb;
- 
+@@ -1224,6 +1226,8 @@ module loe_tb;
    vector_t vectors[$];
    int vector_stores;
+   int vector_flush_delay;
 +  int log_first_cycles[$];
 +  bit log_first_values[$];
  
    task automatic read_vectors(input string path);
      int fd;
-@@ -1188,7 +1193,7 @@ module loe_tb;
+@@ -1233,7 +1237,7 @@ module loe_tb;
      int header_stores;
      string text;
      vector_t v;
@@ -203,8 +191,8 @@ index d28145f..185fe1e 100644
      fd = $fopen(path, "r");
      if (fd == 0) begin
        fail($sformatf("cannot open %s", path));
-@@ -1206,8 +1211,17 @@ module loe_tb;
-           fail($sformatf("%s: header line not understood", path));
+@@ -1254,8 +1258,17 @@ module loe_tb;
+         void'($sscanf(text, "# flush_delay %d", vector_flush_delay));
          continue;
        end
 -      fields = $sscanf(text, "%h %h %h %h %h %h %h | %h %h %h %h %h %h %h",
@@ -223,7 +211,7 @@ index d28145f..185fe1e 100644
        if (fields != 14) begin
          fail($sformatf("%s line %0d: %0d fields read, 14 expected", path, number, fields));
          return;
-@@ -1219,6 +1233,7 @@ module loe_tb;
+@@ -1267,6 +1280,7 @@ module loe_tb;
        v.txid = f[4][7:0];
        v.kind = f[5][1:0];
        v.media_ready = f[6][0];
@@ -231,12 +219,14 @@ index d28145f..185fe1e 100644
        v.ready = f[7][0];
        v.rsp_valid = f[8][0];
        v.rsp_hold = f[9][0];
-@@ -1234,6 +1249,54 @@ module loe_tb;
+@@ -1282,6 +1296,56 @@ module loe_tb;
      if (vectors.size() == 0)
        fail($sformatf("%s holds no cycles", path));
      vector_stores = header_stores;
 +
 +    // cycles in which the core sees a new LOG_FIRST, starting from its reset value
++    log_first_cycles.delete();
++    log_first_values.delete();
 +    for (int k = 0; k < vectors.size(); k++)
 +      if (vectors[k].log_first != (k == 0 ? 1'b0 : vectors[k - 1].log_first)) begin
 +        log_first_cycles.push_back(k);
@@ -286,7 +276,7 @@ index d28145f..185fe1e 100644
    endtask
  
    task automatic compare_field(input int cycle, input string field, input logic [63:0] expected, input logic [63:0] actual);
-@@ -1265,7 +1328,7 @@ module loe_tb;
+@@ -1313,7 +1377,7 @@ module loe_tb;
      media_wr_ready = v.media_ready;
    endtask
  
@@ -295,7 +285,7 @@ index d28145f..185fe1e 100644
      longint first;
      longint last;
      longint cycles;
-@@ -1296,6 +1359,11 @@ module loe_tb;
+@@ -1344,6 +1408,11 @@ module loe_tb;
          writes++;
      intake = accepts * 64.0 / (cycles * period_ns);
      media = writes * 64.0 / (cycles * period_ns);
@@ -307,21 +297,21 @@ index d28145f..185fe1e 100644
      note($sformatf("FIGURE intake_gbps %0.2f", intake));
      note($sformatf("FIGURE media_gbps %0.2f", media));
      note($sformatf("steady window %0d cycles from clk edge %0d: %0d stores accepted, %0d media writes",
-@@ -1314,8 +1382,11 @@ module loe_tb;
- 
+@@ -1371,8 +1440,12 @@ module loe_tb;
    task automatic run_vectors(input string name);
      step = {"vectors ", name};
--    read_vectors({vector_directory, "/", name, ".vec"});
+     read_vectors({vector_directory, "/", name, ".vec"});
 -    measuring = (name == "workload");
 +    measuring = (name == "workload" || name == "eco_log_first");
+     line_image.delete();
 +    fork
 +      foreach (log_first_cycles[i])
 +        write_log_first(log_first_cycles[i], log_first_values[i]);
 +    join_none
      initial_reset();
-     for (int k = 0; k < vectors.size(); k++) begin
-       @(negedge clk);
-@@ -1330,7 +1401,9 @@ module loe_tb;
+     if (vector_flush_delay >= 0)
+       fork
+@@ -1391,7 +1464,9 @@ module loe_tb;
      media_wr_ready = 1;
      wait_idle(5000);
      if (name == "workload")
@@ -332,7 +322,7 @@ index d28145f..185fe1e 100644
    endtask
  
    // random traffic
-@@ -1716,8 +1789,8 @@ module loe_tb;
+@@ -1960,8 +2035,8 @@ module loe_tb;
  
      // ctrl fields
      step = "ctrl fields";
@@ -343,27 +333,21 @@ index d28145f..185fe1e 100644
      apb_write(REG_CTRL, 32'h0, 0);
      apb_check(REG_CTRL, 32'h0, 0);
      repeat (8) @(negedge clk);
-@@ -2013,6 +2086,141 @@ module loe_tb;
-     check_counters();
-   endtask
+@@ -2270,11 +2345,135 @@ module loe_tb;
+     foreach (cases[i])
+       case (cases[i])
+         "workload", "holds", "commits", "many_txns", "overflow", "backpressure", "stale_line", "walk_retry": ;
++        "log_first": cases[i] = "eco_log_first";
++        "log_first_toggle": cases[i] = "eco_toggle";
++        "log_first_lost": cases[i] = "eco_lost_cycle";
+         default: return 0;
+       endcase
+     return 1;
+   endfunction
  
 +  // log-first select against CTRL writes
 +
 +  int trial_block;
-+
-+  task automatic present_at(input longint target, input logic [1:0] kind, input logic [33:0] addr,
-+                            input logic [7:0] txid, output int id);
-+    while (edge_count < target - 1)
-+      @(negedge clk);
-+    if (edge_count != target - 1)
-+      fail($sformatf("store for clk edge %0d presented after edge %0d", target, edge_count));
-+    present(kind, addr, '1, txid, random_line(), -1);
-+    @(negedge clk);
-+    if (!transfer_seen)
-+      fail($sformatf("store to %h not taken at clk edge %0d", addr, target));
-+    id = last_transfer_id;
-+    cache_st_valid = 0;
-+  endtask
 +
 +  // L0 and L turn eligible in one cycle, L0 by its wait and L by its fourth line, and L0 is
 +  // granted as the older. D waits only for L0 and turns eligible one cycle later, so D and L
@@ -391,10 +375,10 @@ index d28145f..185fe1e 100644
 +          fail("CTRL write refused");
 +      end
 +      begin
-+        present_at(handshake, KIND_LOG, {base, 2'd0}, 8'h61, log_id);
-+        present_at(handshake + 1, KIND_DATA, {base + 32'h1, 2'd0}, 8'h61, data_id);
++        send_at(handshake, KIND_LOG, {base, 2'd0}, '1, 8'h61, random_line(), log_id);
++        send_at(handshake + 1, KIND_DATA, {base + 32'h1, 2'd0}, '1, 8'h61, random_line(), data_id);
 +        for (int k = 0; k < 4; k++) begin
-+          present_at(handshake + 5 + k, KIND_LOG, {base + 32'h2, 2'(k)}, 8'h62, id);
++          send_at(handshake + 5 + k, KIND_LOG, {base + 32'h2, 2'(k)}, '1, 8'h62, random_line(), id);
 +          line_ids[k] = id;
 +        end
 +      end
@@ -485,38 +469,26 @@ index d28145f..185fe1e 100644
    // top level
  
    initial begin
-@@ -2071,6 +2279,17 @@ module loe_tb;
+@@ -2339,6 +2538,10 @@ module loe_tb;
        vector_directory = "tests/cases";
      void'($urandom(seed));
      pclk_start_ns = 0.25 + $urandom_range(900) / 100.0;
-+    case (test_name)
-+      "log_first": vector_name = "eco_log_first";
-+      "log_first_toggle": vector_name = "eco_toggle";
-+      "log_first_lost": vector_name = "eco_lost_cycle";
-+      "workload", "holds", "commits", "many_txns", "overflow", "backpressure": vector_name = test_name;
-+      default: vector_name = "";
-+    endcase
-+    if (vector_name != "") begin
-+      read_vectors({vector_directory, "/", vector_name, ".vec"});
++    if (vector_cases(test_name, cases)) begin
++      read_vectors({vector_directory, "/", cases[0], ".vec"});
 +      align_pclk();
 +    end
  
      clocks_started = 1;
      fork
-@@ -2086,7 +2305,10 @@ module loe_tb;
-     join_none
- 
-     case (test_name)
--      "workload", "holds", "commits", "many_txns", "overflow", "backpressure": run_vectors(test_name);
-+      "workload", "holds", "commits", "many_txns", "overflow", "backpressure", "log_first", "log_first_toggle",
-+      "log_first_lost":
-+        run_vectors(vector_name);
-+      "log_first_apb": run_log_first_apb();
-       "random": run_random();
-       "contention": run_contention();
-       "directed": run_directed();
-diff --git a/tb/trace/loe_trace_tb.sv b/tb/trace/loe_trace_tb.sv
-index af65473..86d2ec1 100644
+@@ -2358,6 +2561,7 @@ module loe_tb;
+         run_vectors(cases[i]);
+     end else begin
+       case (test_name)
++        "log_first_apb": run_log_first_apb();
+         "random": run_random();
+         "contention": run_contention();
+         "directed", "stale_open", "stale_open_split", "walk_refused":
+diff -rup a/tb/trace/loe_trace_tb.sv b/tb/trace/loe_trace_tb.sv
 --- a/tb/trace/loe_trace_tb.sv
 +++ b/tb/trace/loe_trace_tb.sv
 @@ -33,6 +33,11 @@ module loe_trace_tb;
@@ -531,16 +503,16 @@ index af65473..86d2ec1 100644
    // clocks
    initial clk = 1'b0;
    always #0.625 clk = ~clk;
-@@ -52,7 +57,7 @@ module loe_trace_tb;
-   int cycle;
+@@ -53,7 +58,7 @@ module loe_trace_tb;
    int grants;
+   int flush_delay;
    string text;
 -  logic [63:0] f[7];
 +  logic [63:0] f[8];
  
    initial begin
      if (!$value$plusargs("vec=%s", path)) begin
-@@ -80,6 +85,7 @@ module loe_trace_tb;
+@@ -81,6 +86,7 @@ module loe_trace_tb;
      scan_en = 0;
      scan_mode = 0;
      scan_in = '0;
@@ -548,10 +520,10 @@ index af65473..86d2ec1 100644
  
      // reset released at a falling edge, so the next rising edge is edge 0
      rst_n = 0;
-@@ -93,13 +99,16 @@ module loe_trace_tb;
-     while ($fgets(text, fd) != 0) begin
-       if (text.len() == 0 || text[0] == "#" || text[0] == "\n")
+@@ -102,13 +108,16 @@ module loe_trace_tb;
          continue;
+       end
+ 
 -      fields = $sscanf(text, "%h %h %h %h %h %h %h", f[0], f[1], f[2], f[3], f[4], f[5], f[6]);
 -      if (fields != 7) begin
 +      // ECO cases carry LOG_FIRST as an eighth input, base cases stop at the bar
@@ -567,7 +539,7 @@ index af65473..86d2ec1 100644
        @(negedge clk);
        if (|dut.u_window.grant) begin
          grants++;
-@@ -107,6 +116,8 @@ module loe_trace_tb;
+@@ -116,6 +125,8 @@ module loe_trace_tb;
            if (dut.u_window.grant[i])
              $display("GRANT %0d %0d %0d %0d", cycle, i, dut.u_window.drain_kind, dut.u_window.drain_txid);
        end

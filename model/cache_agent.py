@@ -2,7 +2,8 @@ from bisect import bisect_left, insort
 from collections import defaultdict, deque
 from dataclasses import dataclass, field
 
-from loe_model import ALL_BYTES, COMMIT, DATA, LOG, RESERVED, LoeModel, PortInputs
+from loe_model import (ALL_BYTES, COMMIT, DATA, FLUSH_DELAY, LOG, RESERVED, LoeModel, PortInputs,
+                       initial_seed)
 
 LOOKAHEAD = 64
 
@@ -26,6 +27,8 @@ class PlannedStore:
     sent_seed: int = 0
     sent_be: int = 0
     handshakes: list = field(default_factory=list)
+    offers: list = field(default_factory=list)
+    picked: int = 0
     responses: list = field(default_factory=list)
     seqs: list = field(default_factory=list)
 
@@ -54,7 +57,9 @@ class CacheAgent:
         self.unaccepted_logs = defaultdict(list)
         self.unaccepted = defaultdict(list)
         self.unsent_lines = defaultdict(list)
-        self.accepted_seed = {}
+
+        # each byte of a line as the seed whose data it holds
+        self.accepted_bytes = {}
         self.remaining = 0
         for index, store in enumerate(self.program):
             store.index = index
@@ -109,7 +114,10 @@ class CacheAgent:
                 self.retire(store)
             return
         store.state = "accepted"
-        self.accepted_seed[store.addr] = store.sent_seed
+        image = self.line_bytes(store.addr)
+        for i in range(64):
+            if store.sent_be >> i & 1:
+                image[i] = store.sent_seed
         self.retire(store)
 
     def requeue(self, store, cycle):
@@ -134,16 +142,28 @@ class CacheAgent:
                 continue
             self.pending.pop(position)
             self.unsent_lines[store.addr].pop(0)
-            if store.state == "new":
-                # bytes outside the enables must come from an accepted store of the line
-                base = self.accepted_seed.get(store.addr)
-                if store.be != ALL_BYTES and base is not None:
-                    store.sent_seed, store.sent_be = base, store.be
-                else:
-                    store.sent_seed, store.sent_be = store.seed, ALL_BYTES
+            store.sent_seed, store.sent_be = self.shown(store)
+            store.picked = cycle
             store.state = "presented"
             return store
         return None
+
+    def line_bytes(self, addr):
+        if addr not in self.accepted_bytes:
+            self.accepted_bytes[addr] = [initial_seed(addr)] * 64
+        return self.accepted_bytes[addr]
+
+    def shown(self, store):
+        # Bytes outside the enables are shown as the accepted stores left them, leaving out the
+        # unanswered ones, which is the oldest value the port contract allows. The port carries one
+        # seed a line, so a store whose outside bytes come from two seeds sends every byte.
+        if store.be == ALL_BYTES:
+            return store.seed, ALL_BYTES
+        image = self.line_bytes(store.addr)
+        seeds = {image[i] for i in range(64) if not store.be >> i & 1}
+        if len(seeds) > 1:
+            return store.seed, ALL_BYTES
+        return seeds.pop(), store.be
 
     def drive(self, cycle, outputs):
         self.take_response(cycle, outputs)
@@ -162,6 +182,7 @@ class CacheAgent:
             inputs.kind = store.kind
             if outputs.ready:
                 store.handshakes.append(cycle)
+                store.offers.append((store.picked, store.sent_seed, store.sent_be))
                 store.seqs.append(self.handshake_count)
                 self.handshake_count += 1
                 store.state = "inflight"
@@ -185,8 +206,8 @@ class RunResult:
 
 
 def simulate(program, media_ready=None, retry_delay=4, max_cycles=20000, tail=4, trace=True,
-             log_first=None):
-    model = LoeModel(trace=trace)
+             log_first=None, flush_delay=FLUSH_DELAY, stale_hold=True):
+    model = LoeModel(flush_delay=flush_delay, trace=trace, stale_hold=stale_hold)
     agent = CacheAgent(program, media_ready, retry_delay, log_first)
     rows = []
     idle_cycles = 0

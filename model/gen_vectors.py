@@ -4,7 +4,7 @@ import sys
 from pathlib import Path
 
 from cache_agent import PlannedStore, simulate
-from loe_model import ALL_BYTES, COMMIT, DATA, LOG, RESERVED
+from loe_model import ALL_BYTES, COMMIT, DATA, FLUSH_DELAY, LOG, RESERVED, initial_seed
 
 ROOT = Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases"
@@ -779,6 +779,121 @@ def overflow():
     return result, f"overflowed commits {len(txids)}, later commits {late}"
 
 
+# new copy of a line opened by a store offered before an earlier store to the line was answered
+
+LOW_HALF = (1 << 32) - 1
+HIGH_HALF = LOW_HALF << 32
+
+
+def stale_line_plan():
+    plan = Plan(909)
+    owner, other = 0x51, 0x52
+    warm(plan, [owner, other])
+
+    # A store carries one seed, so the line first gets halves of two seeds from a whole-line
+    # store and a low-half store right behind it, which still shows the initial copy. s1's
+    # block then drains while x misses its row, so s2 finds no copy of the block.
+    rounds = []
+    base = 300
+    for name, second, missing in (("same", owner, 0x53), ("other", other, 0x54)):
+        block = plan.block(DATA)
+        whole = plan.add(DATA, owner, block, 0, label=f"{name}_whole", not_before=base)
+        plan.add(DATA, owner, block, 0, be=LOW_HALF, label=f"{name}_low", after=whole,
+                 after_delay=1)
+
+        # the unanswered count goes with the store before s1, so that store is another line
+        plan.add(DATA, owner, plan.block(DATA), not_before=base + 20)
+        first = plan.add(DATA, owner, block, 0, be=LOW_HALF, label=f"{name}_s1",
+                         not_before=base + 40)
+        between = plan.add(DATA, missing, plan.block(DATA), label=f"{name}_x", after=first,
+                           after_delay=1)
+        plan.add(DATA, second, block, 0, be=HIGH_HALF, label=f"{name}_s2", after=between,
+                 after_delay=1)
+        rounds.append(name)
+        base += 100
+    return plan, rounds
+
+
+def stale_line():
+    plan, rounds = stale_line_plan()
+    result = simulate(plan.stores, flush_delay=0)
+    s = plan.labels
+    notes = []
+    for name in rounds:
+        first, between, second = s[f"{name}_s1"], s[f"{name}_x"], s[f"{name}_s2"]
+        (_, first_seed, first_be), (_, second_seed, second_be) = first.offers[0], second.offers[0]
+        assert (first_be, second_be) == (LOW_HALF, HIGH_HALF)
+        assert first_seed != initial_seed(first.addr) == second_seed
+        assert second.handshakes[0] == between.handshakes[0] + 1 == first.handshakes[0] + 2
+        assert second.handshakes[0] < first.responses[0][0], f"{name}: s2 sent after s1's answer"
+        assert grant_of(result, first)["cycle"] == first.responses[0][0]
+        assert [e for e in result.named("table_read") if e["txid"] == between.txid]
+        held = first_response(result, second)
+        assert held["reason"] == "stale", f"{name}: s2 {held['reason'] or held['outcome']}"
+        assert s1_cycle(result, second.seqs[0]) == first.handshakes[0] + 5
+        assert second.responses[-1][1] is False and len(second.responses) == 2
+        writes = [e["cycle"] for e in result.named("media") if e["addr"] == first.addr]
+        assert len(writes) == 3, f"{name}: line written {len(writes)} times"
+        notes.append(f"{name}: s2 held in cycle {held['cycle']}, accepted in cycle "
+                     f"{second.responses[-1][0]}")
+    return result, "; ".join(notes)
+
+
+# walker read refused in the first cycle of a walk while the unpaired record's entry is reused
+
+def walk_retry():
+    plan = Plan(910)
+    committer, writer = 0x61, 0x62
+    fillers = list(range(0x70, 0x7B))
+    arrivals = iter(range(300, 600, 12))
+
+    # one store at a time, so each takes entry 0 and moves its gen on. the committer's word
+    # is the first one written and goes to bank 0, and its last store stays unpaired
+    for label in ("t1", "t2", "t3"):
+        plan.add(DATA, committer, plan.block(DATA), label=label, not_before=next(arrivals))
+    for _ in range(3):
+        plan.add(DATA, writer, plan.block(DATA), not_before=next(arrivals))
+
+    # empty commits take the entry without records, up to gen g - 1 of the unpaired record
+    for txid in fillers:
+        plan.add(COMMIT, txid, plan.block(COMMIT), not_before=next(arrivals))
+
+    # Z completes and is granted two cycles before the walk starts. its two words bring the
+    # bank rotation back to 0, so the writer's next word and the walk's first read meet there
+    block = plan.block(DATA)
+    arrival = next(arrivals)
+    lines = [plan.add(DATA, writer, block, line, label=f"z{line}", not_before=arrival)
+             for line in range(4)]
+    commit = plan.add(COMMIT, committer, plan.block(COMMIT), label="commit", after=lines[-1],
+                      after_delay=2)
+    plan.add(DATA, writer, plan.block(DATA), label="reuse", after=commit, after_delay=1)
+
+    result = simulate(plan.stores, flush_delay=3)
+    s = plan.labels
+    record_entry, record_gen, _ = entry_of(result, s["t3"])
+    block_entry, block_gen, _ = entry_of(result, s["z0"])
+    commit_entry, _, commit_alloc = entry_of(result, s["commit"])
+    reuse_entry, reuse_gen, reuse_alloc = entry_of(result, s["reuse"])
+    assert (record_entry, block_entry, reuse_entry, commit_entry) == (0, 0, 0, 1)
+    assert block_gen == (record_gen - 1) % 16 and reuse_gen == record_gen
+    assert grant_of(result, s["z0"])["cycle"] == commit_alloc - 1
+
+    start = commit_alloc + 1
+    assert reuse_alloc == start
+    event = [e for e in result.named("commit") if e["seq"] == s["commit"].accept_seq][0]
+    assert event["commit_class"] == "walk" and event["words"] == 1 and event["unpaired"]
+    retries = [e for e in result.named("walk_retry") if e["cycle"] == start]
+    assert retries and retries[0]["bank"] == 0, "first read of the walk not refused"
+    finish = [e for e in result.named("finish") if e["entry"] == commit_entry][0]
+    assert finish["cycle"] == start + 2 and finish["row"] == 0
+    commit_grant = grant_of(result, s["commit"])["cycle"]
+    reuse_grant = grant_of(result, s["reuse"])["cycle"]
+    assert (commit_grant, reuse_grant) == (start + 3, start + 4)
+    assert media_cycle(result, s["commit"]) + 1 == media_cycle(result, s["reuse"])
+    return result, (f"walk from cycle {start}, read retried once, commit granted in cycle "
+                    f"{commit_grant} and the reused entry in cycle {reuse_grant}")
+
+
 # ECO revision, CTRL.LOG_FIRST as the core sees it
 # The testbenches write CTRL over APB so that the core sees each change in the cycle given here.
 # pclk spans eight clk cycles, so every change of one case falls on the same phase.
@@ -881,13 +996,18 @@ def eco_lost_cycle():
 
 
 SCENARIOS = dict(workload=workload, holds=holds, commits=commits, many_txns=many_txns,
-                 overflow=overflow, backpressure=backpressure, eco_log_first=eco_log_first,
-                 eco_toggle=eco_toggle, eco_lost_cycle=eco_lost_cycle)
+                 overflow=overflow, backpressure=backpressure, stale_line=stale_line,
+                 walk_retry=walk_retry, eco_log_first=eco_log_first, eco_toggle=eco_toggle,
+                 eco_lost_cycle=eco_lost_cycle)
 
 
 def format_case(result):
     stores = sum(1 for inputs, outputs in result.rows if inputs.valid and outputs.ready)
     lines = [f"# cycles {len(result.rows)} stores {stores} ({NOTE})"]
+
+    # a case with another FLUSH_DELAY names it, and the testbenches set it during initialization
+    if result.model.flush_delay != FLUSH_DELAY:
+        lines.append(f"# flush_delay {result.model.flush_delay}")
 
     # the ECO cases carry LOG_FIRST as an eighth input, the base cases keep seven
     eco = any(i.log_first for i, _ in result.rows)

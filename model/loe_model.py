@@ -56,6 +56,11 @@ def line_data(seed):
     return value
 
 
+def initial_seed(addr):
+    # the cache's copy of a line before any store, as the testbench takes it
+    return (addr & 0xFFFFFFFF) ^ ((addr >> 32 & 3) << 24 | 0x5A5A5A)
+
+
 def checksum(data):
     result = 0
     for k in range(16):
@@ -136,6 +141,8 @@ class Store:
     txid: int
     kind: int
     data: int
+    ahead: int = 0
+    number: int = 0
 
     @property
     def tag(self):
@@ -200,6 +207,7 @@ class DrainEntry:
     mask: int
     kind: int
     txid: int
+    last: dict
 
 
 class Window:
@@ -222,6 +230,7 @@ class Window:
 
         # bookkeeping for checks and traces only
         self.members = [dict() for _ in range(depth)]
+        self.last = [dict() for _ in range(depth)]
         self.dep_wait_seen = [False] * depth
         self.dep_cleared = [None] * depth
         self.late_cycles = [0] * depth
@@ -337,6 +346,7 @@ class Window:
         for i in range(self.depth):
             self.older[i] &= column
         self.members[entry] = {store.txid: (store.seq, store.seq)}
+        self.last[entry] = {store.line: store.number}
         self.dep_wait_seen[entry] = False
         self.dep_cleared[entry] = None
         self.late_cycles[entry] = 0
@@ -344,6 +354,7 @@ class Window:
     def coalesce(self, entry, store, row):
         self.mask[entry] |= 1 << store.line
         self.dep[entry] |= row
+        self.last[entry][store.line] = store.number
         low, high = self.members[entry].get(store.txid, (store.seq, store.seq))
         self.members[entry][store.txid] = (min(low, store.seq), max(high, store.seq))
 
@@ -611,11 +622,42 @@ class Media:
         self.buffer = []
 
 
+class LineImages:
+    def __init__(self):
+        self.count = 0
+        self.image = {}
+        self.pending = {}
+
+    def accept(self, store):
+        self.count += 1
+        value = self.image.get(store.addr)
+        if value is None:
+            value = line_data(initial_seed(store.addr))
+        mask = expand_byte_enables(store.be)
+        value = (value & ~mask) | (store.data & mask)
+        self.image[store.addr] = value
+        self.pending.setdefault(store.addr, []).append((self.count, value))
+        return self.count
+
+    def write(self, addr, last, data):
+        pending = self.pending.get(addr, [])
+        while pending and pending[0][0] < last:
+            pending.pop(0)
+        assert pending and pending[0][0] == last, f"media write of line {addr:#x} without its store"
+        _, value = pending.pop(0)
+        if data != value:
+            lost = [i for i in range(64) if (data ^ value) >> (8 * i) & 0xFF]
+            raise AssertionError(f"media write of line {addr:#x} differs from its accepted stores "
+                                 f"in bytes {lost[0]} to {lost[-1]}")
+
+
 class LoeModel:
-    def __init__(self, depth=WINDOW_DEPTH, flush_delay=FLUSH_DELAY, enable=True, trace=False):
+    def __init__(self, depth=WINDOW_DEPTH, flush_delay=FLUSH_DELAY, enable=True, trace=False,
+                 stale_hold=True):
         self.depth = depth
         self.flush_delay = flush_delay
         self.enable = enable
+        self.stale_hold = stale_hold
         self.tracing = trace
         self.events = []
         self.cycle = 0
@@ -631,10 +673,14 @@ class LoeModel:
         self.walker = CommitWalker()
         self.staging = Staging()
         self.media = Media()
+        self.images = LineImages()
         self.fifo = []
         self.ready_register = False
         self.s2 = None
         self.s3 = None
+        self.push_q = False
+        self.ahead_q = 0
+        self.recent = [None] * 3
 
     def trace(self, name, **data):
         if self.tracing:
@@ -725,6 +771,7 @@ class LoeModel:
             else:
                 s2_accept = True
                 self.counters["accepted"] += 1
+                store.number = self.images.accept(store)
                 if s2.outcome == ALLOC:
                     entry = window.next_free_entry
                     block = staging.next_free_block
@@ -799,6 +846,8 @@ class LoeModel:
                 outcome, target, reason, log_row = HOLD, None, "reserved", 0
             else:
                 outcome, target, reason = self.classify(store, s2, s2_entry)
+                if self.stale_open(store, s2, outcome, target):
+                    outcome, target, reason = HOLD, None, "stale"
                 log_row = self.log_row(store, s2, s2_accept, s2_entry) if store.kind == DATA else 0
                 if txns.find(store.txid) is None:
                     stall = "miss"
@@ -837,7 +886,7 @@ class LoeModel:
                 head = media.drain[0]
                 line = lowest_bit(head.mask)
                 issue = dict(index=head.block * 4 + line, addr=head.tag << 2 | line,
-                             commit=head.kind == COMMIT, txid=head.txid)
+                             commit=head.kind == COMMIT, txid=head.txid, last=head.last[line])
                 if head.mask == 1 << line:
                     released_block = head.block
 
@@ -876,6 +925,22 @@ class LoeModel:
         if closed:
             return HOLD, None, "closed"
         return COALESCE, entry, ""
+
+    def stale_open(self, store, s2, outcome, target):
+        # an accepted store to the line that may have been unanswered when this one was offered,
+        # and this one would write its bytes outside the enables, which may be older
+        if not self.stale_hold or outcome == HOLD:
+            return False
+        nearest = 1 + (s2 is not None)
+        hit = any(recent is not None and recent[1] and recent[0] == store.addr
+                  and position + nearest <= store.ahead
+                  for position, recent in enumerate(self.recent))
+        if not hit:
+            return False
+
+        # an entry that S2 allocates in this cycle is not in the window yet and counts as clear
+        entry = self.window.find_tag(store.tag)
+        return entry is None or not self.window.mask[entry] >> store.line & 1
 
     def log_row(self, store, s2, s2_accept, s2_entry):
         window = self.window
@@ -928,7 +993,7 @@ class LoeModel:
         # window
         if grant is not None:
             granted = DrainEntry(window.tag[grant], window.block[grant], window.mask[grant],
-                                 window.kind[grant], window.txid[grant])
+                                 window.kind[grant], window.txid[grant], dict(window.last[grant]))
         window.advance(eligible, grant, self.cycle)
         alloc_mask = 0
         if insert is not None:
@@ -968,6 +1033,7 @@ class LoeModel:
             self.counters["media_lines"] += 1
             self.trace("media", addr=sent["addr"], csum=checksum(sent["data"]),
                        commit=sent["commit"], txid=sent["txid"])
+            self.images.write(sent["addr"], sent["last"], sent["data"])
             if sent["commit"]:
                 assert txns.commit_pending[sent["txid"]]
                 txns.commit_pending[sent["txid"]] = False
@@ -1002,11 +1068,18 @@ class LoeModel:
             txns.commit_pending[commit_set] = True
 
         # intake
+        unanswered = len(self.fifo) + (self.s2 is not None)
+        ahead = unanswered if self.push_q else self.ahead_q
+        if self.push_q:
+            self.ahead_q = unanswered
+        self.push_q = push
+        if response is not None:
+            self.recent = [(self.s2.store.addr, not response[0])] + self.recent[:2]
         if pop:
             self.fifo.pop(0)
         if push:
             store = Store(self.next_seq, inputs.addr, inputs.seed, inputs.be, inputs.txid,
-                          inputs.kind, line_data(inputs.seed))
+                          inputs.kind, line_data(inputs.seed), ahead)
             self.next_seq += 1
             self.fifo.append(store)
             self.trace("handshake", seq=store.seq, addr=store.addr, txid=store.txid,

@@ -44,6 +44,8 @@ type
   JobCount: 0..WALK_DEPTH;
   AwaitIndex: 0..AWAIT_DEPTH-1;
   AwaitCount: 0..AWAIT_DEPTH;
+  AheadCount: 0..FIFO_DEPTH + 1;
+  RecentIndex: 0..FIFO_DEPTH;
 
   Kind: enum {Log, Data, Commit};
   Outcome: enum {Hold, Coalesce, Allocate};
@@ -66,16 +68,25 @@ type
     generation: Generation;
   end;
 
-  -- before and copy are kept for the checks only
+  -- before, copy and stale are kept for the checks only. A store carries the line outside
+  -- its enables as the cache saw it accepted when it sent the store, and stale marks a
+  -- store to the line accepted since then.
   Store: record
     kind: Kind;
     block: BlockTag;
     line: LineIndex;
     version: Version;
+    stale: boolean;
     status: CacheStatus;
     fate: Fate;
     before: StoreSet;
     copy: CopyName;
+  end;
+
+  RecentStore: record
+    accepted: boolean;
+    block: BlockTag;
+    line: LineIndex;
   end;
 
   ChainRecord: record
@@ -213,7 +224,10 @@ var
   logFirstHeld: boolean;
 
   fifo: array [FifoIndex] of StoreRef;
+  fifoAhead: array [FifoIndex] of AheadCount;
   fifoCount: FifoCount;
+  aheadLast: AheadCount;
+  recent: array [RecentIndex] of RecentStore;
   ready: boolean;
   stage2: StageTwo;
   response: Response;
@@ -299,7 +313,13 @@ begin
   progress := false;
 
   undefine fifo;
+  undefine fifoAhead;
   fifoCount := 0;
+  aheadLast := 0;
+  for j: RecentIndex do
+    undefine recent[j];
+    recent[j].accepted := false;
+  end;
   ready := true;
   undefine stage2;
   stage2.valid := false;
@@ -474,6 +494,13 @@ begin
   return stage2.target;
 end;
 
+-- stage 2 writes every byte of a store that opens its line
+function StageTwoOpens(): boolean;
+begin
+  return stage2.outcome = Allocate
+         | !window[stage2.target].mask[store[stage2.store.txid][stage2.store.index].line];
+end;
+
 function KeptOut(i: EntryIndex): boolean;
 begin
   return stage2.valid & stage2.outcome = Coalesce & stage2.target = i;
@@ -529,6 +556,17 @@ begin
             & stage2.store.txid = t);
 end;
 
+-- an accepted store to the line that has left stage 2 and that the store counts as
+-- unanswered, where recent[0] is the newest and a store in stage 2 is nearer still
+function StaleHit(ahead: AheadCount; b: BlockTag; l: LineIndex): boolean;
+var nearest: AheadCount;
+begin
+  nearest := stage2.valid ? 2 : 1;
+  return exists j: RecentIndex do
+           recent[j].accepted & recent[j].block = b & recent[j].line = l & j + nearest <= ahead
+         end;
+end;
+
 procedure StageOne(var outcome: Outcome; var target: EntryIndex;
                    var logRow: EntrySet; var stall: boolean);
 var e: EntryCount;
@@ -558,6 +596,14 @@ begin
       end;
     else
       outcome := Allocate;
+    end;
+
+    -- stale-line hold, for a store that would open its line. An entry that stage 2
+    -- allocates counts as one without the line.
+    if outcome != Hold & StaleHit(fifoAhead[0], s.block, s.line)
+       & (e = ENTRIES | !window[e].mask[s.line]) then
+      outcome := Hold;
+      undefine target;
     end;
 
     for i: EntryIndex do
@@ -662,6 +708,7 @@ begin
     undefine store[t][k].block;
     undefine store[t][k].line;
     undefine store[t][k].version;
+    undefine store[t][k].stale;
     undefine store[t][k].before;
     undefine store[t][k].copy;
     Settle(b, l);
@@ -694,6 +741,15 @@ begin
     s.fate := Accepted;
     s.copy := copy;
     lastAccepted[s.block][s.line] := s.version;
+  end;
+end;
+
+procedure MarkStale(r: StoreRef; b: BlockTag; l: LineIndex);
+begin
+  alias p: store[r.txid][r.index] do
+    if p.block = b & p.line = l then
+      p.stale := true;
+    end;
   end;
 end;
 
@@ -854,6 +910,8 @@ var freeWordNow: array [BankIndex] of array [WordRow] of boolean;
 var validNow: EntrySet;
 var logEligibleNow: EntrySet;
 var head: StoreRef;
+var nearest: AheadCount;
+var relevant: AheadCount;
 begin
   progress := incoming.valid & store[incoming.store.txid][incoming.store.index].status = Unused;
 
@@ -888,9 +946,10 @@ begin
     Retire(head.txid, head.index);
   end;
 
-  -- cache transfer
+  -- cache transfer, seeing every store accepted before this cycle answered
   if incoming.valid then
     assert ready "store sent while ready is low";
+    store[incoming.store.txid][incoming.store.index].stale := false;
     store[incoming.store.txid][incoming.store.index].status := Waiting;
     awaiting[awaitingCount] := incoming.store;
     awaitingCount := awaitingCount + 1;
@@ -1130,6 +1189,18 @@ begin
       response.txid := r.txid;
       response.store := r;
 
+      for j: RecentIndex do
+        if j < FIFO_DEPTH then
+          recent[FIFO_DEPTH - j] := recent[FIFO_DEPTH - j - 1];
+        end;
+      end;
+      undefine recent[0];
+      recent[0].accepted := accept;
+      if accept then
+        recent[0].block := s.block;
+        recent[0].line := s.line;
+      end;
+
       if accept then
         progress := true;
         s2Entry := StageTwoEntry();
@@ -1189,6 +1260,16 @@ begin
         s2Copy.entry := s2Entry;
         s2Copy.generation := generation[s2Entry];
         AcceptStore(r, s2Copy);
+
+        -- the stores sent up to this cycle show the line from before this store
+        for i: FifoIndex do
+          if i < fifoCount then
+            MarkStale(fifo[i], s.block, s.line);
+          end;
+        end;
+        if incoming.valid then
+          MarkStale(incoming.store, s.block, s.line);
+        end;
 
         -- record append
         if s.kind != Commit & !overflow[r.txid] then
@@ -1265,6 +1346,7 @@ begin
           end;
         end;
       end;
+      undefine s.stale;
     end;
     end;
   end;
@@ -1330,10 +1412,12 @@ begin
       for i: FifoIndex do
         if i < fifoCount - 1 then
           fifo[i] := fifo[i + 1];
+          fifoAhead[i] := fifoAhead[i + 1];
         end;
       end;
       fifoCount := fifoCount - 1;
       undefine fifo[fifoCount];
+      undefine fifoAhead[fifoCount];
       missRead := false;
     elsif !present[fifo[0].txid] then
       if missRead then
@@ -1346,10 +1430,13 @@ begin
     end;
   end;
 
-  -- intake
+  -- intake, with the count of stores that the store may not have seen answered. They are
+  -- the stores in the FIFO and stage 2 in the cycle after the store before it was sent.
   if incoming.valid then
     fifo[fifoCount] := incoming.store;
+    fifoAhead[fifoCount] := aheadLast;
     fifoCount := fifoCount + 1;
+    aheadLast := fifoCount + (stage2.valid ? 1 : 0);
   end;
   ready := fifoCount < FIFO_DEPTH;
 
@@ -1428,6 +1515,47 @@ begin
     for b: BankIndex do
       undefine nextWord[b];
       nextWord[b].valid := false;
+    end;
+  end;
+
+  -- a store that has left stage 2 matters only to the stores that count it as unanswered,
+  -- those in the FIFO and the next one sent
+  if sent = STORES
+     & forall t: Transaction do
+         forall k: StoreIndex do k >= created[t] | store[t][k].fate != Unaccepted end
+       end then
+    aheadLast := 0;
+  end;
+  nearest := stage2.valid ? 1 : 0;
+  for step: RecentIndex do
+    for i: FifoIndex do
+      if i < fifoCount & fifoAhead[i] > i + nearest then
+        alias x: store[fifo[i].txid][fifo[i].index] do
+        alias r: recent[fifoAhead[i] - i - nearest - 1] do
+          if !r.accepted | r.block != x.block | r.line != x.line then
+            fifoAhead[i] := fifoAhead[i] - 1;
+          end;
+        end;
+        end;
+      end;
+    end;
+    if aheadLast > fifoCount + nearest & !recent[aheadLast - fifoCount - nearest - 1].accepted then
+      aheadLast := aheadLast - 1;
+    end;
+  end;
+  relevant := 0;
+  for i: FifoIndex do
+    if i < fifoCount & fifoAhead[i] > i + nearest + relevant then
+      relevant := fifoAhead[i] - i - nearest;
+    end;
+  end;
+  if aheadLast > fifoCount + nearest + relevant then
+    relevant := aheadLast - fifoCount - nearest;
+  end;
+  for j: RecentIndex do
+    if j >= relevant then
+      undefine recent[j];
+      recent[j].accepted := false;
     end;
   end;
 end;
@@ -1578,6 +1706,9 @@ invariant "dependency rows name only valid entries"
     end
   end;
 
+invariant "a store that opens its line carries every accepted store to the line"
+  !StageTwoAccepts() | !StageTwoOpens() | !store[stage2.store.txid][stage2.store.index].stale;
+
 invariant "log entries wait for nothing"
   forall i: EntryIndex do
     !window[i].valid | window[i].kind != Log | IsReady(i)
@@ -1653,6 +1784,12 @@ cover "walk finds the unpaired record"
   jobCount > 0 & walkPhase = Start & jobs[0].unpairedValid & !jobs[0].releaseOnly
   & window[jobs[0].unpaired.entry].valid
   & generation[jobs[0].unpaired.entry] = jobs[0].unpaired.generation;
+
+cover "stage 1 holds a store that would open its line over older bytes"
+  fifoCount > 0 & present[fifo[0].txid] & !CommitInProgress(fifo[0].txid)
+  & WindowMatch(store[fifo[0].txid][fifo[0].index].block) = ENTRIES
+  & !DrainMatch(store[fifo[0].txid][fifo[0].index].block)
+  & StaleHit(fifoAhead[0], store[fifo[0].txid][fifo[0].index].block, store[fifo[0].txid][fifo[0].index].line);
 
 cover "walker waits for a bank that stage 2 writes"
   jobCount > 0 & walkPhase = Retry;

@@ -58,6 +58,8 @@ module charadrius_loe #(
   logic                s1_coalesce;
   logic                s1_alloc;
   logic [5:0]          s1_target;
+  logic [1:0]          s1_line;
+  logic                s1_line_set;
   logic [DEPTH-1:0]    s1_log_row;
 
   logic                s2_valid;
@@ -86,6 +88,7 @@ module charadrius_loe #(
   logic [DEPTH*2-1:0]  entry_kind;
   logic [DEPTH*8-1:0]  entry_txid;
   logic [DEPTH*4-1:0]  entry_gen;
+  logic [DEPTH*4-1:0]  entry_mask;
   logic [DEPTH-1:0]    entry_closed;
   logic [DEPTH-1:0]    grant;
 
@@ -188,6 +191,8 @@ module charadrius_loe #(
     .s1_coalesce       (s1_coalesce),
     .s1_alloc          (s1_alloc),
     .s1_target         (s1_target),
+    .s1_line           (s1_line),
+    .s1_line_set       (s1_line_set),
     .s1_log_row        (s1_log_row),
     .valid_count       (valid_count),
     .free_blocks       (free_blocks),
@@ -234,6 +239,7 @@ module charadrius_loe #(
     .DEPTH (DEPTH)
   ) u_lookup (
     .store_tag      (s1_tag),
+    .store_line     (s1_line),
     .store_kind     (s1_kind),
     .store_txid     (s1_txid),
     .commit_pending (s1_commit_pending),
@@ -242,6 +248,7 @@ module charadrius_loe #(
     .entry_kind     (entry_kind),
     .entry_txid     (entry_txid),
     .entry_closed   (entry_closed),
+    .entry_mask     (entry_mask),
     .drain_valid    (drain_valid),
     .drain_tag      (drain_tag),
     .s2_alloc       (s2_alloc),
@@ -253,6 +260,7 @@ module charadrius_loe #(
     .coalesce       (s1_coalesce),
     .alloc          (s1_alloc),
     .target         (s1_target),
+    .line_set       (s1_line_set),
     .log_row        (s1_log_row)
   );
 
@@ -291,6 +299,7 @@ module charadrius_loe #(
     .entry_kind        (entry_kind),
     .entry_txid        (entry_txid),
     .entry_gen         (entry_gen),
+    .entry_mask        (entry_mask),
     .entry_closed      (entry_closed),
     .grant             (grant),
     .drain_push        (drain_push),

@@ -53,7 +53,6 @@ module loe_commit_walk #(
   logic        retrying;
   logic        finish;
   logic [10:0] remaining;
-  logic [9:0]  link_q;
   logic [9:0]  read_address_q;
   logic [9:0]  read_link;
 
@@ -86,7 +85,7 @@ module loe_commit_walk #(
     if (reading) begin
       walk_read_address = read_link;
     end else if (retrying) begin
-      walk_read_address = link_q;
+      walk_read_address = read_address_q;
     end else begin
       walk_read_address = head_last_word;
     end
@@ -123,16 +122,15 @@ module loe_commit_walk #(
       row <= '0;
     end else begin
       reading <= walk_read_valid & walk_read_granted;
-      retrying <= walk_read_valid & ~walk_read_granted & (reading | retrying);
+      // a refused read is issued again in the next cycle, the first read of a walk too, so that the
+      // walk's starting cycle, which evaluates the unpaired record, comes once
+      retrying <= walk_read_valid & ~walk_read_granted;
       row <= finish ? '0 : merged;
     end
   end
 
   always_ff @(posedge clk) begin
     read_address_q <= walk_read_address;
-    if (reading) begin
-      link_q <= read_link;
-    end
     if (starting) begin
       remaining <= head_word_count;
     end else if (reading) begin

@@ -25,6 +25,8 @@ module loe_intake #(
   input  logic             s1_coalesce,
   input  logic             s1_alloc,
   input  logic [5:0]       s1_target,
+  output logic [1:0]       s1_line,
+  input  logic             s1_line_set,
   input  logic [DEPTH-1:0] s1_log_row,
   input  logic [6:0]       valid_count,
   input  logic [6:0]       free_blocks,
@@ -98,6 +100,18 @@ module loe_intake #(
   logic [63:0]      skid_be;
   logic [7:0]       skid_txid;
   logic [1:0]       skid_kind;
+  logic [1:0]       head_ahead;
+  logic [1:0]       skid_ahead;
+
+  logic             push_q;
+  logic [1:0]       unanswered;
+  logic [1:0]       ahead_q;
+  logic [1:0]       push_ahead;
+  logic             recent_accepted [3];
+  logic [33:0]      recent_addr [3];
+  logic [2:0]       recent_hit;
+  logic             stale_hit;
+  logic             stale_open;
 
   logic             s2_valid_q;
   logic             s2_alloc_q;
@@ -134,6 +148,25 @@ module loe_intake #(
 
   assign cache_st_ready = ready_q & rst_n;
 
+  // Stores that may have been unanswered when a store was offered: its fields can be on the port
+  // from the cycle after the store before it transferred, and the stores unanswered in that cycle
+  // are those in the FIFO and S2 then (a response in S3 can already be acted on). Their number,
+  // 1 to 3, travels with the store.
+  assign unanswered = fifo_count + 2'(s2_valid_q);
+  assign push_ahead = push_q ? unanswered : ahead_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_q <= 1'b0;
+      ahead_q <= '0;
+    end else begin
+      push_q <= push;
+      if (push_q) begin
+        ahead_q <= unanswered;
+      end
+    end
+  end
+
   // a store arrives only while a slot is free, so the skid slot loads whenever it is empty
   always_ff @(posedge clk) begin
     if (fifo_count != 2'd2) begin
@@ -142,6 +175,7 @@ module loe_intake #(
       skid_be <= cache_st_be;
       skid_txid <= cache_st_txid;
       skid_kind <= cache_st_kind;
+      skid_ahead <= push_ahead;
     end
   end
 
@@ -153,6 +187,7 @@ module loe_intake #(
         head_be <= skid_be;
         head_txid <= skid_txid;
         head_kind <= skid_kind;
+        head_ahead <= skid_ahead;
       end
     end else if (fifo_count == 2'd0 || pop) begin
       head_addr <= cache_st_addr;
@@ -160,6 +195,7 @@ module loe_intake #(
       head_be <= cache_st_be;
       head_txid <= cache_st_txid;
       head_kind <= cache_st_kind;
+      head_ahead <= push_ahead;
     end
   end
 
@@ -168,17 +204,32 @@ module loe_intake #(
   assign s1_tag = head_addr[33:2];
   assign s1_kind = head_kind;
   assign s1_txid = head_txid;
+  assign s1_line = head_addr[1:0];
+
+  // stale-line hold: the store would open its line, so its bytes outside the enables are the cache's
+  // copy of the line from when it was offered, and a store to the same line that may have been
+  // unanswered then was accepted. The recent stores are those that left S2, newest first; the store
+  // in S2, if any, is the nearest ahead and needs no check, since a store to the same line accepted
+  // there sets the line bit that this store then finds.
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      recent_hit[j] = recent_accepted[j] & (recent_addr[j] == head_addr) &
+                      ((3'(j) + 3'd1 + 3'(s2_valid_q)) <= {1'b0, head_ahead});
+    end
+  end
+  assign stale_hit = |recent_hit;
+  assign stale_open = stale_hit & (s1_alloc | (s1_coalesce & ~s1_line_set));
 
   assign s2_commit_alloc = s2_alloc_q & (s2_kind_q == KIND_COMMIT);
   assign window_full = ({1'b0, valid_count} + 8'(s2_alloc_q)) == WINDOW_SLOTS;
   assign blocks_empty = free_blocks == 7'(s2_alloc_q);
   assign walks_full = ({1'b0, walk_count} + 4'(s2_commit_alloc)) >= 4'd4;
-  assign stall = (s1_valid & ~s1_hit) | (s1_alloc & (window_full | blocks_empty | ((head_kind == KIND_COMMIT) & walks_full)));
+  assign stall = (s1_valid & ~s1_hit) | (s1_alloc & ~stale_hit & (window_full | blocks_empty | ((head_kind == KIND_COMMIT) & walks_full)));
   assign pop = head_valid & ~stall;
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      s1_target_row[i] = s1_coalesce & (s1_target == 6'(i));
+      s1_target_row[i] = s1_coalesce & ~stale_open & (s1_target == 6'(i));
     end
   end
 
@@ -191,8 +242,8 @@ module loe_intake #(
       s2_keepout_q <= '0;
     end else begin
       s2_valid_q <= pop;
-      s2_alloc_q <= pop & s1_alloc;
-      s2_coalesce_q <= pop & s1_coalesce;
+      s2_alloc_q <= pop & s1_alloc & ~stale_open;
+      s2_coalesce_q <= pop & s1_coalesce & ~stale_open;
       s2_keepout_q <= s1_target_row & {DEPTH{pop}};
     end
   end
@@ -236,13 +287,35 @@ module loe_intake #(
 
   // staging write
   // the first store to a line in its block writes all 64 bytes, because its disabled
-  // bytes carry the line's current value while staging still holds an older block's data
+  // bytes carry the line's current value while staging still holds an older block's data;
+  // the stale-line hold keeps out a store whose disabled bytes may be older than an accepted store
   assign block = s2_alloc_q ? next_free_block : target_block;
   assign line_open = s2_alloc_q | ~target_mask[s2_addr_q[1:0]];
   assign write_valid = s2_accept;
   assign write_line = {block, s2_addr_q[1:0]};
   assign write_data = s2_data_q;
   assign write_be = s2_be_q | {64{line_open}};
+
+  // stores that left S2, newest first
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int j = 0; j < 3; j++) begin
+        recent_accepted[j] <= 1'b0;
+      end
+    end else if (s2_valid_q) begin
+      recent_accepted[0] <= s2_accept;
+      recent_accepted[1] <= recent_accepted[0];
+      recent_accepted[2] <= recent_accepted[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s2_valid_q) begin
+      recent_addr[0] <= s2_addr_q;
+      recent_addr[1] <= recent_addr[0];
+      recent_addr[2] <= recent_addr[1];
+    end
+  end
 
   // S3 response
   always_ff @(posedge clk) begin

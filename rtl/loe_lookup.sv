@@ -2,6 +2,7 @@ module loe_lookup #(
   parameter int DEPTH = 48
 ) (
   input  logic [31:0]         store_tag,
+  input  logic [1:0]          store_line,
   input  logic [1:0]          store_kind,
   input  logic [7:0]          store_txid,
   input  logic                commit_pending,
@@ -11,6 +12,7 @@ module loe_lookup #(
   input  logic [DEPTH*2-1:0]  entry_kind,
   input  logic [DEPTH*8-1:0]  entry_txid,
   input  logic [DEPTH-1:0]    entry_closed,
+  input  logic [DEPTH*4-1:0]  entry_mask,
 
   input  logic [15:0]         drain_valid,
   input  logic [16*32-1:0]    drain_tag,
@@ -25,6 +27,7 @@ module loe_lookup #(
   output logic                coalesce,
   output logic                alloc,
   output logic [5:0]          target,
+  output logic                line_set,
   output logic [DEPTH-1:0]    log_row
 );
 
@@ -35,6 +38,7 @@ module loe_lookup #(
 
   logic [DEPTH-1:0] window_hit;
   logic [DEPTH-1:0] window_fits;
+  logic [DEPTH-1:0] line_hit;
   logic [DEPTH-1:0] same_txid;
   logic [DEPTH-1:0] s2_onehot;
   logic [15:0]      drain_hit;
@@ -55,6 +59,7 @@ module loe_lookup #(
     for (int i = 0; i < DEPTH; i++) begin
       window_hit[i] = entry_valid[i] & (entry_tag[32*i +: 32] == store_tag);
       same_txid[i] = entry_txid[8*i +: 8] == store_txid;
+      line_hit[i] = window_hit[i] & entry_mask[4*i + int'(store_line)];
       window_fits[i] = (entry_kind[2*i +: 2] == store_kind) & ((store_kind == KIND_DATA) | same_txid[i]) & ~entry_closed[i];
       s2_onehot[i] = s2_entry == 6'(i);
       log_row[i] = (entry_valid[i] & (entry_kind[2*i +: 2] == KIND_LOG) & same_txid[i]) | (s2_log & s2_onehot[i]);
@@ -78,6 +83,10 @@ module loe_lookup #(
   assign fits = ((|(window_hit & window_fits)) | (s2_hit & s2_fits)) & (store_kind != KIND_COMMIT);
   assign coalesce = ~held & block_hit & fits;
   assign alloc = ~held & ~block_hit;
+
+  // the store's line bit in the window entry of its block; an entry that S2 allocates in this
+  // cycle is not yet in the window and counts as clear
+  assign line_set = |line_hit;
 
   // one block has at most one pending copy, so the hit vector is onehot
   always_comb begin

@@ -35,6 +35,7 @@ module loe_window #(
   output logic [DEPTH*2-1:0]  entry_kind,
   output logic [DEPTH*8-1:0]  entry_txid,
   output logic [DEPTH*4-1:0]  entry_gen,
+  output logic [DEPTH*4-1:0]  entry_mask,
   output logic [DEPTH-1:0]    entry_closed,
 
   output logic [DEPTH-1:0]    grant,
@@ -313,6 +314,7 @@ module loe_window #(
       entry_kind[2*i +: 2] = kind[i];
       entry_txid[8*i +: 8] = txid[i];
       entry_gen[4*i +: 4] = gen[i];
+      entry_mask[4*i +: 4] = mask[i];
       entry_closed[i] = eligible_count[i] == CLOSE_CYCLES;
     end
   end

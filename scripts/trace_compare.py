@@ -9,7 +9,7 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-CASES = ["workload", "holds", "commits", "many_txns", "overflow", "backpressure"]
+CASES = ["workload", "holds", "commits", "many_txns", "overflow", "backpressure", "stale_line", "walk_retry"]
 ECO_CASES = CASES + ["eco_log_first", "eco_toggle", "eco_lost_cycle"]
 
 # the ECO revision runs on the patched copies of rtl/ and tb/ that make eco-source writes

@@ -167,12 +167,15 @@ module loe_tb;
     logic [33:0] addr;
     logic [511:0] data;
     logic [63:0] be;
+    logic [511:0] mask;
     logic [7:0] txid;
     logic [1:0] kind;
     longint handshake_edge;
     longint response_edge;
     bit quiet;
     bit opening;
+    bit stale;
+    logic [511:0] image;
     int item;
   } store_t;
 
@@ -204,8 +207,10 @@ module loe_tb;
   logic [31:0] ctrl_expected;
 
   bit response_hold[int];
+  longint handshake_edge_of[int];
   longint response_edge_of[int];
   longint write_edge_of[int];
+  logic [511:0] written_line[logic [33:0]];
 
   int transferred_total;
   int accepted_total;
@@ -217,6 +222,13 @@ module loe_tb;
   bit transfer_seen;
   int last_transfer_id;
   int presented_item;
+  longint presented_edge;
+  bit presented_stale;
+
+  // stores whose bytes outside their enables predate an accepted store to their line
+  int stale_total;
+  int stale_held;
+  int stale_written;
 
   bit measuring;
   longint accept_edges[$];
@@ -335,12 +347,16 @@ module loe_tb;
     s.addr = cache_st_addr;
     s.data = cache_st_data;
     s.be = cache_st_be;
+    s.mask = byte_mask(cache_st_be);
     s.txid = cache_st_txid;
     s.kind = cache_st_kind;
     s.handshake_edge = edge_count;
     s.response_edge = -1;
     s.opening = 0;
+    s.stale = presented_stale;
+    s.image = '0;
     s.item = presented_item;
+    presented_stale = 0;
 
     // a stall needs a row miss, a full window or staging, or a full walk queue
     s.quiet = (s.kind == KIND_RESERVED) ||
@@ -354,6 +370,7 @@ module loe_tb;
       distinct_txids++;
     end
     inflight.push_back(s);
+    handshake_edge_of[s.id] = edge_count;
     transferred_total++;
     transfer_seen = 1;
     last_transfer_id = s.id;
@@ -371,11 +388,12 @@ module loe_tb;
 
   task automatic accept_store(input store_t s);
     logic [31:0] block;
-    logic [511:0] mask;
     block = s.addr[33:2];
     s.opening = !block_stores.exists(block) || block_stores[block] == 0;
     if (s.opening)
       opening_total++;
+    line_image[s.addr] = (image_of(s.addr) & ~s.mask) | (s.data & s.mask);
+    s.image = line_image[s.addr];
     pending[s.id] = s;
     line_queue[s.addr].push_back(s.id);
     if (block_stores.exists(block))
@@ -404,9 +422,6 @@ module loe_tb;
         count_commit(s.id, s.txid);
       end
     endcase
-
-    mask = byte_mask(s.be);
-    line_image[s.addr] = (image_of(s.addr) & ~mask) | (s.data & mask);
   endtask
 
   task automatic take_response(input bit hold, input logic [7:0] txid);
@@ -440,6 +455,23 @@ module loe_tb;
       fail($sformatf("reserved kind store addr %h answered accept", s.addr));
     if (!hold && commit_in_progress(s.txid))
       fail($sformatf("store txid %h kind %0d addr %h accepted while its commit is pending", s.txid, s.kind, s.addr));
+
+    if (s.stale) begin
+      stale_total++;
+      if (hold)
+        stale_held++;
+      if (!line_queue.exists(s.addr) || line_queue[s.addr].size() == 0)
+        stale_written++;
+    end
+
+    // stores offered before this response carry the line's older bytes
+    if (!hold) begin
+      for (int i = 0; i < inflight.size(); i++)
+        if (inflight[i].addr == s.addr)
+          inflight[i].stale = 1;
+      if (cache_st_valid && !transfer_seen && cache_st_addr == s.addr && presented_edge < edge_count - 1)
+        presented_stale = 1;
+    end
 
     response_hold[s.id] = hold;
     response_edge_of[s.id] = edge_count;
@@ -491,9 +523,6 @@ module loe_tb;
     int count;
     int match;
     int last_id;
-    logic [511:0] merged;
-    logic [511:0] defined;
-    logic [511:0] mask;
     logic [33:0] other;
 
     if (follow_valid && !(addr[33:2] == follow_block && addr[1:0] > follow_line))
@@ -504,28 +533,22 @@ module loe_tb;
       return;
     end
 
-    // longest prefix of the pending stores that the data matches
+    // The write retires the pending stores of its line up to the newest whose image it carries. The
+    // image is taken over every accepted store to the line, so a copy that drops an older copy's bytes
+    // matches none.
+    written_line[addr] = data;
     count = line_queue[addr].size();
-    merged = '0;
-    defined = '0;
     match = 0;
-    for (int k = 0; k < count; k++) begin
-      store_t s;
-      s = pending[line_queue[addr][k]];
-      mask = byte_mask(s.opening ? '1 : s.be);
-      merged = (merged & ~mask) | (s.data & mask);
-      defined |= mask;
-      if (((merged ^ data) & defined) == '0)
+    for (int k = 0; k < count; k++)
+      if (pending[line_queue[addr][k]].image == data)
         match = k + 1;
-    end
     if (match == 0) begin
       store_t s;
       s = pending[line_queue[addr][0]];
-      mask = byte_mask(s.opening ? '1 : s.be);
       for (int i = 0; i < 64; i++)
-        if (mask[8*i] && s.data[8*i +: 8] != data[8*i +: 8]) begin
-          fail($sformatf("media_wr_data of line %h byte %0d expected %h actual %h (oldest pending store txid %h kind %0d, %0d pending)",
-                         addr, i, s.data[8*i +: 8], data[8*i +: 8], s.txid, s.kind, count));
+        if (s.image[8*i +: 8] != data[8*i +: 8]) begin
+          fail($sformatf("media_wr_data of line %h byte %0d expected %h actual %h, the line after its oldest pending store (txid %h kind %0d, %0d pending)",
+                         addr, i, s.image[8*i +: 8], data[8*i +: 8], s.txid, s.kind, count));
           break;
         end
       return;
@@ -660,6 +683,8 @@ module loe_tb;
   int log_percent;
   int data_blocks;
   int shared_log_percent;
+  int same_line_percent;
+  logic [33:0] last_data_line;
   int reserved_percent;
   int issue_percent;
   int retry_delay;
@@ -754,7 +779,11 @@ module loe_tb;
         be = '1;
         slots[s].logs_open++;
       end else begin
-        addr = {DATA_BASE + 32'($urandom_range(data_blocks - 1)), 2'($urandom_range(3))};
+        if ($urandom_range(99) < same_line_percent)
+          addr = last_data_line;
+        else
+          addr = {DATA_BASE + 32'($urandom_range(data_blocks - 1)), 2'($urandom_range(3))};
+        last_data_line = addr;
         be = random_enables();
       end
       slots[s].issued++;
@@ -788,17 +817,27 @@ module loe_tb;
     return next_step(s);
   endfunction
 
+  // bytes outside the enables are the line as its accepted stores left it, even while an earlier store
+  // to the line is unanswered
   task automatic present(input logic [1:0] kind, input logic [33:0] addr, input logic [63:0] be,
                          input logic [7:0] txid, input logic [511:0] fresh, input int item);
+    logic [511:0] line;
     logic [511:0] mask;
+    line = image_of(addr);
     mask = byte_mask(be);
+
+    // the cache acts on a response in the cycle in which it appears
+    if (rst_n && cache_rsp_valid && !cache_rsp_hold && inflight.size() != 0 && inflight[0].addr == addr)
+      line = (line & ~inflight[0].mask) | (inflight[0].data & inflight[0].mask);
     cache_st_valid = 1;
     cache_st_kind = kind;
     cache_st_addr = addr;
     cache_st_be = be;
     cache_st_txid = txid;
-    cache_st_data = (image_of(addr) & ~mask) | (fresh & mask);
+    cache_st_data = (line & ~mask) | (fresh & mask);
     presented_item = item;
+    presented_edge = edge_count;
+    presented_stale = 0;
     transfer_seen = 0;
   endtask
 
@@ -866,6 +905,8 @@ module loe_tb;
     data_blocks = blocks;
     issue_percent = issue;
     shared_log_percent = 5;
+    same_line_percent = 0;
+    last_data_line = {DATA_BASE, 2'd0};
     reserved_percent = 1;
     retry_delay = 12;
   endtask
@@ -1003,9 +1044,12 @@ module loe_tb;
 
   task automatic send_accepted(input logic [1:0] kind, input logic [33:0] addr, input logic [63:0] be,
                                input logic [7:0] txid, output int id);
-    logic [511:0] fresh;
+    send_until_accepted(kind, addr, be, txid, random_line(), id);
+  endtask
+
+  task automatic send_until_accepted(input logic [1:0] kind, input logic [33:0] addr, input logic [63:0] be,
+                                     input logic [7:0] txid, input logic [511:0] fresh, output int id);
     bit hold;
-    fresh = random_line();
     for (int attempt = 0; attempt < 200; attempt++) begin
       send_store(kind, addr, be, txid, fresh, id);
       wait_response(id, hold);
@@ -1179,6 +1223,7 @@ module loe_tb;
 
   vector_t vectors[$];
   int vector_stores;
+  int vector_flush_delay;
 
   task automatic read_vectors(input string path);
     int fd;
@@ -1197,6 +1242,8 @@ module loe_tb;
     header_cycles = -1;
     header_stores = -1;
     number = 0;
+    vectors.delete();
+    vector_flush_delay = -1;
     while ($fgets(text, fd) != 0) begin
       number++;
       if (text.len() == 0 || text[0] == "\n")
@@ -1204,6 +1251,7 @@ module loe_tb;
       if (text[0] == "#") begin
         if ($sscanf(text, "# cycles %d stores %d", header_cycles, header_stores) != 2 && number == 1)
           fail($sformatf("%s: header line not understood", path));
+        void'($sscanf(text, "# flush_delay %d", vector_flush_delay));
         continue;
       end
       fields = $sscanf(text, "%h %h %h %h %h %h %h | %h %h %h %h %h %h %h",
@@ -1312,11 +1360,24 @@ module loe_tb;
       fail($sformatf("media %0.3f GB/s below %0.1f GB/s", media, LINE_RATE_GBPS));
   endtask
 
+  // a case whose header names FLUSH_DELAY has it written while the table initializes
+  task automatic write_vector_flush_delay();
+    repeat (4) @(negedge pclk);
+    apb_write(REG_CTRL, {18'd0, 6'(vector_flush_delay), 7'd0, 1'b1}, 0);
+    if (edge_count - reset_edge >= INIT_CYCLES)
+      fail($sformatf("FLUSH_DELAY of the vector case written only %0d cycles after reset", edge_count - reset_edge));
+  endtask
+
   task automatic run_vectors(input string name);
     step = {"vectors ", name};
     read_vectors({vector_directory, "/", name, ".vec"});
     measuring = (name == "workload");
+    line_image.delete();
     initial_reset();
+    if (vector_flush_delay >= 0)
+      fork
+        write_vector_flush_delay();
+      join_none
     for (int k = 0; k < vectors.size(); k++) begin
       @(negedge clk);
       compare_vector(k);
@@ -1354,8 +1415,10 @@ module loe_tb;
     run_traffic(3000);
     check_counters();
 
+    // data stores often follow a store to the same line, so that some are offered before it is answered
     set_flush_delay(2);
     configure_agent(16, 32, 16, 16, 40, 10, 95);
+    same_line_percent = 20;
     configure_media(95, 0, 1);
     run_traffic(2500);
     check_counters();
@@ -1372,6 +1435,7 @@ module loe_tb;
     initial_reset();
     wait_core_up();
     configure_agent(24, 100, 48, 16, 35, 16, 95);
+    same_line_percent = 15;
     configure_media(80, 4, 40);
     fork
       run_traffic(6000);
@@ -1395,6 +1459,7 @@ module loe_tb;
     step = "many short transactions";
     set_flush_delay(0);
     configure_agent(32, 0, 256, 2, 50, 40, 100);
+    same_line_percent = 25;
     configure_media(100, 0, 1);
     run_traffic(2500);
     check_counters();
@@ -1654,30 +1719,209 @@ module loe_tb;
                      records, evict ? " and eviction" : "", {base, 2'd1}));
   endtask
 
-  task automatic run_directed();
+  // a store presented in the cycle before the given clk edge, which must take it
+  task automatic send_at(input longint target, input logic [1:0] kind, input logic [33:0] addr, input logic [63:0] be,
+                         input logic [7:0] txid, input logic [511:0] fresh, output int id);
+    while (edge_count < target - 1)
+      @(negedge clk);
+    if (edge_count != target - 1)
+      fail($sformatf("store for clk edge %0d presented after edge %0d", target, edge_count));
+    present(kind, addr, be, txid, fresh, -1);
+    @(negedge clk);
+    if (!transfer_seen)
+      fail($sformatf("store to %h not taken at clk edge %0d", addr, target));
+    id = last_transfer_id;
+    cache_st_valid = 0;
+  endtask
+
+  typedef struct {
+    int offset;
+    logic [1:0] kind;
+    logic [33:0] addr;
+    logic [63:0] be;
+    logic [7:0] txid;
+    logic [511:0] fresh;
+  } timed_store_t;
+
+  function automatic timed_store_t timed(input int offset, input logic [1:0] kind, input logic [33:0] addr,
+                                         input logic [63:0] be, input logic [7:0] txid);
+    timed_store_t store;
+    store.offset = offset;
+    store.kind = kind;
+    store.addr = addr;
+    store.be = be;
+    store.txid = txid;
+    store.fresh = random_line();
+    return store;
+  endfunction
+
+  // each store at its offset from the second clk edge from now
+  task automatic send_timed(input timed_store_t stores[$], output int ids[$]);
+    longint start;
+    int id;
+    ids.delete();
+    start = edge_count + 2;
+    foreach (stores[i]) begin
+      send_at(start + stores[i].offset, stores[i].kind, stores[i].addr, stores[i].be, stores[i].txid, stores[i].fresh,
+              id);
+      ids.push_back(id);
+    end
+  endtask
+
+  // each store accepted and written to media before the next
+  task automatic send_in_turn(input timed_store_t stores[$]);
+    int id;
+    foreach (stores[i]) begin
+      send_until_accepted(stores[i].kind, stores[i].addr, stores[i].be, stores[i].txid, stores[i].fresh, id);
+      wait_idle(500);
+    end
+  endtask
+
+  // Stores s1 and s2 write the two halves of line L, and s2 is offered before s1 is answered, so its
+  // low half is L from before s1. A store between them misses the row cache, and s2 reaches S1 after
+  // s1's copy of the block has been drained.
+  task automatic directed_stale_open(input bit two_transactions, input logic [31:0] block);
+    logic [7:0] first_txid;
+    logic [7:0] second_txid;
+    logic [33:0] line;
+    logic [63:0] low_half;
+    logic [511:0] low_mask;
+    logic [511:0] old_line;
+    logic [511:0] expected;
+    timed_store_t stores[$];
+    int ids[$];
+    int id;
+    bit hold;
+    first_txid = 8'h40;
+    second_txid = two_transactions ? 8'h41 : 8'h40;
+    line = {block, 2'd0};
+    low_half = 64'h0000_0000_FFFF_FFFF;
+    low_mask = {256'd0, {256{1'b1}}};
+    pulse_core_reset(CORE_RESET_CYCLES);
+    @(negedge clk);
+    wait_core_up();
+    set_flush_delay(0);
+
+    // the rows of s1 and s2 in the row cache, the middle store's not
+    stores.push_back(timed(0, KIND_DATA, {block + 32'h1, 2'd0}, {64{1'b1}}, first_txid));
+    stores.push_back(timed(0, KIND_DATA, {block + 32'h2, 2'd0}, {64{1'b1}}, second_txid));
+    send_in_turn(stores);
+
+    old_line = image_of(line);
+    stores.delete();
+    stores.push_back(timed(0, KIND_DATA, line, low_half, first_txid));
+    stores.push_back(timed(1, KIND_DATA, {block + 32'h3, 2'd0}, {64{1'b1}}, 8'h42));
+    stores.push_back(timed(2, KIND_DATA, line, ~low_half, second_txid));
+    send_timed(stores, ids);
+    if ((cache_st_data & low_mask) != (old_line & low_mask))
+      fail("s2 offered without the low half of L from before s1");
+
+    wait_response(ids[0], hold);
+    if (hold)
+      fail("s1, the first store to its block, held");
+    if (response_edge_of[ids[0]] <= handshake_edge_of[ids[2]])
+      fail("s1 answered before s2 was offered");
+    wait_response(ids[2], hold);
+    if (hold)
+      send_until_accepted(KIND_DATA, line, ~low_half, second_txid, stores[2].fresh, id);
+    wait_idle(500);
+
+    expected = (stores[0].fresh & low_mask) | (stores[2].fresh & ~low_mask);
+    for (int i = 0; i < 64; i++)
+      if (written_line[line][8*i +: 8] != expected[8*i +: 8]) begin
+        fail($sformatf("last media write of L (%h) byte %0d is %h, %s byte is %h", line, i,
+                       written_line[line][8*i +: 8], i < 32 ? "s1's" : "s2's", expected[8*i +: 8]));
+        break;
+      end
+  endtask
+
+  // Transaction T has one record word, in bank 0, and an unpaired record naming entry 0 at gen 3.
+  // Entry 0 is allocated 15 more times, the last time for block Z, so that U's store takes it at gen
+  // 3 again in the first cycle of T's walk, and U's record word in bank 0 makes the walker's read of
+  // T's word wait. T's chain names no pending entry, so T's commit C must not wait for U's line.
+  task automatic directed_walk_refused(input logic [31:0] base);
+    logic [7:0] t_txid;
+    logic [7:0] u_txid;
+    logic [7:0] f_txid;
+    logic [7:0] e_txid;
+    timed_store_t stores[$];
+    int ids[$];
+    t_txid = 8'h50;
+    u_txid = 8'h51;
+    f_txid = 8'h52;
+    e_txid = 8'h53;
+    pulse_core_reset(CORE_RESET_CYCLES);
+    @(negedge clk);
+    wait_core_up();
+    set_flush_delay(3);
+
+    // gens 1 to 3 of entry 0: T's word in bank 0, then its unpaired record
+    for (int k = 0; k < 3; k++)
+      stores.push_back(timed(0, KIND_DATA, {base + 32'(k), 2'd0}, {64{1'b1}}, t_txid));
+
+    // gens 4 to 17: U's unpaired record, F's word in bank 1 and eleven empty commits
+    stores.push_back(timed(0, KIND_DATA, {base + 32'h10, 2'd0}, {64{1'b1}}, u_txid));
+    for (int k = 0; k < 2; k++)
+      stores.push_back(timed(0, KIND_DATA, {base + 32'h11 + 32'(k), 2'd0}, {64{1'b1}}, f_txid));
+    for (int k = 0; k < 11; k++)
+      stores.push_back(timed(0, KIND_COMMIT, {base + 32'h20 + 32'(k), 2'd0}, {64{1'b1}}, e_txid));
+    send_in_turn(stores);
+
+    // gen 2: Z completed back to back, with F's words in banks 2 and 3, and granted in the S1 cycle of
+    // C, which takes entry 1; U's store then takes entry 0 in C's first walk cycle
+    stores.delete();
+    for (int l = 0; l < 4; l++)
+      stores.push_back(timed(l, KIND_DATA, {base + 32'h30, 2'(l)}, {64{1'b1}}, f_txid));
+    stores.push_back(timed(5, KIND_COMMIT, {base + 32'h40, 2'd0}, {64{1'b1}}, t_txid));
+    stores.push_back(timed(6, KIND_DATA, {base + 32'h50, 2'd0}, {64{1'b1}}, u_txid));
+    send_timed(stores, ids);
+    wait_idle(800);
+
+    foreach (ids[i])
+      if (response_hold[ids[i]])
+        fail($sformatf("store to %h held", stores[i].addr));
+    if (write_edge_of[ids[4]] >= write_edge_of[ids[5]])
+      fail($sformatf("C reached media at clk edge %0d, not before U's line at %0d, which T's chain does not name",
+                     write_edge_of[ids[4]], write_edge_of[ids[5]]));
+  endtask
+
+  // the whole directed run, or one of its last cases alone
+  task automatic run_directed(input string only);
+    string stale_cases[$] = '{"stale_open", "stale_open_split"};
     longint base_latency;
     media_wr_ready = 1;
     initial_reset();
     wait_core_up();
-    step = "flush delay";
-    directed_flush_delay(base_latency);
-    step = "enable";
-    directed_enable();
-    step = "near full";
-    directed_near_full(base_latency);
-    step = "backpressure";
-    directed_backpressure();
-    step = "outcomes";
-    directed_outcomes();
-    step = "grant race";
-    directed_grant_race();
-    step = "log then data";
-    directed_log_then_data();
-    step = "unpaired record";
-    directed_unpaired(1, 0, DIRECTED_BASE + 32'h1000);
-    directed_unpaired(3, 0, DIRECTED_BASE + 32'h1100);
-    directed_unpaired(1, 1, DIRECTED_BASE + 32'h1200);
-    directed_unpaired(3, 1, DIRECTED_BASE + 32'h1300);
+    if (only == "") begin
+      step = "flush delay";
+      directed_flush_delay(base_latency);
+      step = "enable";
+      directed_enable();
+      step = "near full";
+      directed_near_full(base_latency);
+      step = "backpressure";
+      directed_backpressure();
+      step = "outcomes";
+      directed_outcomes();
+      step = "grant race";
+      directed_grant_race();
+      step = "log then data";
+      directed_log_then_data();
+      step = "unpaired record";
+      directed_unpaired(1, 0, DIRECTED_BASE + 32'h1000);
+      directed_unpaired(3, 0, DIRECTED_BASE + 32'h1100);
+      directed_unpaired(1, 1, DIRECTED_BASE + 32'h1200);
+      directed_unpaired(3, 1, DIRECTED_BASE + 32'h1300);
+    end
+    foreach (stale_cases[split])
+      if (only == "" || only == stale_cases[split]) begin
+        step = {"stale line ", stale_cases[split]};
+        directed_stale_open(split != 0, DIRECTED_BASE + 32'h1400 + 32'(16 * split));
+      end
+    if (only == "" || only == "walk_refused") begin
+      step = "walk retry";
+      directed_walk_refused(DIRECTED_BASE + 32'h1500);
+    end
     check_counters();
   endtask
 
@@ -2013,9 +2257,28 @@ module loe_tb;
     check_counters();
   endtask
 
+  // the vector cases of a run, one name or several separated by commas
+  function automatic bit vector_cases(input string names, output string cases[$]);
+    int first;
+    first = 0;
+    cases.delete();
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names[i] == ",") begin
+        cases.push_back(names.substr(first, i - 1));
+        first = i + 1;
+      end
+    foreach (cases[i])
+      case (cases[i])
+        "workload", "holds", "commits", "many_txns", "overflow", "backpressure", "stale_line", "walk_retry": ;
+        default: return 0;
+      endcase
+    return 1;
+  endfunction
+
   // top level
 
   initial begin
+    string cases[$];
     clk = 0;
     pclk = 0;
     rst_n = 0;
@@ -2045,6 +2308,11 @@ module loe_tb;
     next_store_id = 1;
     next_item = 0;
     presented_item = -1;
+    presented_edge = 0;
+    presented_stale = 0;
+    stale_total = 0;
+    stale_held = 0;
+    stale_written = 0;
     transfer_seen = 0;
     last_transfer_id = 0;
     measuring = 0;
@@ -2085,21 +2353,28 @@ module loe_tb;
       end
     join_none
 
-    case (test_name)
-      "workload", "holds", "commits", "many_txns", "overflow", "backpressure": run_vectors(test_name);
-      "random": run_random();
-      "contention": run_contention();
-      "directed": run_directed();
-      "apb": run_apb();
-      "resets": run_resets();
-      "reset_phases": run_reset_phases();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (vector_cases(test_name, cases)) begin
+      foreach (cases[i])
+        run_vectors(cases[i]);
+    end else begin
+      case (test_name)
+        "random": run_random();
+        "contention": run_contention();
+        "directed", "stale_open", "stale_open_split", "walk_refused":
+          run_directed(test_name == "directed" ? "" : test_name);
+        "apb": run_apb();
+        "resets": run_resets();
+        "reset_phases": run_reset_phases();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+    end
 
     repeat (4) @(negedge clk);
     if (!failed) begin
       $display("run %s: %0d stores transferred, %0d media writes since the last core reset", test_name,
                transferred_total, media_total);
+      $display("stale stores: %0d offered before an accepted store to their line was answered, %0d held, %0d after it reached media",
+               stale_total, stale_held, stale_written);
       $display("BENCH PASS");
     end
     $finish;

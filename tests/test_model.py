@@ -8,7 +8,7 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import gen_vectors  # noqa: E402
 from cache_agent import CacheAgent, PlannedStore, simulate  # noqa: E402
-from loe_model import COMMIT, DATA, LOG, LoeModel  # noqa: E402
+from loe_model import ALL_BYTES, COMMIT, DATA, LOG, LoeModel, initial_seed  # noqa: E402
 
 READY_CYCLE = 258
 
@@ -153,7 +153,80 @@ def test_overflow_commit_depends_on_all_entries():
     assert bin(expected).count("1") >= 4
 
 
-@pytest.mark.parametrize("name", ["holds", "commits"])
+def test_stale_line_held_and_sent_again():
+    plan, rounds = gen_vectors.stale_line_plan()
+    result = simulate(plan.stores, flush_delay=0)
+    for name in rounds:
+        second = plan.labels[f"{name}_s2"]
+        assert gen_vectors.first_response(result, second)["reason"] == "stale"
+        assert [hold for _, hold in second.responses] == [True, False]
+
+        # the store right behind the whole-line store meets it in S2 and is not checked against it
+        whole, behind = plan.labels[f"{name}_whole"], plan.labels[f"{name}_low"]
+        assert behind.handshakes[0] == whole.handshakes[0] + 1
+        assert behind.responses == [(behind.handshakes[0] + 3, False)]
+
+
+def test_stale_line_lost_without_hold():
+    plan, _ = gen_vectors.stale_line_plan()
+    with pytest.raises(AssertionError, match="differs from its accepted stores in bytes 0 to 31"):
+        simulate(plan.stores, flush_delay=0, stale_hold=False)
+
+
+def test_unanswered_count_taken_after_the_previous_transfer():
+    # the count goes with the store before, so a store sent long after it still counts the stores
+    # that were in flight then, and is held when one of them was accepted to its line
+    whole = store(DATA, 6, 0xE00, not_before=READY_CYCLE)
+    low = store(DATA, 6, 0xE00, be=(1 << 32) - 1, after=whole, after_delay=1)
+    late = store(DATA, 6, 0xE00, be=(1 << 32) - 1, not_before=READY_CYCLE + 60)
+    result = simulate([whole, low, late], flush_delay=0)
+    assert gen_vectors.first_response(result, late)["reason"] == "stale"
+    assert late.responses[-1][1] is False
+
+    # another store between them takes the count instead
+    whole = store(DATA, 6, 0xE00, not_before=READY_CYCLE)
+    low = store(DATA, 6, 0xE00, be=(1 << 32) - 1, after=whole, after_delay=1)
+    spacer = store(DATA, 6, 0xF00, not_before=READY_CYCLE + 30)
+    late = store(DATA, 6, 0xE00, be=(1 << 32) - 1, not_before=READY_CYCLE + 60)
+    simulate([whole, low, spacer, late], flush_delay=0)
+    assert late.responses == [(late.handshakes[0] + 3, False)]
+
+
+@pytest.mark.parametrize("name", ["holds", "stale_line"])
+def test_agent_shows_only_accepted_bytes(name):
+    result, _ = gen_vectors.SCENARIOS[name]()
+    answered = {}
+    for planned in result.agent.program:
+        for (cycle, hold) in planned.responses:
+            if not hold:
+                answered.setdefault(planned.addr, []).append((cycle, planned.offers[-1]))
+    partial = 0
+    for planned in result.agent.program:
+        for picked, seed, be in planned.offers:
+            if be == ALL_BYTES:
+                continue
+            partial += 1
+            image = [initial_seed(planned.addr)] * 64
+            for cycle, (_, accepted_seed, accepted_be) in sorted(answered.get(planned.addr, [])):
+                if cycle <= picked:
+                    image = [accepted_seed if accepted_be >> i & 1 else image[i] for i in range(64)]
+            assert all(image[i] == seed for i in range(64) if not be >> i & 1), \
+                f"{planned.label or planned.index} shows bytes no accepted store left"
+    assert partial > 0
+
+
+def test_walk_retry_evaluates_unpaired_record_once():
+    result, _ = gen_vectors.walk_retry()
+    s = {store.label: store for store in result.agent.program if store.label}
+    commit_entry, _, commit_alloc = gen_vectors.entry_of(result, s["commit"])
+    start = commit_alloc + 1
+    assert [e["cycle"] for e in result.named("walk_retry")] == [start]
+    finish = events(result, "finish", entry=commit_entry)[0]
+    assert finish["row"] == 0
+    assert grant_cycle(result, s["commit"]) + 1 == grant_cycle(result, s["reuse"])
+
+
+@pytest.mark.parametrize("name", ["holds", "commits", "stale_line", "walk_retry"])
 def test_committed_vectors_match_model(name):
     result, _ = gen_vectors.SCENARIOS[name]()
     vectors, grants, _, _ = gen_vectors.format_case(result)

@@ -51,6 +51,7 @@ module loe_trace_tb;
   int fields;
   int cycle;
   int grants;
+  int flush_delay;
   string text;
   logic [63:0] f[7];
 
@@ -91,8 +92,16 @@ module loe_trace_tb;
     cycle = -1;
     grants = 0;
     while ($fgets(text, fd) != 0) begin
-      if (text.len() == 0 || text[0] == "#" || text[0] == "\n")
+      if (text.len() == 0 || text[0] == "\n")
         continue;
+
+      // a case that names FLUSH_DELAY has it forced at the core side, where the model takes it
+      if (text[0] == "#") begin
+        if ($sscanf(text, "# flush_delay %d", flush_delay) == 1)
+          force dut.flush_delay = 6'(flush_delay);
+        continue;
+      end
+
       fields = $sscanf(text, "%h %h %h %h %h %h %h", f[0], f[1], f[2], f[3], f[4], f[5], f[6]);
       if (fields != 7) begin
         $display("TRACE ERROR line not understood: %s", text);
