@@ -10,9 +10,10 @@ it. A serious case breaks an ordering rule, loses a line, hangs, or leaves a
 target out of reach as planned. A minor case is a budget or a model that was
 off without such a failure.
 
-The bench runs ``test=workload``, ``test=holds``, ``test=commits``,
-``test=many_txns``, ``test=overflow`` and ``test=backpressure`` replay the
-vectors of the reference model and add the bench's own ordering and data
+The bench runs ``test=workload``, ``test=holds,stale_line``,
+``test=commits,walk_retry``, ``test=many_txns``, ``test=overflow`` and
+``test=backpressure`` replay the vectors of the reference model (two cases
+each in the second and third) and add the bench's own ordering and data
 checks. The bench runs ``test=directed``, ``test=apb``, ``test=random``,
 ``test=contention``, ``test=resets`` and ``test=reset_phases`` drive their own
 traffic under the same checks. ``make trace`` compares the RTL's window grants
@@ -105,9 +106,9 @@ First review
      - Feeding the grid from all M9 pins reads under 1% and hides the drop on
        M9 itself.
      - serious
-     - Feed points on the M9 straps at the 50 um pitch of the controller's
-       grid, stated in the integration notes, with straps sized from the
-       result.
+     - Feed points on each rail's own M9 straps under its bumps, which
+       alternate between the rails on a 40 um grid, stated in the
+       integration notes, with straps sized from the result.
      - sign-off IR-drop check with the feed points of the integration notes,
        not yet run
    * - R10
@@ -325,7 +326,7 @@ and the slack of the select paths at SS, and it has not been run yet.
      - The pipeline model has a core-side ``LOG_FIRST`` chosen in every
        cycle, free or held at 1, with ``first`` from entries eligible in an
        earlier cycle and the drain push from ``|pick``.
-     - ``make model``, pipeline model pass, 3,065,238 states in 144 s
+     - ``make model``, pipeline model pass, 3,916,592 states in 243 s
        (specification, Model checking)
    * - E11
      - Terms defined elsewhere (eligible, keep-out, wait, elig_count, older,

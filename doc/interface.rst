@@ -192,8 +192,9 @@ Handshakes
 
 A store transfers at a rising ``clk`` edge at which ``cache_st_valid`` and
 ``cache_st_ready`` are both 1. The cache keeps the store's fields stable while
-``cache_st_valid`` is 1 and ``cache_st_ready`` is 0. ``cache_st_ready`` never
-depends on ``cache_st_valid`` in the same cycle.
+``cache_st_valid`` is 1 and ``cache_st_ready`` is 0. The cache may lower
+``cache_st_valid`` without a transfer. ``cache_st_ready`` never depends on
+``cache_st_valid`` in the same cycle.
 
 A response is presented for one cycle with ``cache_rsp_valid`` set, and the
 cache must take it in that cycle because the response has no ready. Each
@@ -210,8 +211,9 @@ APB accesses have a setup phase and an access phase. ``apb_pready`` comes from
 a register, so an access has at least one access cycle and may have wait
 states. ``apb_pslverr`` and ``apb_prdata`` are valid in the cycle in which
 ``apb_pready`` is 1. The number of wait states is free. While the core is up,
-each access completes within 12 ``pclk`` cycles of its setup phase, which
-covers a snapshot handshake and the return to zero of the previous one.
+each access completes within 12 ``pclk`` cycles from the first cycle of its
+setup phase, which covers a snapshot handshake and the return to zero of the
+previous one.
 
 
 Response timing
@@ -260,6 +262,14 @@ log-row bypass of the specification (Coalescing and holds) orders the two. The
 cache may act on a response in the cycle in which the response appears, so a
 store that waits for it can transfer at the edge that ends that cycle.
 
+Rule 2 lets a store be offered before an earlier store to the same line has
+been answered, and its bytes outside its enables then carry the line's value
+from before that store. Such a store can reach the engine after the earlier
+store's copy of the block has been granted, and it would then open the line in
+a new copy with those older bytes. The engine holds it (the stale-line hold of
+the specification, Coalescing and holds), and the cache sends it again with the
+bytes that the earlier store left.
+
 The engine's outputs then keep the ordering rules and the data rule of the
 specification (Ordering rules). A media write is always a whole line and
 carries no byte enables.
@@ -270,7 +280,8 @@ Meeting on one address or resource
 
 The table gives the outcome wherever two requests can meet on one address or
 resource. Where several rows apply to one store, a hold among them wins. A
-held store has no effect except on the ``HELD`` counter.
+held store has no effect except on the ``HELD`` counter and, after a row
+cache miss, on the row cache.
 
 .. list-table::
    :header-rows: 1
@@ -285,7 +296,8 @@ held store has no effect except on the ``HELD`` counter.
    * - Same block, any other pairing of kind and transaction, a commit, or a
        closed entry
      - Hold.
-   * - Same block, block granted and lines still to be issued from staging
+   * - Same block, block granted and lines still to be issued from staging,
+       including the cycle in which the drain issues the last line
      - Hold.
    * - Same block, last line issued from staging but not yet written to media
      - The store opens a new entry, a new copy of the block. The old copy's
@@ -301,9 +313,14 @@ held store has no effect except on the ``HELD`` counter.
        of the stores between. The lines of one copy go out in ascending line
        order.
    * - Same line, the block granted between two accepted stores
-     - Each store belongs to its own copy, and each copy's media write of the
-       line carries its own stores. The older copy's write reaches media
-       first.
+     - Each store belongs to its own copy. The newer copy's write of the line
+       carries both stores, merged in acceptance order, and the older copy's
+       write reaches media first.
+   * - Same line, a store that would open the line (a new entry, or its line
+       bit clear) after an accepted store to the line that may not have been
+       answered when it was offered
+     - Hold (the stale-line hold of the specification, Coalescing and holds).
+       The cache sends it again with the line's current bytes.
    * - Same transaction, data after undo-log
      - The data line reaches media after every log line of the transaction
        that was pending when the data store was accepted. Earlier log lines
@@ -342,8 +359,7 @@ held store has no effect except on the ``HELD`` counter.
      - The log or data store that finds no free word is accepted without a
        record, and its transaction is marked overflowed until its commit.
    * - Table row cache miss
-     - The store stalls for one to three cycles, as given under Response
-       timing.
+     - The store stalls for two cycles, as given under Response timing.
    * - More than 16 transactions interleaved
      - Correct, with misses delaying responses.
    * - Reserved kind
@@ -462,12 +478,13 @@ window. The select, its exceptions and its wait bound are given in the
 specification (ECO revision). The bit can be changed at any time. An APB
 reset acts on the core like a write that clears it. In the base revision bit
 1 reads 0 and a write to it is ignored. Firmware must write it as 0 on the
-base revision, so that one image runs alike on both. ``CTRL`` is reset by
-``presetn`` only.
+base revision, so that one image runs alike on both. ``CTRL`` is written at
+the ``pclk`` edge that completes the access (``apb_pready`` = 1), and it is
+reset by ``presetn`` only.
 
 ``INIT_DONE`` is set when table initialization is complete. ``IDLE`` is set
-when the input FIFO, S2, S3, the window, the drain queue, the staging reads and
-the media buffer are all empty. It does not look at the walk queue, so
+when the input FIFO, S2, S3 (the response register), the window, the drain
+queue, the staging reads and the media buffer are all empty. It does not look at the walk queue, so
 ``IDLE`` does not include a release-only walk still in progress. Every other
 walk keeps its commit entry in the window until it ends.
 ``VALID_COUNT`` is the number of valid window entries and ``DRAIN_COUNT`` the

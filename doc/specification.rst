@@ -152,7 +152,7 @@ port:
    T accepted before it.
 2. The commit line of T reaches media only after every log or data line of T
    accepted before it.
-3. Two accepted stores to one block reach media in acceptance order, and there
+3. Two accepted stores to one line reach media in acceptance order, and there
    is never more than one pending copy of a block.
 
 A pending copy of a block is a window entry or a drain queue entry. A block
@@ -161,13 +161,16 @@ can open while the old copy's last line is still in the staging read path or
 the media buffer. The media path is first in, first out, which keeps rule 3.
 The lines of one copy go out in ascending line order.
 
-The data rule holds for each copy. The media write of a line carries the last
-store to that line accepted after the block's previous grant and before this
-grant, merged in acceptance order over the earlier stores to the line in that
-interval. The store that opens the line gives all 64 bytes and each later store
-gives its enabled bytes. The cache port contract in the interface specification
-is part of these rules. Without it, a store could carry bytes of another store
-that the engine has not accepted.
+The data rule is that the media write of a line carries every store to that
+line accepted before the grant of its copy, merged in acceptance order over the
+cache's copy of the line before the first of them. Within a copy, the store
+that opens the line writes all 64 bytes and each later store writes its enabled
+bytes. The opening store's other bytes are the cache's copy of the line as it
+was when the store was offered, so the stale-line hold (see `Coalescing and
+holds`_) keeps out an opening store that could have been offered before an
+accepted store to its line was answered. The cache port contract in the
+interface specification is part of these rules. Without it, a store could
+carry bytes of another store that the engine has not accepted.
 
 
 Coalescing and holds
@@ -186,6 +189,20 @@ checking in this order:
    is not commit, the kind is data or e belongs to the same transaction, and e
    is not closed. Otherwise it is held, so a commit does not coalesce.
 5. Any other store allocates a new entry.
+
+A store that would open its line is held instead when it is stale-suspect
+(the stale-line hold). It opens its line when it would allocate, or coalesce
+into an entry whose bit for its line is clear in the S1 cycle. An entry that S2
+allocates in the same cycle counts as clear. A store is stale-suspect when one
+of the last three stores that have left S2 has its address, was accepted, and
+was in the input FIFO or in S2 in the cycle after the store before it
+transferred. Those are the stores that may not have been answered when the
+store was offered, because its fields can be on the port from that cycle and a
+response in S3 can be acted on in its own cycle. The FIFO and S2 hold at most
+three stores, so three suffice. The store in S2 is not checked, because a store
+to the same line accepted there is in the copy that the store joins and sets
+its line bit. A stale-suspect store that would allocate does not stall for a
+full window, staging buffer or walk queue.
 
 S2 answers hold for an outcome of hold, and for a coalescing store whose target
 was granted in the S1 cycle, which S2 reads from a registered copy of the grant
@@ -437,9 +454,10 @@ never uses the victim. The table port serves the initializer and the miss reads
 and write-backs, and nothing else. Note that a one-row write-back buffer drained
 in the next free cycle, as the reference model keeps it, gives the same cycles
 at the ports, because the next miss can start only after the store that missed
-has left S1. The store rate is sustained for up to
-16 interleaved transactions, and more transactions are handled correctly at a
-lower rate.
+has left S1. The store rate is sustained for up to 16 interleaved
+transactions, as long as commits with records arrive no faster than the walker
+finishes their walks, and more transactions are handled correctly at a lower
+rate.
 
 Record append
 -------------
@@ -452,8 +470,9 @@ is not empty. The word is written in the S2 cycle into the first bank, starting
 at the rotation pointer, that has a free word, and S2 has priority over the
 walker on that bank's port. The row's last word and word count are updated, the
 unpaired record is cleared, and the rotation pointer moves to the bank after
-the one written. Words are written whole because the macro has no write mask,
-and the unpaired record is kept in the row until its pair arrives.
+the one written. The rotation pointer resets to bank 0. Words are written whole
+because the macro has no write mask, and the unpaired record is kept in the
+row until its pair arrives.
 
 Free words
 ----------
@@ -1084,10 +1103,11 @@ Most of the drop arises in the M8 and M9 mesh, where each bump's current
 spreads out from its pad. M8 and M9 have 0.4 ohm a square, and 2.0 um is the
 widest strap the technology allows. At a pitch of 5.4 um each rail covers 37%
 of the area, so the mesh acts as a sheet of about 1.1 ohm a square per rail.
-Over the staging banks a bump serves a 50 um square of about 33 mW, or 46 mA.
-Spreading from a 16 um pad to the edge of that square costs about
-1.1 / (2 pi) x ln(28 / 9) ohm, which is about 9 mV, and spreading from a single
-point of strap width would cost about 26 mV. The rest of the budget is left
+The bumps lie on a 40 um grid and alternate between the rails, so each bump of
+a rail serves 3,200 um2, a 57 um square turned by 45 degrees. Over the staging
+banks that is about 42 mW, or 60 mA. Spreading from a 16 um pad to the edge of
+that area costs about 1.1 / (2 pi) x ln(32 / 9) ohm, which is about 13 mV, and
+spreading from a single point of strap width would cost about 35 mV. The rest of the budget is left
 for the straps and vias below M8, which the staging grid keeps short over the
 staging macros. M5 to M7 straps take signal tracks, so the core keeps the
 sparser straps elsewhere.
@@ -1556,6 +1576,13 @@ counters, row cache eviction and the write-back path, initialization, the
 reserved kind, APB, resets and generation wrap. Eligibility and closing are
 free choices in the model, which covers every timing that the counters allow.
 
+The pipeline model holds the stale-line hold as well. It carries no bytes, so
+each store has a flag that is set when a store to its line is accepted while
+it is in the FIFO or still on the port, and an invariant requires that a
+store which S2 accepts as the opener of its line has the flag clear. With the
+hold removed the invariant fails within 104,450 states. With one line a block,
+the model reaches the hold only through an allocation.
+
 The pipeline model also holds the select of the ECO revision (`ECO
 revision`_, Select). The core-side ``LOG_FIRST`` is an input that the model
 chooses afresh in every cycle, and each start state is explored twice, with
@@ -1584,11 +1611,11 @@ out the wait bound of rule 8, the synchronizer and the APB path of rules 9 and
      - Result
    * - message model
      - 1,383,163
-     - 49 s
+     - 59 s
      - pass
    * - pipeline model, with ``LOG_FIRST``
-     - 3,065,238
-     - 144 s
+     - 3,916,592
+     - 243 s
      - pass
 
 Neither model found a counterexample against this specification. The models
