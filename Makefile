@@ -4,7 +4,7 @@ THREADS ?= 8
 include flow/flow.mk
 include model/model.mk
 
-.PHONY: help vectors test-model trace trace-broken bench mutants ci-signoff ci early check-floorplan check-floorplan-broken power-sources check-final clock-tree clock-tree-broken signoff
+.PHONY: help vectors test-model trace trace-broken bench mutants ci-signoff ci early check-floorplan check-floorplan-broken power-sources power-sources-broken check-final clock-tree clock-tree-broken signoff
 
 help:
 	@echo "targets: vectors test-model model trace bench mutants ci synth place cts route final early check-floorplan signoff"
@@ -79,8 +79,13 @@ ci: test-model ci-signoff place early check-floorplan check-floorplan-broken
 
 # feed points against the grid as built
 power-sources: pdn
-	openroad -python -no_splash -exit scripts/power_sources.py build/flow/pdn.odb build/power_sources.toml
-	diff signoff/power_sources.toml build/power_sources.toml
+	openroad -python -no_splash -exit scripts/power_sources.py $(FLOW_BUILD)/pdn.odb $(FLOW_BUILD)/power_sources.toml
+	diff signoff/power_sources.toml $(FLOW_BUILD)/power_sources.toml
+
+# the same map with the rails swapped at every bump must differ
+power-sources-broken: pdn
+	openroad -python -no_splash -exit scripts/power_sources.py $(FLOW_BUILD)/pdn.odb $(FLOW_BUILD)/power_sources_swapped.toml --first VSS
+	! diff -q signoff/power_sources.toml $(FLOW_BUILD)/power_sources_swapped.toml
 
 check-final: final
 	openroad -python -no_splash -exit scripts/check_floorplan.py build/flow/final.odb --floorplan build/flow/floorplan.odb
@@ -88,16 +93,22 @@ check-final: final
 # skew and insertion delay at the registers, one corner a session
 CLOCK_TREE_LIMITS_slow = CLOCK_TREE_SKEW_PS=150 CLOCK_TREE_INSERTION_PS=600 CLOCK_TREE_MACRO_OFFSET_PS="-110 30"
 CLOCK_TREE_LIMITS_fast = CLOCK_TREE_SKEW_PS=100 CLOCK_TREE_INSERTION_PS=400 CLOCK_TREE_MACRO_OFFSET_PS="-80 20"
-clock_tree_run = env CLOCK_TREE_DB=build/flow/final.odb CLOCK_TREE_SPEF=build/flow/final.spef CLOCK_TREE_CORNER=$(1) \
-	  CLOCK_TREE_REPORT=build/flow/clock_tree_$(1).rpt $(CLOCK_TREE_LIMITS_$(1)) \
-	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/clock_tree.tcl > build/flow/clock_tree_$(1).log 2>&1 \
-	  || { tail -4 build/flow/clock_tree_$(1).log; false; }
-clock-tree: final
-	rm -f build/flow/clock_tree_slow.rpt build/flow/clock_tree_fast.rpt
+clock_tree_run = env CLOCK_TREE_DB=$(2)/final.odb CLOCK_TREE_SPEF=$(2)/final.spef CLOCK_TREE_CORNER=$(1) \
+	  CLOCK_TREE_REPORT=$(2)/clock_tree_$(1).rpt $(CLOCK_TREE_LIMITS_$(1)) \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/clock_tree.tcl > $(2)/clock_tree_$(1).log 2>&1 \
+	  || { tail -4 $(2)/clock_tree_$(1).log; false; }
+clock_tree_both = rm -f $(1)/clock_tree_slow.rpt $(1)/clock_tree_fast.rpt; \
 	status=0; \
-	$(call clock_tree_run,slow) || status=1; \
-	$(call clock_tree_run,fast) || status=1; \
-	cat build/flow/clock_tree_slow.rpt build/flow/clock_tree_fast.rpt; exit $$status
+	$(call clock_tree_run,slow,$(1)) || status=1; \
+	$(call clock_tree_run,fast,$(1)) || status=1; \
+	cat $(1)/clock_tree_slow.rpt $(1)/clock_tree_fast.rpt; exit $$status
+clock-tree: final
+	$(call clock_tree_both,build/flow)
+
+# the same measure on the ECO revision's database, whose tree is the base's
+.PHONY: eco-clock-tree
+eco-clock-tree: eco_revision
+	$(call clock_tree_both,build/eco/flow)
 
 # the same measure on the placed database, which has no tree, must fail
 clock-tree-broken: place
@@ -128,7 +139,7 @@ select-loop-broken: $(ECO_SPEF_SLOW)
 
 # Every own check runs whether or not one before it failed, then the sign-off run; the target fails at
 # the end, naming each check that failed, so that one miss does not hide the others.
-BASE_CHECKS = trace trace-broken power-sources check-final clock-tree clock-tree-broken scan-shift scan-shift-broken \
+BASE_CHECKS = trace trace-broken power-sources power-sources-broken check-final clock-tree clock-tree-broken scan-shift scan-shift-broken \
 	xcheck xcheck-broken select-loop select-loop-broken
 run_all = failed=""; for target in $(1); do $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done
 report_failed = if [ -n "$$failed" ]; then echo "$(1): failed:$$failed"; exit 1; fi; echo "$(1): every part passed"
@@ -194,7 +205,7 @@ eco-synth: eco-source
 
 # the ECO revision: its script on the base routed database, the scan shift through every chain of its
 # netlist, and its own sign-off
-ECO_CHECKS = eco-synth eco-trace eco-trace-broken eco-bench-broken
+ECO_CHECKS = eco-synth eco-trace eco-trace-broken eco-bench-broken eco-clock-tree
 eco-signoff: eco_revision
 	@$(call run_all,$(ECO_CHECKS)); \
 	python3 scripts/scan_shift.py build/eco/flow/final.v --out build/eco/scan_shift || failed="$$failed scan-shift"; \

@@ -152,7 +152,7 @@ In shift mode both clocks run at 100 MHz with ``scan_en`` = 1 and
 ``scan_mode`` = 1. ``scan_en`` is also the test enable of the clock gates, so
 all gated clocks run during shift, and ``rst_n`` and ``presetn`` must be held
 high. The tester changes ``scan_en`` only while both test clocks are stopped,
-between the last shift edge and the capture edge and back, and no sooner
+between the last shift edge and the capture edge and back, and no later
 than 1.25 ns before the next rising edge of either clock: the block is
 timed to bring the enable to every scan flop and clock gate within one core
 period of the port, with no relation to either clock. No chain ends on the first stage of a synchronizer. In functional mode the top level holds ``scan_en`` and
@@ -166,18 +166,84 @@ The block has one supply, ``VDD``, and one ground, ``VSS``, at 0.7 V at the
 typical corner. Signals use M1 to M7, and M8 and M9 carry the block's power
 mesh, so the top level routes no signal across the block.
 
-The block is fed from the controller's bumps, which lie on a 50 um grid that
-starts 25 um in from the block's south-west corner, 18 bumps inside the L. At
-every bump the top level must provide, for each rail, a pad of at least 16 um
-square, centred on the bump, that connects to every M9 strap of that rail
-under it. The M9 straps are 2.0 um wide at a pitch of 5.4 um, so each pad
-covers three straps of its rail, or fewer where it meets the die edge.
+The block is fed from the controller's bumps on a 40 um grid that starts
+20 um in from the block's south-west corner. Each bump carries one net, and
+the nets alternate along every row and column. The bump in column i and row j,
+counted from 0 at the south-west corner, is centred at x = 20 + 40i um and
+y = 20 + 40j um. It carries ``VDD`` where i + j is even and ``VSS`` where it is
+odd. The 29 bumps inside the L are the block's, 15 on ``VDD`` and 14 on
+``VSS``.
 
-The sign-off IR-drop check models each pad as seven points along each of these
+.. list-table:: Bump map (north at the top, positions in um)
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - y \\ x
+     - 20
+     - 60
+     - 100
+     - 140
+     - 180
+     - 220
+     - 260
+   * - 180
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - notch
+     - notch
+     - notch
+   * - 140
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - notch
+     - notch
+     - notch
+   * - 100
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 60
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 20
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+
+At every bump the top level must provide one pad of at least 16 um square,
+centred on the bump and on the bump's net only. The pad connects to every M9
+strap of its own net under it and must have no via to the straps of the other
+net, which also run under it. The M9 straps run north to south, 2.0 um wide at
+a pitch of 5.4 um for each net (``VSS`` centred at x = 4.16 + 5.4k um and
+``VDD`` 2.4 um east of each ``VSS`` strap), so a pad covers two or three
+straps of its net. The pads at (140, 140), (140, 180), (180, 100), (220, 100)
+and (260, 100) um reach past the notch edges, and only their part over the
+block is connected.
+
+The sign-off IR-drop check models each pad as seven points along each of its
 straps, spread evenly over the length that the pad covers. A pad is required
-because M9 is thin (0.4 ohm a square). Fed at one point a bump, the current of
-a bump crowds into one strap, and the drop stays above 3% even with the widest
-M8 and M9 straps.
+because M9 is thin (0.4 ohm a square). Fed at one point, the current of a bump
+crowds into one strap, and the drop stays above 3% even with the widest M8 and
+M9 straps. The pitch is 40 um because three bump rows then fall inside the
+south-east arm, which holds the staging macros. At 45 and 50 um only two rows
+fall there, and the drop estimated on the placed block exceeds 3% on ``VSS``.
 
 The block's static drop budget is the whole 3% of the supply (21 mV) on each
 rail, because the share of the controller's grid is accounted for at the top

@@ -914,9 +914,7 @@ foreach net $held {
 # ahead of it are the terms of first, whose timing here was off by 20 to 60 ps against r16's routed
 # revision (the count and valid terms read 17 to 23 ps worse here, the kind flops without a data-line
 # term 43 to 71 ps better), while the select after the mask runs on base nets with their extracted
-# parasitics. On r16's routed revision the two worst paths ran from first through the masks of entries
-# 8 and 11 into the age select; u_window/_18617_ to its SL twin and place9032 and place9472 to BUFx10
-# took 25.8 ps off them there.
+# parasitics.
 proc hpwl_um {net} {
   set xs {}
   set ys {}
@@ -1073,33 +1071,6 @@ set upsized [dict create]
 set kept {}
 set strengthened {}
 set spent 0
-# The select cells that the routed revision showed on its worst paths come first. On r16's routed ECO
-# revision, with its sign-off parasitics, the worst paths through first ran through the masks of
-# entries 8 and 11 (-33.0 and -32.9 ps, the next mask -5.4 ps) into the age select, and these three
-# changes, made there one at a time with every wire as routed, took them to -7.2 and -2.4 ps; the loop
-# below, on the estimates here, picked none of them in a trial on r16's base and left those two masks
-# where they were. Each is checked against the base's master and counted like the loop's changes.
-foreach {name original target} {
-  u_window/_18617_  OA33x2_ASAP7_75t_L  OA33x2_ASAP7_75t_SL
-  u_window/place9032 BUFx5_ASAP7_75t_L  BUFx10_ASAP7_75t_SL
-  u_window/place9472 BUFx6f_ASAP7_75t_L BUFx10_ASAP7_75t_SL
-} {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $original} {
-    error "the select cell $name is not a $original in the base netlist"
-  }
-  if {$spent >= $sizing_budget} {
-    error "no cell budget left for the select cell $name"
-  }
-  set before_slack [get_property [lindex [find_timing_paths -path_delay max -corner slow \
-    -through [get_pins eco_keep_*/Y] -group_path_count 1 -sort_by_slack] 0] slack]
-  replace_cell [get_cells $name] $target
-  lappend sized $name
-  lappend kept $name
-  incr spent
-  puts $report [format "%-50s %s -> %s (on the routed revision's worst paths; worst mask path %.1f ps before it)" \
-    $name $original $target $before_slack]
-}
 puts "[clock format [clock seconds] -format %T] base cells on the mask paths: budget $sizing_budget"
 while {1} {
   set path [lindex [find_timing_paths -path_delay max -corner slow -through [get_pins eco_keep_*/Y] \
