@@ -1177,8 +1177,11 @@ foreach name [concat $kept $strengthened] {
   }
 }
 
+# The hold margin stays below the base's own worst hold in this two-corner session (2.5 ps at FF on
+# r20's base, 3.8 ps with that corner alone), so that the repair buffers the ECO's paths only: with
+# 5 ps it buffered six base endpoints that sign-off passes, and the ECO went over its 200 cells.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 2
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 
 # cell budget
