@@ -33,8 +33,25 @@ Clocks
 ``pclk`` is asynchronous to ``clk``, and the top level must time no path
 between them. A signal that crosses inside the block goes through a
 two-flop synchronizer or the snapshot handshake. The port budgets below count
-from the clock edge at the block's clock pin, and the block's own clock
+from the mean clock arrival at the block's registers, as the constraints and
+sign-off time them, and not from the clock pin. The block's own clock
 insertion delay is part of its Liberty view.
+
+.. list-table:: Mean clock arrival at the registers after the clock pin
+   :header-rows: 1
+
+   * - Clock
+     - Revision
+     - SS
+     - FF
+   * - ``clk``
+     - base
+     - 283.3 ps
+     - 174.4 ps
+   * - ``pclk``
+     - base
+     - 79.9 ps
+     - 48.3 ps
 
 .. list-table:: Port budgets in functional mode
    :header-rows: 1

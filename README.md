@@ -15,6 +15,36 @@ check orange, the intake yellow, staging blue, drain and media cyan, the transac
 record store pink, the walker green. The northeast notch is left for the cache's tag pipeline. The ECO
 revision keeps the base's placement, and release 1.0's database (r13) has the same floorplan.
 
+## After release 1.2: the mended RTL laid out again (run r20, in progress)
+
+The head of `main` differs from release 1.2 in the RTL, the testbench, the reference model, the
+documents, the ECO stage and the IR-drop feed:
+
+- **Stale-line hold** (commit 883ac5a). A store that opens its line writes all 64 bytes, and the cache
+  port contract lets its other bytes be the cache's copy from before an earlier store to the line that
+  was still unanswered when it was offered. If that store's copy was granted and issued meanwhile, the
+  new copy's write lost its bytes. The intake now holds such a store (specification, Coalescing and
+  holds), and the cache sends it again with the current bytes.
+- **Walker retry** (same commit). A refused first read was retried as a new first cycle and evaluated
+  the unpaired record again, which could add an entry allocated in between to the commit's row. Every
+  refused read now retries from the registered address.
+- Each bug has tests that fail on release 1.2's RTL and pass now: directed cases in `test=directed`,
+  the model's vector cases `stale_line` and `walk_retry` (replayed in `test=holds,stale_line` and
+  `test=commits,walk_retry`, and in `make trace`), a testbench data check by the line's image after
+  every accepted store, and an invariant of the Murphi pipeline model.
+- The ECO stage keeps the base's clock wires (FIXED during its one detailed route) and the wires of
+  the nets it does not touch; the block's clock-tree check runs on the ECO revision's database too.
+- Each bump carries one rail, alternating on a 40 um grid, and each rail is fed from its own bumps
+  only (integration notes, Power).
+
+Run r20 (runs/r20_mends_relayout.rst) lays both revisions out again from commits 883ac5a to ee53bc6
+in the working copy. So far: the base routed with no violation (router 2 h 20 min, 36.4 GB), the
+closure ECO took setup from -23.7 to +25.0 ps at SS with 25 threshold swaps, hold +3.8 ps at FF; the
+own checks that have run pass (trace 8 of 8, power-sources, check-final, clock-tree: skew 99.1 ps SS and
+76.8 ps FF, scan-shift 16 of 16, xcheck). The ECO stage changed 200 of 200 cells and routed with no
+violation in 1 h 15 min, keeping 2,152 of 2,152 clock wires. The sign-off runs of both revisions have
+not ended yet, so nothing of r20 is signed off, and release 1.2 stays the signed-off release.
+
 ## Release 1.2 (run r19): one clean `make signoff`, both revisions signed off
 
 Release 1.2 is commit b3c48b5, tagged `v1.2`. Run r19 (runs/r19_clean_release.rst) built it with one
@@ -273,10 +303,12 @@ for release 1.0, r16's for release 1.1, r19's for release 1.2.
 
 Open: nothing that release 1.2 asks for; the weaknesses below stay listed.
 
-One control mutant of the r10 sign-off run survives and cannot be seen at the ports (#94): an
-overflowed transaction never holds an unpaired record without words (`loe_txn_table`, job choice). An
-earlier run's draw also kept one in which the row clock gate of a free window entry ticks without
-effect (`loe_window`, entry 3).
+Three control mutants survive on the mended RTL (sign-off groups on commit 883ac5a) and cannot be
+seen at the ports: an overflowed transaction never holds an unpaired record without words (#94,
+`loe_txn_table`, job choice); the row clock gate of a free window entry ticks without effect (#102,
+`loe_window`, entry 3); and the recent-store flags of the stale-line hold reset to 1 (#98,
+`loe_intake`), which no store compares, because a store after a reset counts only stores that
+transferred after it.
 
 Known weaknesses, found by the checks or by reasoning, and not yet closed:
 
@@ -301,13 +333,23 @@ Known weaknesses, found by the checks or by reasoning, and not yet closed:
   new cell would need the block routed again: an incremental detailed route swept the whole block in
   every pass and stopped on DRT-1231 at an untouched flop's scan input (runs/r10_closure.rst), and its
   cause was not found.
-- The functional ECO's stage reroutes every signal wire, so the ECO revision's wires differ from the
-  base's everywhere on M2 to M7; the frozen check holds only cells, the tree, pins and the power layers.
-- The ECO script names three select cells of the base netlist (`u_window/_18617_`, `place9032`,
-  `place9472`), found on r16's routed ECO revision, and checks each against its base master. They
-  stood with those masters in r19's clean rebuild, but a base rebuilt to another netlist would stop the
-  stage with an error naming the cell; the script does not look for the new worst paths itself. Its own
-  resize loop, on its estimated wire loads, picked none of those three in a trial on r16's base.
+- The ECO stage keeps every clock wire except those of the two leaves that gain the ECO's flops
+  (`clknet_leaf_822_clk` and `clknet_2_0__leaf_pclk` on r20's base), which the router can only route
+  again whole. With fixed nets present, each pass of the detailed router sweeps the whole block.
+- Release 1.2's ECO script named three select cells of r16's base netlist (`u_window/_18617_`,
+  `place9032`, `place9472`), found on r16's routed ECO revision; they run with that script at
+  b3c48b5 (`v1.2`) on that base. The netlist of the mended RTL has other names, and the script now
+  relies on its own resize loop, on estimated wire loads.
+- On the mended RTL's netlist the ready reduction has 89 uses to mask (35 high while not ready, 54
+  low), so the ECO script keeps one data-line term (r19: 27 of 32) to stay within 200 cells, and its
+  hold repair works at 2 ps of margin, below the base's own worst hold in its two-corner session.
+- The intake cannot see when a store was first offered, so the stale-line hold counts the stores that
+  may have been unanswered from the cycle after the previous transfer. A store offered after an idle
+  gap can therefore be held once without need; the cache's resend is then accepted.
+- The register tree has 26 leaf buffers (BUFx8) that drive no sink on r20's base.
+- The bump map asks the controller for bumps at a 40 um pitch, one rail each. The same alternating
+  pattern at 50 um read 2.90% and 3.11% on the placed block in OpenROAD's grid analysis, which reads
+  lower than sign-off (1.31% against 1.62% on the old feed), so it would likely miss 3%.
 - The ECO revision's margin is small on its own paths: +7.2 ps at SS in r19, from the kind flop of
   entry 10, which gets no data-line term because the script's estimate gave it 15.5 ps without one
   (r17, on r16's base: +14.9 ps on the counted term of `eligible_count[29][0]`, the block's worst path
