@@ -37,7 +37,7 @@ from the mean clock arrival at the block's registers, as the constraints and
 sign-off time them, and not from the clock pin. The block's own clock
 insertion delay is part of its Liberty view.
 
-.. list-table:: Mean clock arrival at the registers after the clock pin
+.. list-table:: Mean clock arrival at the registers after the clock pin, on the signed-off databases
    :header-rows: 1
 
    * - Clock
@@ -48,10 +48,18 @@ insertion delay is part of its Liberty view.
      - base
      - 283.3 ps
      - 174.4 ps
+   * - ``clk``
+     - ECO
+     - 284.1 ps
+     - 174.9 ps
    * - ``pclk``
      - base
      - 79.9 ps
      - 48.3 ps
+   * - ``pclk``
+     - ECO
+     - 80.2 ps
+     - 48.6 ps
 
 .. list-table:: Port budgets in functional mode
    :header-rows: 1

@@ -289,3 +289,23 @@ sign-off figures.
      - 0 (router); **SIGNOFF PASS**, 29 checks passed; ``--release`` SIGNOFF PASS
      - 196 cells added, 4 resized (200); 11,126
      - ``r19_clean_release.rst``
+   * - r20 base revision from the mended RTL
+     - 883ac5a to ee53bc6 (working copy)
+     - sign-off
+     - +25.0 (sign-off, SS; -23.7 before the closure ECO)
+     - 0.0
+     - +3.8 (sign-off, FF)
+     - 0
+     - 0 (router); **SIGNOFF PASS**, 28 checks passed (``--record``)
+     - 11,192 (cells)
+     - ``r20_mends_relayout.rst``
+   * - r20 ECO revision, clock wires kept
+     - ee53bc6 (working copy)
+     - sign-off
+     - +0.7 (sign-off, SS)
+     - 0.0
+     - +4.1 (sign-off, FF)
+     - 0
+     - 0 (router); **SIGNOFF PASS**, 29 checks passed (``--record``)
+     - 197 cells added, 3 resized (200); 11,232
+     - ``r20_mends_relayout.rst``

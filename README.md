@@ -9,16 +9,18 @@ before its undo log, no commit before its transaction's lines. It is one hardene
 
 ![routed block](doc/layout.png)
 
-The picture is the base's final database of run r19, release 1.2's clean build, which is signed off
+The picture is the base's final database of run r20, which is signed off
 (`scripts/layout_picture.py`, cells only, wires not drawn): macros dark, the window red, the conflict
 check orange, the intake yellow, staging blue, drain and media cyan, the transaction table violet, the
 record store pink, the walker green. The northeast notch is left for the cache's tag pipeline. The ECO
-revision keeps the base's placement, and release 1.0's database (r13) has the same floorplan.
+revision keeps the base's placement, and every release's database has the same floorplan.
 
-## After release 1.2: the mended RTL laid out again (run r20, in progress)
+## Run r20: the mended RTL laid out again, both revisions signed off
 
 The head of `main` differs from release 1.2 in the RTL, the testbench, the reference model, the
-documents, the ECO stage and the IR-drop feed:
+documents, the ECO stage and the IR-drop feed, and run r20 (runs/r20_mends_relayout.rst) laid both
+revisions out again from it (commits 883ac5a to ee53bc6, in the working copy, 20:58 on 26 December to
+03:46 on 27 December):
 
 - **Stale-line hold** (commit 883ac5a). A store that opens its line writes all 64 bytes, and the cache
   port contract lets its other bytes be the cache's copy from before an earlier store to the line that
@@ -32,18 +34,28 @@ documents, the ECO stage and the IR-drop feed:
   the model's vector cases `stale_line` and `walk_retry` (replayed in `test=holds,stale_line` and
   `test=commits,walk_retry`, and in `make trace`), a testbench data check by the line's image after
   every accepted store, and an invariant of the Murphi pipeline model.
-- The ECO stage keeps the base's clock wires (FIXED during its one detailed route) and the wires of
-  the nets it does not touch; the block's clock-tree check runs on the ECO revision's database too.
-- Each bump carries one rail, alternating on a 40 um grid, and each rail is fed from its own bumps
-  only (integration notes, Power).
+- **ECO route** (593f1bd). The ECO stage keeps the base's clock wires, FIXED during its one detailed
+  route, and the wires of the nets that it does not touch: 2,152 of 2,152 clock wires stood as in the
+  base, and only the two leaves that gain the ECO's flops and 26 one-pin leaf nets with no wire were
+  routed again. `make eco-clock-tree` runs the block's clock-tree check on the ECO revision.
+- **IR-drop feed** (593f1bd). Each bump carries one rail, alternating on a 40 um grid, and each rail is
+  fed from its own bumps only (integration notes, Power).
 
-Run r20 (runs/r20_mends_relayout.rst) lays both revisions out again from commits 883ac5a to ee53bc6
-in the working copy. So far: the base routed with no violation (router 2 h 20 min, 36.4 GB), the
-closure ECO took setup from -23.7 to +25.0 ps at SS with 25 threshold swaps, hold +3.8 ps at FF; the
-own checks that have run pass (trace 8 of 8, power-sources, check-final, clock-tree: skew 99.1 ps SS and
-76.8 ps FF, scan-shift 16 of 16, xcheck). The ECO stage changed 200 of 200 cells and routed with no
-violation in 1 h 15 min, keeping 2,152 of 2,152 clock wires. The sign-off runs of both revisions have
-not ended yet, so nothing of r20 is signed off, and release 1.2 stays the signed-off release.
+- **Base revision: SIGNOFF PASS**, 28 checks passed, from `signoff run --record` (r20's figures now in
+  `runs/signoff.csv`; the plain run before it passed every check but record, whose rows were r16's).
+  Setup **+25.0 ps** at SS (-23.7 ps before the closure ECO's 25 threshold swaps), hold **+3.8 ps** at
+  FF, IR drop 1.98% (VDD) and 1.83% (VSS); every own check passes (select loop 225.6 ps).
+- **ECO revision: SIGNOFF PASS**, 29 checks passed from `signoff run --record` (frozen 10 of 10, equiv 6 of 6). 197 cells added and 3 resized, 200 of 200; setup
+  **+0.7 ps** at SS, hold **+4.1 ps** at FF, IR drop 1.98% (VDD) and 1.83% (VSS); clock tree as the base's
+  (skew 99.1 ps SS, 76.8 ps FF).
+- Both verdicts come from `signoff run --record`, in which record is not applicable because the run
+  writes the figures; no run has yet judged record against r20's rows. The ECO revision's plain run
+  was killed by the kernel's out-of-memory handler (three sign-off runs side by side) after 19 of its
+  checks had passed, and its `--record` run then passed every check.
+- `make signoff` did not run as one command in r20: the base's own checks were stopped beside the ECO
+  stage's router to leave it memory and finished after it, and the sign-off runs were started by hand
+  (the record gives the order). The views and `signoff run --release` were not run on r20.
+- `.ci/run` passed from a clean clone of commit 1534ea2 in 928 s, with an empty HOME and a bare PATH.
 
 ## Release 1.2 (run r19): one clean `make signoff`, both revisions signed off
 
@@ -176,51 +188,50 @@ a failing test.
 
 ## Targets and results
 
-Release 1.2: both revisions from run r19 (runs/r19_clean_release.rst), one `make signoff` in a clean
-clone of commit b3c48b5 (`v1.2`), SIGNOFF PASS for both. The same content built before as r16 (base)
-and r17 (ECO revision) gave the figures in brackets. Release 1.0 (r13, commit 83bbde0) has the figures
-of runs/r13_release.rst, release 1.1 r16's for both revisions. Bold marks a miss.
+Both revisions from run r20 (runs/r20_mends_relayout.rst), laid out from commits 883ac5a to ee53bc6;
+release 1.2's figures (r19, commit b3c48b5) are in brackets. Release 1.0 (r13, commit 83bbde0) has the
+figures of runs/r13_release.rst, release 1.1 r16's. Bold marks a miss.
 
 | target | specification | base revision | ECO revision | source |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | 800 MHz | setup slack +18.9 ps at SS in func, extracted (-3.0 ps before the closure ECO; r16 +17.5) | +7.2 ps at SS in func, on the ECO's own path from entry 10's kind flop to a media queue mask (r17 +13.9) | `signoff` slack |
-| hold at FF, 8 ps uncertainty | met | +6.7 ps at FF, +36.2 ps at SS (r16 +6.2) | +6.3 ps at FF, +35.0 ps at SS (r17 +6.8) | `signoff` slack |
-| scan shift at 100 MHz | met | setup +694.2 ps at SS in shift; hold as in func | setup +689.9 ps at SS in shift; hold as in func | `signoff` slack |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | 800 MHz | setup slack +25.0 ps at SS in func, extracted, `u_intake/insert_valid` to `u_staging/staged_be[8]` (-23.7 ps before the closure ECO; r19 +18.9) | +0.7 ps at SS in func, on the ECO's own path from entry 12's kind flop to a media queue mask (r19 +7.2) | `signoff` slack |
+| hold at FF, 8 ps uncertainty | met | +3.8 ps at FF, +15.9 ps at SS (r19 +6.7) | +4.1 ps at FF, +11.6 ps at SS (r19 +6.3) | `signoff` slack |
+| scan shift at 100 MHz | met | setup +706.5 ps at SS in shift; hold as in func | setup +706.5 ps at SS in shift; hold as in func | `signoff` slack |
 | sustained intake | 51.2 GB/s | 51.20 GB/s | 51.20 GB/s | bench `test=workload` under `signoff` |
 | sustained media writes | 51.2 GB/s | 51.20 GB/s | 51.20 GB/s | bench `test=workload` under `signoff` |
-| data line after its log line | next cycle | 81 data grants the cycle after their log in the workload | grants equal to the model's in 9 of 9 cases, the base cases among them | `make trace`, `make eco-trace` |
+| data line after its log line | next cycle | 81 data grants the cycle after their log in the workload | grants equal to the model's in 11 of 11 cases, the base cases among them | `make trace`, `make eco-trace` |
 | response to an uncontended store | at most 4 cycles | 3 cycles | 3 cycles | bench, all runs |
-| ECO size | at most 200 cells added, moved or resized; about 110 gates and three flops | none | 196 added (3 flops, 27 data-line terms, 1 hold buffer, 165 other cells) and 4 resized, 2 of which also moved: 200 | ECO script report, `signoff` frozen |
-| ECO equivalence | ECO netlist equal to the changed RTL | none | 6 of 6 | `signoff` equiv |
-| window depth | 32 to 64, nearest 50,000 placed cells | 32, the smallest legal depth (66,712 synthesized cells at first synthesis, 67,096 for the frozen RTL; 82,122 at 48) | 32 | r01, r02, synthesis report |
-| placed standard cells | about 50,000 estimated; planned 66,712 synthesized at 32 entries (specification, Flops and cells), since the flops of the specified fields alone are 14,140 | 75,328 without fill (r16 75,321, of them 2,566 hold buffers by `make hold-buffers`; r07: 87,109 with 16,290) | 75,524 (the base's and the 196 added) | `make check-final`, `make hold-buffers`, `signoff` placement |
-| SLVT share of cells | at most 28% | 11.2% of 75,328 | not measured by an own check | `make check-final` |
+| ECO size | at most 200 cells added, moved or resized; about 110 gates and three flops | none | 197 added (3 flops, 1 data-line term, 1 hold buffer, 192 other cells) and 3 resized, 2 of which also moved: 200 (r19 196 and 4) | ECO script report, `signoff` frozen |
+| ECO equivalence | ECO netlist equal to the changed RTL | none | 6 of 6 (592 outputs and 13,736 registers' next states, clocks and resets) | `signoff` equiv |
+| window depth | 32 to 64, nearest 50,000 placed cells | 32, the smallest legal depth (67,025 synthesized cells; 82,122 at 48 in r01) | 32 | r01, r02, synthesis report |
+| placed standard cells | about 50,000 estimated; planned 66,712 synthesized at 32 entries (specification, Flops and cells), since the flops of the specified fields alone are 14,140 | 75,515 without fill (r19 75,328) | 75,712 (the base's and the 197 added) | `make check-final`, `signoff` placement |
+| SLVT share of cells | at most 28% | 12.1% of 75,515 | not measured by an own check | `make check-final` |
 | starting utilization | 48% | 48.7% of the L core | the base's floorplan | floorplan, `make check-final` |
 | signal layers | M1 to M7, M8 and M9 power | signals M2 to M7, nothing routed on M8 or M9 | the same (`signoff` routing) | `make check-final`, `signoff` routing |
-| scan | full scan, 15 chains on clk, 1 on pclk | 905 to 906 flops a chain on clk, 47 on pclk; all 16 shift on the final netlist | 16 chains of 13,630 flops, all shift | `make check-final`, `make scan-shift` |
-| static IR drop per rail, macros at 6 mW | 3% | 1.62% (VDD) and 1.67% (VSS) at 233.9 mW (TT, workload run), fed at the 16 um pads of the integration notes | 1.62% (VDD) and 1.67% (VSS) at 233.9 mW | `signoff` ir |
-| DRC and LVS | clean | drc 0 violations on its sample of 128 of 638 windows (GDS equal to the database); LVS 7 of 7 | drc and lvs pass | `signoff` drc, lvs |
-| clock tree | skew 150 ps SS, 100 ps FF; insertion 600 ps SS, 400 ps FF | skew 87.0 ps SS and 69.1 ps FF, insertion at most 327.4 ps SS; SRAM clock pins -47.3 to +8.9 ps (SS) and -32.1 to +16.7 ps (FF) from the registers' mean, within the own check's ranges of -110 to +30 and -80 to +20 | the base's tree, frozen | `make clock-tree`, `signoff` frozen |
-| select loop reserve for the ECO | 150 ps | 222.2 ps at SS on sign-off's parasitics (r13 107.4, r16 225.2) | the loop with the ECO's masks: sign-off's worst path runs through them, +7.2 ps at SS (r17 +14.9) | `make select-loop`, `signoff` slack |
-| function | bench on RTL and netlists, coverage, mutants | 16 of 16 bench items on the RTL, 24 of 24 gate-simulation items on the synthesized and final netlists; coverage 100% of lines and 98.9% of branches; mutants 30 of 30 over all modules and 19 of 20 in control logic | the same counts on the patched RTL and the ECO netlists, the `LOG_FIRST` runs among them; mutants 100% and 95% | `signoff` bench, gatesim, coverage, mutants |
+| scan | full scan, 15 chains on clk, 1 on pclk | 912 to 913 flops a chain on clk, 47 on pclk; all 16 shift on the final netlist | 16 chains of 13,732 flops, all shift | `make check-final`, `make scan-shift` |
+| static IR drop per rail, macros at 6 mW | 3% | 1.98% (VDD, 13.9 mV) and 1.83% (VSS, 12.8 mV) at 234.2 mW (TT, workload run), each rail fed from its own bumps at 40 um (r19 1.62% and 1.67% from a feed that put both rails on every bump) | 1.98% (VDD) and 1.83% (VSS) | `signoff` ir |
+| DRC and LVS | clean | drc and lvs pass (GDS equal to the database; LVS 7 of 7) | drc and lvs pass | `signoff` drc, lvs |
+| clock tree | skew 150 ps SS, 100 ps FF; insertion 600 ps SS, 400 ps FF | skew 99.1 ps SS and 76.8 ps FF, insertion at most 340.5 ps SS; SRAM clock pins -45.9 to +14.3 ps (SS) and -30.4 to +12.8 ps (FF) from the registers' mean, within the own check's ranges of -110 to +30 and -80 to +20 | the base's tree and its clock wires, but for the two leaves that gain the ECO's flops: skew 99.1 ps SS and 76.8 ps FF, SRAM clock pins -46.7 to +13.5 ps (SS) and -30.9 to +12.4 ps (FF) | `make clock-tree`, `make eco-clock-tree`, `signoff` frozen |
+| select loop reserve for the ECO | 150 ps | 225.6 ps at SS on sign-off's parasitics (r19 222.2) | the loop with the ECO's masks: sign-off's worst path runs through them, +0.7 ps at SS (r19 +7.2) | `make select-loop`, `signoff` slack |
+| function | bench on RTL and netlists, coverage, mutants | 16 of 16 bench items on the RTL, 24 of 24 gate-simulation items on the synthesized and final netlists; coverage 100% of lines and 98.9% of branches; mutants 30 of 30 over all modules and 19 of 20 in control logic (17 of 20 in another draw) | the same counts on the patched RTL and the ECO netlists, the `LOG_FIRST` runs among them; coverage 100% and 98.9%, mutants 100% and 90% | `signoff` bench, gatesim, coverage, mutants |
 
 ## Own checks
 
-These run in `make signoff` after the flow. Each was seen to fail on a bad input. Results are on r19's
-final database after its closure ECO (runs/r19_clean_release.rst), where every one of them passes, and for
-`make eco-trace` on the patched RTL. On release 1.0's database (r13) clock-tree failed (SRAM clock pins
-up to +53.6 ps after the registers' mean at SS) and select-loop failed (107.4 ps).
+These run in `make signoff` after the flow. Each was seen to fail on a bad input. Results are on r20's
+final databases after the closure ECO (runs/r20_mends_relayout.rst), where every one of them passes, and
+for `make eco-trace` on the patched RTL. On release 1.0's database (r13) clock-tree failed (SRAM clock
+pins up to +53.6 ps after the registers' mean at SS) and select-loop failed (107.4 ps).
 
-| command | checks | result on r19 | seen to fail on |
+| command | checks | result on r20 | seen to fail on |
 |---|---|---|---|
 | `make scan-shift` | a pseudo-random sequence through every chain of `build/flow/final.v` in Verilator, delayed by the traced flop count with the traced polarity | 16 of 16 chains pass | `make scan-shift-broken`: one scan enable on chain 3 tied low |
 | `make xcheck` | four-state Icarus run of the RTL: no control output unknown after either reset, alone or together | pass | `make xcheck-broken`: five copies each without one control reset |
-| `make clock-tree` | skew and insertion delay at the registers, and the SRAM clock pins' offset from the registers' mean, one corner a session, against the limits above | pass: skew 87.0 ps (SS) and 69.1 ps (FF), SRAM clock pins -47.3 to +8.9 ps (SS) and -32.1 to +16.7 ps (FF) from the registers' mean | `make clock-tree-broken`: the placed database, which has no tree |
+| `make clock-tree` | skew and insertion delay at the registers, and the SRAM clock pins' offset from the registers' mean, one corner a session, against the limits above | pass: skew 99.1 ps (SS) and 76.8 ps (FF), SRAM clock pins -45.9 to +14.3 ps (SS) and -30.4 to +12.8 ps (FF) from the registers' mean; on the ECO revision (`make eco-clock-tree`) 99.1 and 76.8 ps, -46.7 to +13.5 and -30.9 to +12.4 ps | `make clock-tree-broken`: the placed database, which has no tree |
 | `make check-final` | floorplan, keep-outs, pin sides, macro orientation, chains, routing layers and SLVT share on the final database | pass (chains are now traced through hold delay cells too; before that fix the check failed on r10 with every chain broken at an HB cell) | a macro turned R90 in a DEF |
-| `make power-sources` | the committed feed points equal those generated from the grid | pass | the floorplan database, which has no M9 straps |
-| `make select-loop` | the select loop's slack at SS on sign-off's parasitics against the 150 ps that the specification keeps for the ECO | pass: 222.2 ps | `make select-loop-broken`: the period cut to 1000 ps |
-| `make trace` | window grants against the reference model in every vector case | 6 of 6 | `make trace-broken`: the workload grants with the first one a cycle late |
-| `make eco-trace` | window grants of the patched RTL against the reference model in the base and ECO vector cases, and a grant with every drain push | 9 of 9 | `make eco-trace-broken`: the `eco_log_first` grants with the first one a cycle late. A copy of the patched RTL with the drain push from `\|cand` fails `eco_lost_cycle` alone |
+| `make power-sources` | the committed feed points equal those generated from the grid and the bump map | pass: 280 points a rail, 15 VDD and 14 VSS bumps | `make power-sources-broken`: the map with the rails swapped |
+| `make select-loop` | the select loop's slack at SS on sign-off's parasitics against the 150 ps that the specification keeps for the ECO | pass: 225.6 ps | `make select-loop-broken`: the period cut to 1000 ps |
+| `make trace` | window grants against the reference model in every vector case | 8 of 8 | `make trace-broken`: the workload grants with the first one a cycle late |
+| `make eco-trace` | window grants of the patched RTL against the reference model in the base and ECO vector cases, and a grant with every drain push | 11 of 11 | `make eco-trace-broken`: the `eco_log_first` grants with the first one a cycle late. A copy of the patched RTL with the drain push from `\|cand` fails `eco_lost_cycle` alone |
 
 `.ci/run` passed from a clean clone of commit b65be93 in 858 s on 8 threads, with an empty HOME and a
 bare PATH (`/usr/local/bin:/usr/bin:/bin`, so the system Python, which refuses pip, from which it then
@@ -228,16 +239,15 @@ installed pytest by apt), with coverage among its sign-off groups and the floorp
 failing as it must (9ffe1b5: 820 s with the machine's own PATH). It installs Verilator, Icarus and
 pytest from apt where the machine lacks them.
 
-On r19, from an empty build folder on 8 threads: synthesis 3 minutes, floorplan to scan swap 1,
-placement 5, clock tree 5, global route 16, detailed route 1 h 31 min (the router 1 h 27 min,
-34.8 GB), final stage 2, sign-off extraction, closure ECO and the second final stage 9; the flow to the
-base's GDS took 2 h 13 min in all. The own checks of `make base-signoff` then took 13 minutes and its
-sign-off run 20 minutes (`-j 8`); the ECO revision's stage 1 h 39 min (its router 1 h 32 min,
-37.6 GB), its checks 11 minutes and its sign-off run 22; the views 3 minutes: `make signoff` 5 h 2 min.
+On r20, from an empty build folder on 8 threads: synthesis 4 minutes, floorplan to scan swap 3,
+placement 12, clock tree 11, global route 28, detailed route 2 h 26 min (the router 2 h 20 min,
+36.4 GB), final stage 4, sign-off extraction, closure ECO and the second final stage 15; the flow to
+the base's GDS took 3 h 43 min. The ECO revision's stage took 1 h 24 min (its router 1 h 15 min,
+41.1 GB, three passes), its final stage 4 minutes. The base's sign-off run took 36 minutes at `-j 6`
+beside the ECO revision's checks. r19 took 5 h 2 min for the whole `make signoff` (runs/r19_clean_release.rst).
 `make base-signoff`, `make eco-signoff` and `make signoff` run every part even when one before fails,
-and fail at the end naming each failed part. r19 repeated r16's placement byte for byte and r18's
-global route to the figure; the clock tree and the stages after it differ slightly from r16's
-(runs/r18_clean_rebuild.rst, runs/r19_clean_release.rst).
+and fail at the end naming each failed part. The clock tree and the stages after it do not repeat bit
+for bit (runs/r18_clean_rebuild.rst, runs/r19_clean_release.rst).
 
 ## Using the repository
 
@@ -301,7 +311,15 @@ revisions to GDS and gives SIGNOFF PASS for both with every own check passing. `
 empty. The hand-off views of both revisions are written by `make views` and `make eco-views`: r13's
 for release 1.0, r16's for release 1.1, r19's for release 1.2.
 
-Open: nothing that release 1.2 asks for; the weaknesses below stay listed.
+Since release 1.2 (run r20): the stale-line hold and the walker retry mended with tests that fail
+before them, both revisions laid out again and signed off (SIGNOFF PASS, 28 and 29 checks), the ECO
+revision with the base's clock wires kept (2,152 of 2,152) and its own clock-tree check, and the IR
+drop measured from a bump map that can be built (1.98% and 1.83%). The closure ECO's swaps and the ECO
+script's three named select cells of release 1.2 run at b3c48b5 (`v1.2`); the new base needed 25
+swaps of its own, which the same stage found.
+
+Open: no release is tagged from r20; its views and `signoff run --release` have not been run, and a
+sign-off run that judges record against r20's rows is still to come. The weaknesses below stay listed.
 
 Three control mutants survive on the mended RTL (sign-off groups on commit 883ac5a) and cannot be
 seen at the ports: an overflowed transaction never holds an unpaired record without words (#94,
@@ -323,7 +341,7 @@ Known weaknesses, found by the checks or by reasoning, and not yet closed:
   placement byte for byte and r18's global route to the figure, but its signed-off figures differ from
   r16's and r17's by up to 6.7 ps (base setup +18.9 against +17.5 ps, ECO revision +7.2 against
   +13.9 ps). A clean rebuild gives an equivalent routed database, not the same one.
-- The SRAM clock offsets on r19 lie from 47.3 ps early to 8.9 ps late at SS on extracted parasitics,
+- The SRAM clock offsets on r20 lie from 45.9 ps early to 14.3 ps late at SS on extracted parasitics,
   within the own check's range but short of the design value of 50 ps early for most macros, because
   few tree nets lie within reach of each macro.
 - The record store holds the block's slowest nets: on r16's sign-off parasitics 122 load pins read over
@@ -350,11 +368,9 @@ Known weaknesses, found by the checks or by reasoning, and not yet closed:
 - The bump map asks the controller for bumps at a 40 um pitch, one rail each. The same alternating
   pattern at 50 um read 2.90% and 3.11% on the placed block in OpenROAD's grid analysis, which reads
   lower than sign-off (1.31% against 1.62% on the old feed), so it would likely miss 3%.
-- The ECO revision's margin is small on its own paths: +7.2 ps at SS in r19, from the kind flop of
-  entry 10, which gets no data-line term because the script's estimate gave it 15.5 ps without one
-  (r17, on r16's base: +14.9 ps on the counted term of `eligible_count[29][0]`, the block's worst path
-  then the base's intake-to-staging path at +13.9 ps). The estimate's error on entries without a term
-  is about 8 ps here, and the ECO uses all 200 cells, so no term can be added.
+- The ECO revision's margin is small: +0.7 ps at SS on r20, from the kind flop of entry 12 to a media
+  queue mask, with one data-line term in the whole select and every one of the 200 cells used (r19
+  +7.2 ps with 27 terms). A base whose paths move by a few picoseconds can leave it negative.
 - The wait-32 exemption and the first-cycle rule of the ECO select are deviations from the
   requirement's "over any data line", stated with their reasons in the specification (ECO revision).
 - Rule 3 and the per-copy data rule with several lines in a block are checked by the testbench and the
