@@ -171,8 +171,9 @@ term, since only one of 32 fits in the cell budget on this netlist.
 What failed or went unchecked
 -----------------------------
 
-- Both verdicts come from ``--record`` runs, in which record is not applicable; no run has yet judged
-  record against r20's rows. The views and ``signoff run --release`` were not run.
+- Both verdicts come from ``--record`` runs, in which record is not applicable. Plain runs started at
+  03:47 (``--out build/signoff/final2`` and ``eco2``, ``-j 7`` each) then judged record against r20's
+  rows: base "SIGNOFF PASS, 29 checks passed, record 17 of 17", ECO revision "SIGNOFF PASS, 30 checks passed". The views and ``signoff run --release`` were not run.
 - ``make signoff`` did not run as one command: the base's own checks were stopped at scan-shift-broken
   when the ECO stage's router reached 36 GB beside them, and the remaining checks and the sign-off
   run were started by hand after the router.

@@ -49,7 +49,8 @@ revisions out again from it (commits 883ac5a to ee53bc6, in the working copy, 20
   **+0.7 ps** at SS, hold **+4.1 ps** at FF, IR drop 1.98% (VDD) and 1.83% (VSS); clock tree as the base's
   (skew 99.1 ps SS, 76.8 ps FF).
 - Both verdicts come from `signoff run --record`, in which record is not applicable because the run
-  writes the figures; no run has yet judged record against r20's rows. The ECO revision's plain run
+  writes the figures. Plain runs started at 03:47 judged record against r20's rows:
+  base "SIGNOFF PASS, 29 checks passed, record 17 of 17", ECO revision "SIGNOFF PASS, 30 checks passed". The ECO revision's plain run
   was killed by the kernel's out-of-memory handler (three sign-off runs side by side) after 19 of its
   checks had passed, and its `--record` run then passed every check.
 - `make signoff` did not run as one command in r20: the base's own checks were stopped beside the ECO
@@ -319,7 +320,7 @@ script's three named select cells of release 1.2 run at b3c48b5 (`v1.2`); the ne
 swaps of its own, which the same stage found.
 
 Open: no release is tagged from r20; its views and `signoff run --release` have not been run, and a
-sign-off run that judges record against r20's rows is still to come. The weaknesses below stay listed.
+the plain sign-off runs after the record are given in the r20 section. The weaknesses below stay listed.
 
 Three control mutants survive on the mended RTL (sign-off groups on commit 883ac5a) and cannot be
 seen at the ports: an overflowed transaction never holds an unpaired record without words (#94,
