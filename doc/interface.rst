@@ -260,11 +260,14 @@ its place. A held data store can therefore be sent again right behind a newer
 undo-log store of its own transaction, before that store is answered. The S2
 log-row bypass of the specification (Coalescing and holds) orders the two. The
 cache may act on a response in the cycle in which the response appears, so a
-store that waits for it can transfer at the edge that ends that cycle.
+store that waits for it can transfer at the edge that ends that cycle. It need
+not do so. A cache with registered outputs forms the store that it offers in a
+cycle at the edge that begins the cycle, before it sees that cycle's response.
 
 Rule 2 lets a store be offered before an earlier store to the same line has
-been answered, and its bytes outside its enables then carry the line's value
-from before that store. Such a store can reach the engine after the earlier
+been answered, or in the cycle of that store's response by a cache that has not
+yet seen it. Its bytes outside its enables then carry the line's value from
+before that store. Such a store can reach the engine after the earlier
 store's copy of the block has been granted, and it would then open the line in
 a new copy with those older bytes. The engine holds it (the stale-line hold of
 the specification, Coalescing and holds), and the cache sends it again with the

@@ -195,14 +195,15 @@ A store that would open its line is held instead when it is stale-suspect
 into an entry whose bit for its line is clear in the S1 cycle. An entry that S2
 allocates in the same cycle counts as clear. A store is stale-suspect when one
 of the last three stores that have left S2 has its address, was accepted, and
-was in the input FIFO or in S2 in the cycle after the store before it
+was in the input FIFO, in S2 or in S3 in the cycle after the store before it
 transferred. Those are the stores that may not have been answered when the
-store was offered, because its fields can be on the port from that cycle and a
-response in S3 can be acted on in its own cycle. The FIFO and S2 hold at most
-three stores, so three suffice. The store in S2 is not checked, because a store
-to the same line accepted there is in the copy that the store joins and sets
-its line bit. A stale-suspect store that would allocate does not stall for a
-full window, staging buffer or walk queue.
+store was offered, because its fields can be on the port from that cycle, and a
+cache can form them at the clock edge that begins the cycle, before it sees the
+response that S3 presents in it. In the cycle after a transfer the FIFO and S2
+hold at most two stores and S3 one, so three suffice. The store in S2 is not
+checked, because a store to the same line accepted there is in the copy that
+the store joins and sets its line bit. A stale-suspect store that would
+allocate does not stall for a full window, staging buffer or walk queue.
 
 S2 answers hold for an outcome of hold, and for a coalescing store whose target
 was granted in the S1 cycle, which S2 reads from a registered copy of the grant

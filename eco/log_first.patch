@@ -1,6 +1,6 @@
 diff -rup a/rtl/charadrius_loe.sv b/rtl/charadrius_loe.sv
---- a/rtl/charadrius_loe.sv
-+++ b/rtl/charadrius_loe.sv
+--- a/rtl/charadrius_loe.sv	2026-12-27 05:16:11.088837737 +0000
++++ b/rtl/charadrius_loe.sv	2026-12-27 05:16:11.091158247 +0000
 @@ -47,6 +47,7 @@ module charadrius_loe #(
  
    logic                init_done;
@@ -26,8 +26,8 @@ diff -rup a/rtl/charadrius_loe.sv b/rtl/charadrius_loe.sv
      .status       (status),
      .accepted     (accepted),
 diff -rup a/rtl/loe_apb_regs.sv b/rtl/loe_apb_regs.sv
---- a/rtl/loe_apb_regs.sv
-+++ b/rtl/loe_apb_regs.sv
+--- a/rtl/loe_apb_regs.sv	2026-12-27 05:16:11.088876825 +0000
++++ b/rtl/loe_apb_regs.sv	2026-12-27 05:16:11.091079720 +0000
 @@ -17,6 +17,7 @@ module loe_apb_regs (
    input  logic        rst_n,
    output logic [5:0]  flush_delay,
@@ -80,8 +80,8 @@ diff -rup a/rtl/loe_apb_regs.sv b/rtl/loe_apb_regs.sv
      .clk   (clk),
      .rst_n (rst_n),
 diff -rup a/rtl/loe_window.sv b/rtl/loe_window.sv
---- a/rtl/loe_window.sv
-+++ b/rtl/loe_window.sv
+--- a/rtl/loe_window.sv	2026-12-27 05:16:11.088905317 +0000
++++ b/rtl/loe_window.sv	2026-12-27 05:16:11.091119690 +0000
 @@ -6,6 +6,7 @@ module loe_window #(
    input  logic                scan_en,
    input  logic [5:0]          flush_delay,
@@ -153,8 +153,8 @@ diff -rup a/rtl/loe_window.sv b/rtl/loe_window.sv
    assign entry_valid = valid;
  
 diff -rup a/tb/loe_tb.sv b/tb/loe_tb.sv
---- a/tb/loe_tb.sv
-+++ b/tb/loe_tb.sv
+--- a/tb/loe_tb.sv	2026-12-27 05:16:11.088961541 +0000
++++ b/tb/loe_tb.sv	2026-12-27 05:16:11.091235262 +0000
 @@ -17,7 +17,8 @@ module loe_tb;
    localparam logic [11:0] REG_OVERFLOWS = 12'h01C;
  
@@ -165,7 +165,7 @@ diff -rup a/tb/loe_tb.sv b/tb/loe_tb.sv
    localparam logic [31:0] STATUS_IDLE = 32'h0000_0003;
  
    localparam int INIT_CYCLES = 256;
-@@ -1212,6 +1213,7 @@ module loe_tb;
+@@ -1221,6 +1222,7 @@ module loe_tb;
      logic [7:0] txid;
      logic [1:0] kind;
      bit media_ready;
@@ -173,7 +173,7 @@ diff -rup a/tb/loe_tb.sv b/tb/loe_tb.sv
      bit ready;
      bit rsp_valid;
      bit rsp_hold;
-@@ -1224,6 +1226,8 @@ module loe_tb;
+@@ -1233,6 +1235,8 @@ module loe_tb;
    vector_t vectors[$];
    int vector_stores;
    int vector_flush_delay;
@@ -182,7 +182,7 @@ diff -rup a/tb/loe_tb.sv b/tb/loe_tb.sv
  
    task automatic read_vectors(input string path);
      int fd;
-@@ -1233,7 +1237,7 @@ module loe_tb;
+@@ -1242,7 +1246,7 @@ module loe_tb;
      int header_stores;
      string text;
      vector_t v;
@@ -191,7 +191,7 @@ diff -rup a/tb/loe_tb.sv b/tb/loe_tb.sv
      fd = $fopen(path, "r");
      if (fd == 0) begin
        fail($sformatf("cannot open %s", path));
-@@ -1254,8 +1258,17 @@ module loe_tb;
+@@ -1263,8 +1267,17 @@ module loe_tb;
          void'($sscanf(text, "# flush_delay %d", vector_flush_delay));
          continue;
        end
@@ -211,7 +211,7 @@ diff -rup a/tb/loe_tb.sv b/tb/loe_tb.sv
        if (fields != 14) begin
          fail($sformatf("%s line %0d: %0d fields read, 14 expected", path, number, fields));
          return;
-@@ -1267,6 +1280,7 @@ module loe_tb;
+@@ -1276,6 +1289,7 @@ module loe_tb;
        v.txid = f[4][7:0];
        v.kind = f[5][1:0];
        v.media_ready = f[6][0];
@@ -219,7 +219,7 @@ diff -rup a/tb/loe_tb.sv b/tb/loe_tb.sv
        v.ready = f[7][0];
        v.rsp_valid = f[8][0];
        v.rsp_hold = f[9][0];
-@@ -1282,6 +1296,56 @@ module loe_tb;
+@@ -1291,6 +1305,56 @@ module loe_tb;
      if (vectors.size() == 0)
        fail($sformatf("%s holds no cycles", path));
      vector_stores = header_stores;
@@ -276,7 +276,7 @@ diff -rup a/tb/loe_tb.sv b/tb/loe_tb.sv
    endtask
  
    task automatic compare_field(input int cycle, input string field, input logic [63:0] expected, input logic [63:0] actual);
-@@ -1313,7 +1377,7 @@ module loe_tb;
+@@ -1322,7 +1386,7 @@ module loe_tb;
      media_wr_ready = v.media_ready;
    endtask
  
@@ -285,7 +285,7 @@ diff -rup a/tb/loe_tb.sv b/tb/loe_tb.sv
      longint first;
      longint last;
      longint cycles;
-@@ -1344,6 +1408,11 @@ module loe_tb;
+@@ -1353,6 +1417,11 @@ module loe_tb;
          writes++;
      intake = accepts * 64.0 / (cycles * period_ns);
      media = writes * 64.0 / (cycles * period_ns);
@@ -297,7 +297,7 @@ diff -rup a/tb/loe_tb.sv b/tb/loe_tb.sv
      note($sformatf("FIGURE intake_gbps %0.2f", intake));
      note($sformatf("FIGURE media_gbps %0.2f", media));
      note($sformatf("steady window %0d cycles from clk edge %0d: %0d stores accepted, %0d media writes",
-@@ -1371,8 +1440,12 @@ module loe_tb;
+@@ -1380,8 +1449,12 @@ module loe_tb;
    task automatic run_vectors(input string name);
      step = {"vectors ", name};
      read_vectors({vector_directory, "/", name, ".vec"});
@@ -311,7 +311,7 @@ diff -rup a/tb/loe_tb.sv b/tb/loe_tb.sv
      initial_reset();
      if (vector_flush_delay >= 0)
        fork
-@@ -1391,7 +1464,9 @@ module loe_tb;
+@@ -1400,7 +1473,9 @@ module loe_tb;
      media_wr_ready = 1;
      wait_idle(5000);
      if (name == "workload")
@@ -322,7 +322,7 @@ diff -rup a/tb/loe_tb.sv b/tb/loe_tb.sv
    endtask
  
    // random traffic
-@@ -1960,8 +2035,8 @@ module loe_tb;
+@@ -2037,8 +2112,8 @@ module loe_tb;
  
      // ctrl fields
      step = "ctrl fields";
@@ -333,7 +333,7 @@ diff -rup a/tb/loe_tb.sv b/tb/loe_tb.sv
      apb_write(REG_CTRL, 32'h0, 0);
      apb_check(REG_CTRL, 32'h0, 0);
      repeat (8) @(negedge clk);
-@@ -2270,11 +2345,135 @@ module loe_tb;
+@@ -2347,11 +2422,135 @@ module loe_tb;
      foreach (cases[i])
        case (cases[i])
          "workload", "holds", "commits", "many_txns", "overflow", "backpressure", "stale_line", "walk_retry": ;
@@ -469,7 +469,7 @@ diff -rup a/tb/loe_tb.sv b/tb/loe_tb.sv
    // top level
  
    initial begin
-@@ -2339,6 +2538,10 @@ module loe_tb;
+@@ -2418,6 +2617,10 @@ module loe_tb;
        vector_directory = "tests/cases";
      void'($urandom(seed));
      pclk_start_ns = 0.25 + $urandom_range(900) / 100.0;
@@ -480,17 +480,17 @@ diff -rup a/tb/loe_tb.sv b/tb/loe_tb.sv
  
      clocks_started = 1;
      fork
-@@ -2358,6 +2561,7 @@ module loe_tb;
+@@ -2437,6 +2640,7 @@ module loe_tb;
          run_vectors(cases[i]);
      end else begin
        case (test_name)
 +        "log_first_apb": run_log_first_apb();
          "random": run_random();
          "contention": run_contention();
-         "directed", "stale_open", "stale_open_split", "walk_refused":
+         "directed", "stale_open", "stale_open_split", "stale_response", "stale_response_split", "walk_refused":
 diff -rup a/tb/trace/loe_trace_tb.sv b/tb/trace/loe_trace_tb.sv
---- a/tb/trace/loe_trace_tb.sv
-+++ b/tb/trace/loe_trace_tb.sv
+--- a/tb/trace/loe_trace_tb.sv	2026-12-27 05:16:11.089065526 +0000
++++ b/tb/trace/loe_trace_tb.sv	2026-12-27 05:16:11.091343212 +0000
 @@ -33,6 +33,11 @@ module loe_trace_tb;
  
    charadrius_loe dut (.*);

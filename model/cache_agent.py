@@ -45,11 +45,12 @@ class PlannedStore:
 
 
 class CacheAgent:
-    def __init__(self, program, media_ready=None, retry_delay=4, log_first=None):
+    def __init__(self, program, media_ready=None, retry_delay=4, log_first=None, registered=False):
         self.program = list(program)
         self.media_ready = media_ready or (lambda cycle: 1)
         self.log_first = log_first or (lambda cycle: 0)
         self.retry_delay = retry_delay
+        self.registered = registered
         self.pending = []
         self.inflight = deque()
         self.presenting = None
@@ -155,8 +156,9 @@ class CacheAgent:
 
     def shown(self, store):
         # Bytes outside the enables are shown as the accepted stores left them, leaving out the
-        # unanswered ones, which is the oldest value the port contract allows. The port carries one
-        # seed a line, so a store whose outside bytes come from two seeds sends every byte.
+        # unanswered ones, which is the oldest value the port contract allows. A registered agent
+        # also leaves out the store answered in the cycle of the offer. The port carries one seed a
+        # line, so a store whose outside bytes come from two seeds sends every byte.
         if store.be == ALL_BYTES:
             return store.seed, ALL_BYTES
         image = self.line_bytes(store.addr)
@@ -166,9 +168,15 @@ class CacheAgent:
         return seeds.pop(), store.be
 
     def drive(self, cycle, outputs):
-        self.take_response(cycle, outputs)
-        if self.presenting is None:
-            self.presenting = self.pick(cycle)
+        # a registered agent forms its offer at the edge that begins the cycle, before the response
+        if self.registered:
+            if self.presenting is None:
+                self.presenting = self.pick(cycle)
+            self.take_response(cycle, outputs)
+        else:
+            self.take_response(cycle, outputs)
+            if self.presenting is None:
+                self.presenting = self.pick(cycle)
 
         store = self.presenting
         inputs = PortInputs(media_ready=int(self.media_ready(cycle)),
@@ -206,9 +214,10 @@ class RunResult:
 
 
 def simulate(program, media_ready=None, retry_delay=4, max_cycles=20000, tail=4, trace=True,
-             log_first=None, flush_delay=FLUSH_DELAY, stale_hold=True):
-    model = LoeModel(flush_delay=flush_delay, trace=trace, stale_hold=stale_hold)
-    agent = CacheAgent(program, media_ready, retry_delay, log_first)
+             log_first=None, flush_delay=FLUSH_DELAY, stale_hold=True, registered=False,
+             model_class=LoeModel):
+    model = model_class(flush_delay=flush_delay, trace=trace, stale_hold=stale_hold)
+    agent = CacheAgent(program, media_ready, retry_delay, log_first, registered)
     rows = []
     idle_cycles = 0
     while idle_cycles < tail:

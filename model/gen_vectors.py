@@ -4,7 +4,7 @@ import sys
 from pathlib import Path
 
 from cache_agent import PlannedStore, simulate
-from loe_model import ALL_BYTES, COMMIT, DATA, FLUSH_DELAY, LOG, RESERVED, initial_seed
+from loe_model import ALL_BYTES, COMMIT, DATA, FLUSH_DELAY, LOG, RESERVED, initial_seed, line_data
 
 ROOT = Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases"
@@ -783,40 +783,74 @@ def overflow():
 
 LOW_HALF = (1 << 32) - 1
 HIGH_HALF = LOW_HALF << 32
+LOW_BYTES = (1 << 256) - 1
 
 
-def stale_line_plan():
+def two_seed_line(plan, txid, name, base):
+    # A store carries one seed, so the line first gets halves of two seeds from a whole-line
+    # store and a low-half store right behind it, which still shows the initial copy.
+    block = plan.block(DATA)
+    whole = plan.add(DATA, txid, block, 0, label=f"{name}_whole", not_before=base)
+    plan.add(DATA, txid, block, 0, be=LOW_HALF, label=f"{name}_low", after=whole, after_delay=1)
+
+    # the unanswered count goes with the store before s1, so that store is another line
+    plan.add(DATA, txid, plan.block(DATA), not_before=base + 20)
+    return block
+
+
+STALE_ROUNDS = ("same", "other", "early", "early_same")
+
+
+def stale_line_plan(names=STALE_ROUNDS):
     plan = Plan(909)
     owner, other = 0x51, 0x52
     warm(plan, [owner, other])
 
-    # A store carries one seed, so the line first gets halves of two seeds from a whole-line
-    # store and a low-half store right behind it, which still shows the initial copy. s1's
-    # block then drains while x misses its row, so s2 finds no copy of the block.
+    # s2 is sent before s1's answer. s1's block then drains while x misses its row, so s2 finds
+    # no copy of the block
     rounds = []
     base = 300
     for name, second, missing in (("same", owner, 0x53), ("other", other, 0x54)):
-        block = plan.block(DATA)
-        whole = plan.add(DATA, owner, block, 0, label=f"{name}_whole", not_before=base)
-        plan.add(DATA, owner, block, 0, be=LOW_HALF, label=f"{name}_low", after=whole,
-                 after_delay=1)
-
-        # the unanswered count goes with the store before s1, so that store is another line
-        plan.add(DATA, owner, plan.block(DATA), not_before=base + 20)
-        first = plan.add(DATA, owner, block, 0, be=LOW_HALF, label=f"{name}_s1",
-                         not_before=base + 40)
-        between = plan.add(DATA, missing, plan.block(DATA), label=f"{name}_x", after=first,
-                           after_delay=1)
-        plan.add(DATA, second, block, 0, be=HIGH_HALF, label=f"{name}_s2", after=between,
-                 after_delay=1)
-        rounds.append(name)
+        if name in names:
+            block = two_seed_line(plan, owner, name, base)
+            first = plan.add(DATA, owner, block, 0, be=LOW_HALF, label=f"{name}_s1",
+                             not_before=base + 40)
+            between = plan.add(DATA, missing, plan.block(DATA), label=f"{name}_x", after=first,
+                               after_delay=1)
+            plan.add(DATA, second, block, 0, be=HIGH_HALF, label=f"{name}_s2", after=between,
+                     after_delay=1)
+            rounds.append(name)
         base += 100
-    return plan, rounds
+
+    # The agent forms x at the edge of s1's answer, so x shows the line from before s1. p misses
+    # its row, and x reaches S1 only after s1's block has drained.
+    early = []
+    for name, late, missing in (("early", 0x56, 0x55), ("early_same", owner, 0x57)):
+        if name in names:
+            block = two_seed_line(plan, owner, name, base)
+            first = plan.add(DATA, owner, block, 0, be=LOW_HALF, label=f"{name}_s1",
+                             not_before=base + 40)
+            between = plan.add(DATA, missing, plan.block(DATA), label=f"{name}_p", after=first,
+                               after_delay=2)
+            plan.add(DATA, late, block, 0, be=HIGH_HALF, label=f"{name}_x", after=between,
+                     after_delay=1)
+            early.append(name)
+        base += 100
+    return plan, rounds, early
+
+
+def stale_line_run(names=STALE_ROUNDS, **options):
+    plan, rounds, early = stale_line_plan(names)
+    result = simulate(plan.stores, flush_delay=0, registered=True, **options)
+    return plan, rounds, early, result
+
+
+def line_writes(result, addr):
+    return [e for e in result.named("media") if e["addr"] == addr]
 
 
 def stale_line():
-    plan, rounds = stale_line_plan()
-    result = simulate(plan.stores, flush_delay=0)
+    plan, rounds, early, result = stale_line_run()
     s = plan.labels
     notes = []
     for name in rounds:
@@ -831,11 +865,49 @@ def stale_line():
         held = first_response(result, second)
         assert held["reason"] == "stale", f"{name}: s2 {held['reason'] or held['outcome']}"
         assert s1_cycle(result, second.seqs[0]) == first.handshakes[0] + 5
-        assert second.responses[-1][1] is False and len(second.responses) == 2
-        writes = [e["cycle"] for e in result.named("media") if e["addr"] == first.addr]
-        assert len(writes) == 3, f"{name}: line written {len(writes)} times"
-        notes.append(f"{name}: s2 held in cycle {held['cycle']}, accepted in cycle "
+
+        # The count of the first resend is taken in the cycle after s2's own transfer, when s1 was
+        # in S3, so the resend is held as well. The second resend follows a transfer with s1 gone.
+        again = s2_events(result)[second.seqs[1]]
+        assert again["reason"] == "stale", f"{name}: s2 resend {again['reason'] or again['outcome']}"
+        assert [hold for _, hold in second.responses] == [True, True, False]
+        assert len(line_writes(result, first.addr)) == 3, f"{name}: line not written 3 times"
+        holds = " and ".join(str(cycle) for cycle, hold in second.responses if hold)
+        notes.append(f"{name}: s2 answered hold in cycles {holds}, accept in cycle "
                      f"{second.responses[-1][0]}")
+
+    for name in early:
+        first, between, late = s[f"{name}_s1"], s[f"{name}_p"], s[f"{name}_x"]
+        start = first.handshakes[0]
+        (_, first_seed, first_be), (formed, late_seed, late_be) = first.offers[0], late.offers[0]
+        assert (first_be, late_be, between.offers[0][2]) == (LOW_HALF, HIGH_HALF, ALL_BYTES)
+        assert (between.handshakes[0], late.handshakes[0]) == (start + 2, start + 3)
+        assert formed == first.responses[0][0] == start + 3, f"{name}: x not formed at s1's answer"
+        assert first_seed != initial_seed(first.addr) == late_seed, f"{name}: x shows s1's bytes"
+        assert first.responses == [(start + 3, False)]
+        assert grant_of(result, first)["cycle"] == start + 3
+        assert [e for e in result.named("table_read") if e["txid"] == between.txid]
+        assert s1_cycle(result, between.seqs[0]) == start + 5
+
+        # In the early round x misses its own row as well and finds s1 second in the stores that
+        # left S2. In s1's transaction it finds s1 first, beside p in S2.
+        missed = late.txid != first.txid
+        reads = [e for e in result.named("table_read")
+                 if e["txid"] == late.txid and e["cycle"] > start]
+        assert bool(reads) == missed, f"{name}: x's row read {len(reads)} times"
+        held = first_response(result, late)
+        assert held["reason"] == "stale", f"{name}: x {held['reason'] or held['outcome']}"
+        assert s1_cycle(result, late.seqs[0]) == start + (8 if missed else 6)
+        assert [hold for _, hold in late.responses] == [True, False], f"{name}: x {late.responses}"
+
+        writes = line_writes(result, first.addr)
+        assert len(writes) == 3, f"{name}: line written {len(writes)} times"
+        resent_seed = late.offers[-1][1]
+        expected = line_data(first_seed) & LOW_BYTES | line_data(resent_seed) & ~LOW_BYTES
+        assert writes[-1]["data"] == expected, f"{name}: last write of the line lost s1's bytes"
+        notes.append(f"{name}: s1, p and x sent in cycles {start}, {start + 2} and {start + 3}, x "
+                     f"answered hold in cycle {late.responses[0][0]}, sent again in cycle "
+                     f"{late.handshakes[-1]} and answered accept in cycle {late.responses[-1][0]}")
     return result, "; ".join(notes)
 
 

@@ -20,6 +20,7 @@ ALLOC, COALESCE, HOLD = "alloc", "coalesce", "hold"
 
 ALL_BYTES = (1 << 64) - 1
 RECORD_BITS = (1 << 64) - 1
+RECENT_STORES = 3
 
 # readings where the cycle definition leaves a choice
 #  1. the table initializer writes row 0 in the first cycle the core synchronizer output is high
@@ -680,7 +681,7 @@ class LoeModel:
         self.s3 = None
         self.push_q = False
         self.ahead_q = 0
-        self.recent = [None] * 3
+        self.recent = [None] * RECENT_STORES
 
     def trace(self, name, **data):
         if self.tracing:
@@ -942,6 +943,11 @@ class LoeModel:
         entry = self.window.find_tag(store.tag)
         return entry is None or not self.window.mask[entry] >> store.line & 1
 
+    def unanswered(self):
+        # A cache can form the offer it drives in a cycle at the edge that begins the cycle, before
+        # it sees that cycle's response, so the store in S3 counts as unanswered as well.
+        return len(self.fifo) + (self.s2 is not None) + (self.s3 is not None)
+
     def log_row(self, store, s2, s2_accept, s2_entry):
         window = self.window
         row = 0
@@ -1031,7 +1037,7 @@ class LoeModel:
         if handshake:
             sent = media.buffer.pop(0)
             self.counters["media_lines"] += 1
-            self.trace("media", addr=sent["addr"], csum=checksum(sent["data"]),
+            self.trace("media", addr=sent["addr"], csum=checksum(sent["data"]), data=sent["data"],
                        commit=sent["commit"], txid=sent["txid"])
             self.images.write(sent["addr"], sent["last"], sent["data"])
             if sent["commit"]:
@@ -1068,13 +1074,13 @@ class LoeModel:
             txns.commit_pending[commit_set] = True
 
         # intake
-        unanswered = len(self.fifo) + (self.s2 is not None)
+        unanswered = self.unanswered()
         ahead = unanswered if self.push_q else self.ahead_q
         if self.push_q:
             self.ahead_q = unanswered
         self.push_q = push
         if response is not None:
-            self.recent = [(self.s2.store.addr, not response[0])] + self.recent[:2]
+            self.recent = [(self.s2.store.addr, not response[0])] + self.recent[:RECENT_STORES - 1]
         if pop:
             self.fifo.pop(0)
         if push:

@@ -149,10 +149,11 @@ module loe_intake #(
   assign cache_st_ready = ready_q & rst_n;
 
   // Stores that may have been unanswered when a store was offered: its fields can be on the port
-  // from the cycle after the store before it transferred, and the stores unanswered in that cycle
-  // are those in the FIFO and S2 then (a response in S3 can already be acted on). Their number,
-  // 1 to 3, travels with the store.
-  assign unanswered = fifo_count + 2'(s2_valid_q);
+  // from the cycle after the store before it transferred, and a cache may have formed them at the
+  // edge that began that cycle, before it saw that cycle's response. The stores unanswered then are
+  // those in the FIFO, S2 and S3 in that cycle. Their number travels with the store, and it is at
+  // most 3, because the FIFO and S2 hold at most two stores in the cycle after a transfer.
+  assign unanswered = fifo_count + 2'(s2_valid_q) + 2'(cache_rsp_valid);
   assign push_ahead = push_q ? unanswered : ahead_q;
 
   always_ff @(posedge clk) begin

@@ -224,6 +224,8 @@ module loe_tb;
   int presented_item;
   longint presented_edge;
   bit presented_stale;
+  bit presented_early;
+  bit form_early;
 
   // stores whose bytes outside their enables predate an accepted store to their line
   int stale_total;
@@ -469,7 +471,8 @@ module loe_tb;
       for (int i = 0; i < inflight.size(); i++)
         if (inflight[i].addr == s.addr)
           inflight[i].stale = 1;
-      if (cache_st_valid && !transfer_seen && cache_st_addr == s.addr && presented_edge < edge_count - 1)
+      if (cache_st_valid && !transfer_seen && cache_st_addr == s.addr &&
+          (presented_edge < edge_count - 1 || presented_early))
         presented_stale = 1;
     end
 
@@ -688,6 +691,7 @@ module loe_tb;
   int reserved_percent;
   int issue_percent;
   int retry_delay;
+  int early_percent;
 
   bit media_on;
   int media_percent;
@@ -826,8 +830,9 @@ module loe_tb;
     line = image_of(addr);
     mask = byte_mask(be);
 
-    // the cache acts on a response in the cycle in which it appears
-    if (rst_n && cache_rsp_valid && !cache_rsp_hold && inflight.size() != 0 && inflight[0].addr == addr)
+    // A cache may act on a response in the cycle in which it appears, or form its offer at the edge
+    // that begins the cycle, before it sees that response.
+    if (rst_n && !form_early && cache_rsp_valid && !cache_rsp_hold && inflight.size() != 0 && inflight[0].addr == addr)
       line = (line & ~inflight[0].mask) | (inflight[0].data & inflight[0].mask);
     cache_st_valid = 1;
     cache_st_kind = kind;
@@ -838,6 +843,7 @@ module loe_tb;
     presented_item = item;
     presented_edge = edge_count;
     presented_stale = 0;
+    presented_early = form_early;
     transfer_seen = 0;
   endtask
 
@@ -850,8 +856,10 @@ module loe_tb;
     if (!rst_n || !agent_sending || $urandom_range(99) >= issue_percent)
       return;
     id = pick_item();
+    form_early = $urandom_range(99) < early_percent;
     if (id >= 0)
       present(items[id].kind, items[id].addr, items[id].be, items[id].txid, items[id].fresh, id);
+    form_early = 0;
   endtask
 
   task automatic agent_response(input store_t s, input bit hold);
@@ -909,6 +917,7 @@ module loe_tb;
     last_data_line = {DATA_BASE, 2'd0};
     reserved_percent = 1;
     retry_delay = 12;
+    early_percent = 50;
   endtask
 
   task automatic configure_media(input int percent, input int burst_percent, input int burst_length);
@@ -1835,6 +1844,68 @@ module loe_tb;
       end
   endtask
 
+  // Store s1 writes the low half of line L. A store p to another block follows two cycles later, and x,
+  // the high half of L, is offered in the cycle of s1's response by a cache that formed it at the edge
+  // that began that cycle, so x's low half is L from before s1. Only s1's row is in the row cache, so p
+  // and x stall, and x reaches S1 after s1's copy of the block has been drained.
+  task automatic directed_stale_response(input bit two_transactions, input logic [31:0] block);
+    logic [7:0] first_txid;
+    logic [7:0] second_txid;
+    logic [33:0] line;
+    logic [63:0] low_half;
+    logic [511:0] low_mask;
+    logic [511:0] old_line;
+    logic [511:0] expected;
+    timed_store_t stores[$];
+    int ids[$];
+    int id;
+    bit hold;
+    first_txid = 8'h48;
+    second_txid = two_transactions ? 8'h49 : 8'h48;
+    line = {block, 2'd0};
+    low_half = 64'h0000_0000_FFFF_FFFF;
+    low_mask = {256'd0, {256{1'b1}}};
+    pulse_core_reset(CORE_RESET_CYCLES);
+    @(negedge clk);
+    wait_core_up();
+    set_flush_delay(0);
+
+    stores.push_back(timed(0, KIND_DATA, {block + 32'h1, 2'd0}, {64{1'b1}}, first_txid));
+    send_in_turn(stores);
+
+    old_line = image_of(line);
+    stores.delete();
+    stores.push_back(timed(0, KIND_DATA, line, low_half, first_txid));
+    stores.push_back(timed(2, KIND_DATA, {block + 32'h3, 2'd0}, {64{1'b1}}, 8'h4A));
+    stores.push_back(timed(3, KIND_DATA, line, ~low_half, second_txid));
+    form_early = 1;
+    send_timed(stores, ids);
+    form_early = 0;
+    if ((cache_st_data & low_mask) != (old_line & low_mask))
+      fail("x offered without the low half of L from before s1");
+    wait_response(ids[0], hold);
+    if (hold)
+      fail("s1, the first store to its block, held");
+    if (response_edge_of[ids[0]] != handshake_edge_of[ids[2]])
+      fail($sformatf("s1 answered at clk edge %0d, not in the cycle of x's offer, which ends at %0d",
+                     response_edge_of[ids[0]], handshake_edge_of[ids[2]]));
+
+    wait_response(ids[2], hold);
+    if (!hold)
+      fail("x, offered before s1's response was seen and opening L in a new copy, accepted");
+    else
+      send_until_accepted(KIND_DATA, line, ~low_half, second_txid, stores[2].fresh, id);
+    wait_idle(500);
+
+    expected = (stores[0].fresh & low_mask) | (stores[2].fresh & ~low_mask);
+    for (int i = 0; i < 64; i++)
+      if (written_line[line][8*i +: 8] != expected[8*i +: 8]) begin
+        fail($sformatf("last media write of L (%h) byte %0d is %h, %s byte is %h", line, i,
+                       written_line[line][8*i +: 8], i < 32 ? "s1's" : "x's", expected[8*i +: 8]));
+        break;
+      end
+  endtask
+
   // Transaction T has one record word, in bank 0, and an unpaired record naming entry 0 at gen 3.
   // Entry 0 is allocated 15 more times, the last time for block Z, so that U's store takes it at gen
   // 3 again in the first cycle of T's walk, and U's record word in bank 0 makes the walker's read of
@@ -1888,6 +1959,7 @@ module loe_tb;
   // the whole directed run, or one of its last cases alone
   task automatic run_directed(input string only);
     string stale_cases[$] = '{"stale_open", "stale_open_split"};
+    string response_cases[$] = '{"stale_response", "stale_response_split"};
     longint base_latency;
     media_wr_ready = 1;
     initial_reset();
@@ -1917,6 +1989,11 @@ module loe_tb;
       if (only == "" || only == stale_cases[split]) begin
         step = {"stale line ", stale_cases[split]};
         directed_stale_open(split != 0, DIRECTED_BASE + 32'h1400 + 32'(16 * split));
+      end
+    foreach (response_cases[split])
+      if (only == "" || only == response_cases[split]) begin
+        step = {"stale line ", response_cases[split]};
+        directed_stale_response(split != 0, DIRECTED_BASE + 32'h1440 + 32'(16 * split));
       end
     if (only == "" || only == "walk_refused") begin
       step = "walk retry";
@@ -2310,6 +2387,8 @@ module loe_tb;
     presented_item = -1;
     presented_edge = 0;
     presented_stale = 0;
+    presented_early = 0;
+    form_early = 0;
     stale_total = 0;
     stale_held = 0;
     stale_written = 0;
@@ -2360,7 +2439,7 @@ module loe_tb;
       case (test_name)
         "random": run_random();
         "contention": run_contention();
-        "directed", "stale_open", "stale_open_split", "walk_refused":
+        "directed", "stale_open", "stale_open_split", "stale_response", "stale_response_split", "walk_refused":
           run_directed(test_name == "directed" ? "" : test_name);
         "apb": run_apb();
         "resets": run_resets();

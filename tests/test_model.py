@@ -154,12 +154,11 @@ def test_overflow_commit_depends_on_all_entries():
 
 
 def test_stale_line_held_and_sent_again():
-    plan, rounds = gen_vectors.stale_line_plan()
-    result = simulate(plan.stores, flush_delay=0)
+    plan, rounds, _, result = gen_vectors.stale_line_run()
     for name in rounds:
         second = plan.labels[f"{name}_s2"]
         assert gen_vectors.first_response(result, second)["reason"] == "stale"
-        assert [hold for _, hold in second.responses] == [True, False]
+        assert [hold for _, hold in second.responses] == [True, True, False]
 
         # the store right behind the whole-line store meets it in S2 and is not checked against it
         whole, behind = plan.labels[f"{name}_whole"], plan.labels[f"{name}_low"]
@@ -168,9 +167,41 @@ def test_stale_line_held_and_sent_again():
 
 
 def test_stale_line_lost_without_hold():
-    plan, _ = gen_vectors.stale_line_plan()
     with pytest.raises(AssertionError, match="differs from its accepted stores in bytes 0 to 31"):
-        simulate(plan.stores, flush_delay=0, stale_hold=False)
+        gen_vectors.stale_line_run(stale_hold=False)
+
+
+class FifoAndS2Count(LoeModel):
+    def unanswered(self):
+        return len(self.fifo) + (self.s2 is not None)
+
+
+@pytest.mark.parametrize("name", ["early", "early_same"])
+def test_store_formed_at_the_answer_edge_held(name):
+    plan, _, _, result = gen_vectors.stale_line_run([name])
+    first, late = plan.labels[f"{name}_s1"], plan.labels[f"{name}_x"]
+    assert late.offers[0][0] == first.responses[0][0] == late.handshakes[0]
+    assert late.offers[0][1] != first.offers[0][1]
+    assert gen_vectors.first_response(result, late)["reason"] == "stale"
+    assert [hold for _, hold in late.responses] == [True, False]
+    assert late.offers[1][1] == first.offers[0][1]
+
+
+@pytest.mark.parametrize("name", ["early", "early_same"])
+def test_store_formed_at_the_answer_edge_lost_without_s3_count(name):
+    plan, _, _ = gen_vectors.stale_line_plan([name])
+    first, late = plan.labels[f"{name}_s1"], plan.labels[f"{name}_x"]
+    lost = f"media write of line {first.addr:#x} differs from its accepted stores in bytes 0 to 31"
+    with pytest.raises(AssertionError, match=lost):
+        simulate(plan.stores, flush_delay=0, registered=True, model_class=FifoAndS2Count)
+    assert [hold for _, hold in late.responses] == [False]
+
+
+def test_fifo_and_s2_count_holds_stores_sent_before_the_answer():
+    plan, rounds, _, _ = gen_vectors.stale_line_run(["same", "other"], model_class=FifoAndS2Count)
+    for name in rounds:
+        second = plan.labels[f"{name}_s2"]
+        assert [hold for _, hold in second.responses] == [True, False]
 
 
 def test_unanswered_count_taken_after_the_previous_transfer():
@@ -208,7 +239,7 @@ def test_agent_shows_only_accepted_bytes(name):
             partial += 1
             image = [initial_seed(planned.addr)] * 64
             for cycle, (_, accepted_seed, accepted_be) in sorted(answered.get(planned.addr, [])):
-                if cycle <= picked:
+                if cycle < picked or cycle == picked and not result.agent.registered:
                     image = [accepted_seed if accepted_be >> i & 1 else image[i] for i in range(64)]
             assert all(image[i] == seed for i in range(64) if not be >> i & 1), \
                 f"{planned.label or planned.index} shows bytes no accepted store left"
