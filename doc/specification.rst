@@ -1579,10 +1579,12 @@ free choices in the model, which covers every timing that the counters allow.
 
 The pipeline model holds the stale-line hold as well. It carries no bytes, so
 each store has a flag that is set when a store to its line is accepted while
-it is in the FIFO or still on the port, and an invariant requires that a
-store which S2 accepts as the opener of its line has the flag clear. With the
-hold removed the invariant fails within 104,450 states. With one line a block,
-the model reaches the hold only through an allocation.
+it is in the FIFO, or from the cycle in which the store before it transferred
+until it transfers itself, since the cache may form it at the edge after that
+transfer. An invariant requires that a store which S2 accepts as the opener of
+its line has the flag clear. With the hold removed the invariant fails within
+about 111,000 states, and with a count that leaves out S3 within about 119,000.
+With one line a block, the model reaches the hold only through an allocation.
 
 The pipeline model also holds the select of the ECO revision (`ECO
 revision`_, Select). The core-side ``LOG_FIRST`` is an input that the model
@@ -1612,11 +1614,11 @@ out the wait bound of rule 8, the synchronizer and the APB path of rules 9 and
      - Result
    * - message model
      - 1,383,163
-     - 59 s
+     - 44 s
      - pass
    * - pipeline model, with ``LOG_FIRST``
-     - 3,916,592
-     - 243 s
+     - 4,440,424
+     - 214 s
      - pass
 
 Neither model found a counterexample against this specification. The models

@@ -16,6 +16,7 @@ const
   STORES: 3;
   VERSIONS: STORES;
   AWAIT_DEPTH: FIFO_DEPTH + 2;
+  RECENT_DEPTH: FIFO_DEPTH + 1;
 
 type
   Transaction: 0..TRANSACTIONS-1;
@@ -44,8 +45,8 @@ type
   JobCount: 0..WALK_DEPTH;
   AwaitIndex: 0..AWAIT_DEPTH-1;
   AwaitCount: 0..AWAIT_DEPTH;
-  AheadCount: 0..FIFO_DEPTH + 1;
-  RecentIndex: 0..FIFO_DEPTH;
+  AheadCount: 0..RECENT_DEPTH;
+  RecentIndex: 0..RECENT_DEPTH-1;
 
   Kind: enum {Log, Data, Commit};
   Outcome: enum {Hold, Coalesce, Allocate};
@@ -69,8 +70,8 @@ type
   end;
 
   -- before, copy and stale are kept for the checks only. A store carries the line outside
-  -- its enables as the cache saw it accepted when it sent the store, and stale marks a
-  -- store to the line accepted since then.
+  -- its enables as the cache saw it accepted at the edge that began the cycle after the
+  -- store before it was sent, and stale marks a store to the line accepted since then.
   Store: record
     kind: Kind;
     block: BlockTag;
@@ -228,6 +229,7 @@ var
   fifoCount: FifoCount;
   aheadLast: AheadCount;
   recent: array [RecentIndex] of RecentStore;
+  offerStale: array [BlockTag] of array [LineIndex] of boolean;
   ready: boolean;
   stage2: StageTwo;
   response: Response;
@@ -320,6 +322,7 @@ begin
     undefine recent[j];
     recent[j].accepted := false;
   end;
+  clear offerStale;
   ready := true;
   undefine stage2;
   stage2.valid := false;
@@ -946,11 +949,16 @@ begin
     Retire(head.txid, head.index);
   end;
 
-  -- cache transfer, seeing every store accepted before this cycle answered
+  -- cache transfer. A registered cache may have formed the store at the edge after the last
+  -- transfer and held it on the port since, which leaves out every line accepted from the
+  -- cycle of that transfer on.
   if incoming.valid then
     assert ready "store sent while ready is low";
-    store[incoming.store.txid][incoming.store.index].stale := false;
-    store[incoming.store.txid][incoming.store.index].status := Waiting;
+    alias x: store[incoming.store.txid][incoming.store.index] do
+      x.stale := offerStale[x.block][x.line];
+      x.status := Waiting;
+    end;
+    clear offerStale;
     awaiting[awaitingCount] := incoming.store;
     awaitingCount := awaitingCount + 1;
   end;
@@ -1190,8 +1198,8 @@ begin
       response.store := r;
 
       for j: RecentIndex do
-        if j < FIFO_DEPTH then
-          recent[FIFO_DEPTH - j] := recent[FIFO_DEPTH - j - 1];
+        if j < RECENT_DEPTH - 1 then
+          recent[RECENT_DEPTH - 1 - j] := recent[RECENT_DEPTH - 2 - j];
         end;
       end;
       undefine recent[0];
@@ -1261,7 +1269,8 @@ begin
         s2Copy.generation := generation[s2Entry];
         AcceptStore(r, s2Copy);
 
-        -- the stores sent up to this cycle show the line from before this store
+        -- the stores sent up to this cycle and the next one offered show the line from
+        -- before this store
         for i: FifoIndex do
           if i < fifoCount then
             MarkStale(fifo[i], s.block, s.line);
@@ -1270,6 +1279,7 @@ begin
         if incoming.valid then
           MarkStale(incoming.store, s.block, s.line);
         end;
+        offerStale[s.block][s.line] := true;
 
         -- record append
         if s.kind != Commit & !overflow[r.txid] then
@@ -1431,12 +1441,13 @@ begin
   end;
 
   -- intake, with the count of stores that the store may not have seen answered. They are
-  -- the stores in the FIFO and stage 2 in the cycle after the store before it was sent.
+  -- the stores in the FIFO, stage 2 and the response register in the cycle after the store
+  -- before it was sent.
   if incoming.valid then
     fifo[fifoCount] := incoming.store;
     fifoAhead[fifoCount] := aheadLast;
     fifoCount := fifoCount + 1;
-    aheadLast := fifoCount + (stage2.valid ? 1 : 0);
+    aheadLast := fifoCount + (stage2.valid ? 1 : 0) + (response.valid ? 1 : 0);
   end;
   ready := fifoCount < FIFO_DEPTH;
 
@@ -1525,6 +1536,7 @@ begin
          forall k: StoreIndex do k >= created[t] | store[t][k].fate != Unaccepted end
        end then
     aheadLast := 0;
+    clear offerStale;
   end;
   nearest := stage2.valid ? 1 : 0;
   for step: RecentIndex do
