@@ -7,6 +7,7 @@
     "rtl/loe_sram_sp256x128.sv",
     "rtl/loe_sram_2p128x64.sv",
     "rtl/loe_lookup.sv",
+    "rtl/loe_candidate.sv",
     "rtl/loe_window.sv",
     "rtl/loe_intake.sv",
     "rtl/loe_txn_table.sv",

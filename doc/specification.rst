@@ -52,8 +52,9 @@ to the media port. Both ports carry one 64-byte line a cycle, which is
      - block tag compares with the window and drain queue, transaction
        compares, S1 outcome
    * - flush window
-     - ``loe_window``
-     - entries, dependency and age matrices, eligibility, select and grant
+     - ``loe_window``, ``loe_candidate``
+     - entries, dependency and age matrices, eligibility, candidate cells,
+       select and grant
    * - staging
      - ``loe_staging``
      - 16 two-port macros in two banks, block pool
@@ -1421,7 +1422,7 @@ adds its own delay to the base paths through the use that it takes, the
 drain-full and eligibility paths among them. Sign-off judges the routed ECO
 revision; the trials of the cut are recorded with the runs (r11, r12).
 
-Four measures take time off these paths within the cell budget:
+Three measures take time off these paths within the cell budget:
 
 - every cell from the counted term to the masks is of the SL flavour, and
   ``first`` reaches the masks that set a use (the high masks) through BUFx6f
@@ -1441,11 +1442,6 @@ Four measures take time off these paths within the cell budget:
   estimate is the slack of the entry's counted term at the kind flop, less
   0.75 ps for each micron from the flop to its high masks (on r15 and r16
   the entries that gained a term read 0.64 to 0.86 ps a micron sooner);
-- three base cells of the age select (an OA33 to its SL twin and two grant
-  buffers to BUFx10) are changed first. On r16's routed revision the worst
-  paths through ``first`` ran through the masks of entries 8 and 11 into the
-  age select, and these three changes, timed one at a time on its routed
-  database, took those paths from -33.0 and -32.9 ps to -7.2 and -2.4 ps;
 - with the rest of the budget, the ECO script changes the slowest base cell
   after the mask on the worst path through a mask, again and again: a buffer
   to a stronger SL one, another cell to its SL twin, and undoes a change that
@@ -1478,21 +1474,25 @@ span the block, keeps the base's shape.
 Cells
 -----
 
-The base netlist has no net for an entry's candidate that the whole select
-uses: synthesis folds the ready reduction, the keep-out and the drain-full
-term into the age select, and the nets ``candidate[i]`` that the base keeps
-carry only two or three of its loads. Masking them changed only part of the
-select (the ECO revision of r10 failed equivalence and three bench runs).
-The ECO script therefore finds the cut in the routed netlist. For each entry
-it traces the logic whose only inputs are the entry's dependency flops, the
-row reduction, from the flops forward, and carries the row support onward
-until a net depends on every dependency bit of the entry. Each such net is a
-use of ``ready[i]``: the entry's candidate as one gate of the age select or
-drain push sees it. Synthesis builds one to three uses an entry, and 59 in
-all on r10's netlist. The script simulates each use's cone with every
-dependency bit set and the other inputs at random, finds the value that the
-use holds while the entry is not ready, and stops if a use takes both. The
-mask then forces the use to that value while ``keep[i]`` is 0:
+Each entry's candidate is built in a cell of its own (``loe_candidate``),
+which synthesis keeps whole, so that every load in the age select and the
+drain push reads one net, ``candidate[i]``. Flattened, synthesis folded the
+ready reduction, the keep-out and the drain-full term into the age select, and
+the nets ``candidate[i]`` that it kept carried only two or three of their
+loads. Masking them changed only part of the select (the ECO revision of r10
+failed equivalence and three bench runs), and the uses of ``ready[i]`` inside
+the age select, 59 on r10's netlist and 108 on that of commit 13f9e6b, needed
+more masks than the cell budget holds.
+
+The ECO script finds the cut in the routed netlist. For each entry it traces
+the logic whose only inputs are the entry's dependency flops, the row
+reduction, from the flops forward, and carries the row support onward until a
+net depends on every dependency bit of the entry. Each such net is a use of
+``ready[i]``, and with the kept cell there is one an entry, inside it. The
+script simulates each use's cone with every dependency bit set and the other
+inputs at random, finds the value that the use holds while the entry is not
+ready, and stops if a use takes both. The mask then forces the use to that
+value while ``keep[i]`` is 0:
 
 - a use that is 1 while not ready becomes ``use | (first & ~kind[i][0] &
   ~waited[i][5])`` (AO31),
@@ -1541,8 +1541,8 @@ should the hold repair take more, the last base cells resized go back to
 their masters until the count fits. The base nets are held while the new nets
 are repaired for slew, and the hold repair on the new scan hops and the
 synchronizer path adds buffers only. The script finds the control and reset
-nets and the three select cells by name: ``ctrl_select`` and ``start`` in ``u_apb_regs`` and the core and
-APB synchronized resets; every other input of the ECO cells is a flop output.
+nets by name: ``ctrl_select`` and ``start`` in ``u_apb_regs`` and the core and
+APB synchronized resets. Every other input of the ECO cells is a flop output.
 
 
 Model checking

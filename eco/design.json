@@ -7,6 +7,7 @@
     "build/eco/source/rtl/loe_sram_sp256x128.sv",
     "build/eco/source/rtl/loe_sram_2p128x64.sv",
     "build/eco/source/rtl/loe_lookup.sv",
+    "build/eco/source/rtl/loe_candidate.sv",
     "build/eco/source/rtl/loe_window.sv",
     "build/eco/source/rtl/loe_intake.sv",
     "build/eco/source/rtl/loe_txn_table.sv",

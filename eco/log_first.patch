@@ -1,6 +1,6 @@
 diff -rup a/rtl/charadrius_loe.sv b/rtl/charadrius_loe.sv
---- a/rtl/charadrius_loe.sv	2026-12-27 05:16:11.088837737 +0000
-+++ b/rtl/charadrius_loe.sv	2026-12-27 05:16:11.091158247 +0000
+--- a/rtl/charadrius_loe.sv	2026-12-27 06:58:18.365136823 +0000
++++ b/rtl/charadrius_loe.sv	2026-12-27 06:58:18.366983579 +0000
 @@ -47,6 +47,7 @@ module charadrius_loe #(
  
    logic                init_done;
@@ -26,8 +26,8 @@ diff -rup a/rtl/charadrius_loe.sv b/rtl/charadrius_loe.sv
      .status       (status),
      .accepted     (accepted),
 diff -rup a/rtl/loe_apb_regs.sv b/rtl/loe_apb_regs.sv
---- a/rtl/loe_apb_regs.sv	2026-12-27 05:16:11.088876825 +0000
-+++ b/rtl/loe_apb_regs.sv	2026-12-27 05:16:11.091079720 +0000
+--- a/rtl/loe_apb_regs.sv	2026-12-27 06:58:18.365174079 +0000
++++ b/rtl/loe_apb_regs.sv	2026-12-27 06:58:18.366890220 +0000
 @@ -17,6 +17,7 @@ module loe_apb_regs (
    input  logic        rst_n,
    output logic [5:0]  flush_delay,
@@ -80,8 +80,8 @@ diff -rup a/rtl/loe_apb_regs.sv b/rtl/loe_apb_regs.sv
      .clk   (clk),
      .rst_n (rst_n),
 diff -rup a/rtl/loe_window.sv b/rtl/loe_window.sv
---- a/rtl/loe_window.sv	2026-12-27 05:16:11.088905317 +0000
-+++ b/rtl/loe_window.sv	2026-12-27 05:16:11.091119690 +0000
+--- a/rtl/loe_window.sv	2026-12-27 06:58:18.365236531 +0000
++++ b/rtl/loe_window.sv	2026-12-27 06:58:18.366929739 +0000
 @@ -6,6 +6,7 @@ module loe_window #(
    input  logic                scan_en,
    input  logic [5:0]          flush_delay,
@@ -90,9 +90,9 @@ diff -rup a/rtl/loe_window.sv b/rtl/loe_window.sv
  
    input  logic [5:0]          target_entry,
    input  logic [DEPTH-1:0]    keepout_row,
-@@ -80,6 +81,10 @@ module loe_window #(
+@@ -79,6 +80,10 @@ module loe_window #(
+   logic             near_full;
    logic [DEPTH-1:0] eligible;
-   logic [DEPTH-1:0] ready;
    logic [DEPTH-1:0] candidate;
 +  logic [DEPTH-1:0] log_entry;
 +  logic [DEPTH-1:0] log_waiting;
@@ -101,24 +101,21 @@ diff -rup a/rtl/loe_window.sv b/rtl/loe_window.sv
  
    function automatic logic [2:0] lowest_of_eight(input logic [7:0] bits);
      lowest_of_eight = 3'd0;
-@@ -148,14 +153,33 @@ module loe_window #(
-     end
+@@ -150,15 +155,34 @@ module loe_window #(
+     );
    end
  
 +  // log-first mask
 +  // first is built from registers alone, so it is ready beside the row reduction. a log entry
 +  // counts only after an eligible cycle, and it may then be no candidate (near full has lapsed),
 +  // which leaves pick empty for that cycle.
-   always_comb begin
-     for (int i = 0; i < DEPTH; i++) begin
--      grant[i] = candidate[i] & ~|(older[i] & candidate);
++  always_comb begin
++    for (int i = 0; i < DEPTH; i++) begin
 +      log_entry[i] = kind[i][0];
 +      log_waiting[i] = valid[i] & log_entry[i] & ~keepout[i] & (eligible_count[i] != 3'd0);
-     end
-   end
- 
--  // the age order is total over valid entries, so some candidate always wins
--  assign drain_push = |candidate;
++    end
++  end
++
 +  assign first = log_first & |log_waiting;
 +
 +  always_comb begin
@@ -127,18 +124,22 @@ diff -rup a/rtl/loe_window.sv b/rtl/loe_window.sv
 +    end
 +  end
 +
-+  always_comb begin
-+    for (int i = 0; i < DEPTH; i++) begin
+   // oldest select
+   always_comb begin
+     for (int i = 0; i < DEPTH; i++) begin
+-      grant[i] = candidate[i] & ~|(older[i] & candidate);
 +      grant[i] = pick[i] & ~|(older[i] & pick);
-+    end
-+  end
-+
+     end
+   end
+ 
+-  // the age order is total over valid entries, so some candidate always wins
+-  assign drain_push = |candidate;
 +  // the age order is total over valid entries, so some picked entry always wins
 +  assign drain_push = |pick;
  
    // granted entry to the drain queue
    always_comb begin
-@@ -305,6 +329,13 @@ module loe_window #(
+@@ -308,6 +332,13 @@ module loe_window #(
      end
    end
  
@@ -153,8 +154,8 @@ diff -rup a/rtl/loe_window.sv b/rtl/loe_window.sv
    assign entry_valid = valid;
  
 diff -rup a/tb/loe_tb.sv b/tb/loe_tb.sv
---- a/tb/loe_tb.sv	2026-12-27 05:16:11.088961541 +0000
-+++ b/tb/loe_tb.sv	2026-12-27 05:16:11.091235262 +0000
+--- a/tb/loe_tb.sv	2026-12-27 06:58:18.365302930 +0000
++++ b/tb/loe_tb.sv	2026-12-27 06:58:18.367051200 +0000
 @@ -17,7 +17,8 @@ module loe_tb;
    localparam logic [11:0] REG_OVERFLOWS = 12'h01C;
  
@@ -322,7 +323,7 @@ diff -rup a/tb/loe_tb.sv b/tb/loe_tb.sv
    endtask
  
    // random traffic
-@@ -2037,8 +2112,8 @@ module loe_tb;
+@@ -2068,8 +2143,8 @@ module loe_tb;
  
      // ctrl fields
      step = "ctrl fields";
@@ -333,7 +334,7 @@ diff -rup a/tb/loe_tb.sv b/tb/loe_tb.sv
      apb_write(REG_CTRL, 32'h0, 0);
      apb_check(REG_CTRL, 32'h0, 0);
      repeat (8) @(negedge clk);
-@@ -2347,11 +2422,135 @@ module loe_tb;
+@@ -2378,11 +2453,135 @@ module loe_tb;
      foreach (cases[i])
        case (cases[i])
          "workload", "holds", "commits", "many_txns", "overflow", "backpressure", "stale_line", "walk_retry": ;
@@ -469,7 +470,7 @@ diff -rup a/tb/loe_tb.sv b/tb/loe_tb.sv
    // top level
  
    initial begin
-@@ -2418,6 +2617,10 @@ module loe_tb;
+@@ -2449,6 +2648,10 @@ module loe_tb;
        vector_directory = "tests/cases";
      void'($urandom(seed));
      pclk_start_ns = 0.25 + $urandom_range(900) / 100.0;
@@ -480,7 +481,7 @@ diff -rup a/tb/loe_tb.sv b/tb/loe_tb.sv
  
      clocks_started = 1;
      fork
-@@ -2437,6 +2640,7 @@ module loe_tb;
+@@ -2468,6 +2671,7 @@ module loe_tb;
          run_vectors(cases[i]);
      end else begin
        case (test_name)
@@ -489,8 +490,8 @@ diff -rup a/tb/loe_tb.sv b/tb/loe_tb.sv
          "contention": run_contention();
          "directed", "stale_open", "stale_open_split", "stale_response", "stale_response_split", "walk_refused":
 diff -rup a/tb/trace/loe_trace_tb.sv b/tb/trace/loe_trace_tb.sv
---- a/tb/trace/loe_trace_tb.sv	2026-12-27 05:16:11.089065526 +0000
-+++ b/tb/trace/loe_trace_tb.sv	2026-12-27 05:16:11.091343212 +0000
+--- a/tb/trace/loe_trace_tb.sv	2026-12-27 06:58:18.365384982 +0000
++++ b/tb/trace/loe_trace_tb.sv	2026-12-27 06:58:18.367162205 +0000
 @@ -33,6 +33,11 @@ module loe_trace_tb;
  
    charadrius_loe dut (.*);

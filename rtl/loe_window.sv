@@ -78,7 +78,6 @@ module loe_window #(
 
   logic             near_full;
   logic [DEPTH-1:0] eligible;
-  logic [DEPTH-1:0] ready;
   logic [DEPTH-1:0] candidate;
 
   function automatic logic [2:0] lowest_of_eight(input logic [7:0] bits);
@@ -140,14 +139,18 @@ module loe_window #(
     end
   end
 
-  // ready, candidate, oldest select
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      ready[i] = ~|dependency[i];
-      candidate[i] = eligible[i] & ready[i] & ~keepout[i] & ~drain_full;
-    end
+  // ready and candidate, a cell an entry that synthesis keeps
+  for (genvar i = 0; i < DEPTH; i++) begin : g_candidate
+    loe_candidate #(.DEPTH(DEPTH)) u_candidate (
+      .dependency(dependency[i]),
+      .eligible(eligible[i]),
+      .keepout(keepout[i]),
+      .drain_full(drain_full),
+      .candidate(candidate[i])
+    );
   end
 
+  // oldest select
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       grant[i] = candidate[i] & ~|(older[i] & candidate);

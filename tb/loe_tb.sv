@@ -1514,6 +1514,35 @@ module loe_tb;
         fail("lines of a full block not written on consecutive cycles");
   endtask
 
+  // Single lines fill entries 0 to 23 at FLUSH_DELAY 63, and block X's four lines follow at once, so X
+  // takes entry 24. The near-full drain takes the two oldest lines, and X, full, must then leave ahead
+  // of the other single lines, which wait out the delay.
+  task automatic directed_full_behind(input logic [31:0] base);
+    logic [33:0] addresses[$];
+    logic [7:0] txids[$];
+    int ids[$];
+    int behind;
+    set_flush_delay(63);
+    wait_idle(500);
+    for (int i = 0; i < WINDOW_DEPTH - 8; i++) begin
+      addresses.push_back({base + 32'(i), 2'd0});
+      txids.push_back(8'd3);
+    end
+    for (int l = 0; l < 4; l++) begin
+      addresses.push_back({base + 32'h40, 2'(l)});
+      txids.push_back(8'd3);
+    end
+    stream_stores(KIND_DATA, addresses, txids, ids);
+    wait_idle(800);
+    behind = 0;
+    for (int i = 0; i < WINDOW_DEPTH - 8; i++)
+      if (write_edge_of[ids[i]] > write_edge_of[ids[WINDOW_DEPTH - 8]])
+        behind++;
+    if (behind < WINDOW_DEPTH - 12)
+      fail($sformatf("full block X reached media at clk edge %0d, ahead of only %0d of %0d single lines that wait out FLUSH_DELAY 63",
+                     write_edge_of[ids[WINDOW_DEPTH - 8]], behind, WINDOW_DEPTH - 8));
+  endtask
+
   task automatic directed_enable();
     int id;
     int earlier;
@@ -1971,6 +2000,8 @@ module loe_tb;
       directed_enable();
       step = "near full";
       directed_near_full(base_latency);
+      step = "full block behind single lines";
+      directed_full_behind(DIRECTED_BASE + 32'h700);
       step = "backpressure";
       directed_backpressure();
       step = "outcomes";

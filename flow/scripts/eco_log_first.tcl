@@ -177,15 +177,12 @@ dict set touched [$read_next getName] $read_next
 
 # select
 puts "[clock format [clock seconds] -format %T] select"
-# The base netlist has no single net for an entry's candidate: synthesis folds the ready reduction, the
-# keep-out and the drain-full term into the age select, and the kept candidate nets carry only 2 to 3 of
-# its loads. The cut is therefore made inside the ready reduction. For entry i, the nets whose whole
-# support is the entry's dependency row (row_q) are traced from the row flops; a net of that kind with
-# at least two row bits, every load of which leaves the row-only logic, is one AND factor of ready[i]
-# when it is 1 exactly when none of its row bits is set. Masking it with keep[i] then gives
-# ready[i] & keep[i] wherever ready[i] is used, provided that no other such net shares its row bits.
-# The script checks those conditions and stops where they fail; the equivalence proof of the ECO
-# netlist against the changed RTL is the check of the whole.
+# Each entry's candidate is a cell that synthesis keeps, so that the ready reduction has one use an
+# entry, inside that cell. Flattened, synthesis folded the reduction into the age select with up to five
+# uses an entry, too many to mask within the cell budget. For entry i, the nets whose whole support is
+# the entry's dependency row (row_q) are traced from the row flops, and the first nets that depend on
+# every row bit are the uses of ready[i]. The script checks the conditions below and stops where they
+# fail. The equivalence proof of the ECO netlist against the changed RTL is the check of the whole.
 proc simple_value {master values} {
   # values: dict of input pin -> 0/1; the function of the kit's simple and AND-OR cells
   set family [regsub {x[0-9p]+(f)?_ASAP7.*$} $master {}]
