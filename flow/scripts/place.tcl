@@ -21,17 +21,18 @@ set dbu [$block getDbUnitsPerMicron]
 set_max_fanout 32 [current_design]
 
 # synthesis buffers
-# The nets that synthesis keeps by name for the functional ECO are left untouched, so that their names
-# survive buffer removal and repair. Each has at most 32 loads.
+# The nets that the functional ECO finds by name are left untouched, so that their names survive buffer
+# removal and repair. Each has few loads. The candidate nets, which drive the whole age select, are left
+# to the repair: the ECO finds its cut inside the candidate cells.
 set eco_nets 0
 foreach net [$block getNets] {
-  if {[regexp {^(u_window/candidate\\\[[0-9]+\\\]|u_apb_regs\.(ctrl_select|start)|rst_core_n|rst_apb_n)$} [$net getName]]} {
+  if {[regexp {^(u_apb_regs\.(ctrl_select|start)|rst_core_n|rst_apb_n)$} [$net getName]]} {
     $net setDoNotTouch 1
     incr eco_nets
   }
 }
-if {$eco_nets != 36} {
-  error "$eco_nets nets kept for the ECO found, 36 expected"
+if {$eco_nets != 4} {
+  error "$eco_nets nets kept for the ECO found, 4 expected"
 }
 remove_buffers
 # The two resets keep their names through buffer removal and are then left to the repair, which buffers
