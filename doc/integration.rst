@@ -46,16 +46,16 @@ insertion delay is part of its Liberty view.
      - FF
    * - ``clk``
      - base
-     - 283.3 ps
-     - 174.4 ps
+     - 288.2 ps
+     - 178.4 ps
    * - ``clk``
      - ECO
      - 284.1 ps
      - 174.9 ps
    * - ``pclk``
      - base
-     - 79.9 ps
-     - 48.3 ps
+     - 83.8 ps
+     - 50.7 ps
    * - ``pclk``
      - ECO
      - 80.2 ps

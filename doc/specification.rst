@@ -1503,7 +1503,7 @@ Wherever the select uses ``ready[i]`` it then uses ``ready[i] & keep[i]``,
 which is ``pick[i]`` in the place of ``cand[i]``. The equivalence proof of
 the ECO netlist against the changed RTL is the check of the whole.
 
-.. list-table:: ECO cells at ``WINDOW_DEPTH`` = 32, as the script builds them on r16's base
+.. list-table:: ECO cells at ``WINDOW_DEPTH`` = 32, as the script builds them on r21's base
    :header-rows: 1
    :widths: 76 24
 
@@ -1515,16 +1515,16 @@ the ECO netlist against the changed RTL is the check of the whole.
    * - OR of the counted terms with the keep-out (ten AO333 and one AO33,
        three NOR3 and one NOR2, two NAND2)
      - 17
-   * - ``first`` with ``LOG_FIRST`` (OA21) and ``~first`` (OAI21), five
-       buffers for the high masks and one for the low masks
-     - 8
-   * - masks, one for each use of ``ready[i]``
-     - 59
-   * - data-line terms, one for each entry that keeps one
-     - 27
+   * - ``first`` with ``LOG_FIRST`` (OA21) and ``~first`` (OAI21), and one
+       buffer for the low masks
+     - 3
+   * - masks, one for each use of ``ready[i]`` (all 32 low on r21)
+     - 32
+   * - data-line terms, one for each entry with a high mask that keeps one
+     - 0
    * - inverters for ``waited[i][5]`` where the base has none on the flop's
        QN, and hold buffers
-     - 8
+     - 2
    * - ``CTRL`` bit write select and reset (AND5, inverter, AO33), read-back
        (AND4, OR2), synchronizer resets and the ``LOG_FIRST`` inverters
      - 10
@@ -1532,7 +1532,7 @@ the ECO netlist against the changed RTL is the check of the whole.
      - 3
    * - base cells resized on the paths through the masks (counted, and
        listed under ``frozen.except`` where the legalizer moved them)
-     - 4
+     - 69
 
 The script counts the cells that it adds, moves or resizes on the patched
 database and fails above 200. It keeps one cell of the 200 for the hold

@@ -9,11 +9,24 @@ before its undo log, no commit before its transaction's lines. It is one hardene
 
 ![routed block](doc/layout.png)
 
-The picture is the base's final database of run r20, which is signed off
+The picture is the base's final database of run r21, not yet signed off
 (`scripts/layout_picture.py`, cells only, wires not drawn): macros dark, the window red, the conflict
 check orange, the intake yellow, staging blue, drain and media cyan, the transaction table violet, the
 record store pink, the walker green. The northeast notch is left for the cache's tag pipeline. The ECO
 revision keeps the base's placement, and every release's database has the same floorplan.
+
+## Run r21, in progress
+
+Run r21 (runs/r21_stale_response.rst) lays both revisions out again from commit 56dc9ef. The
+stale-line hold now counts the store in S3, because a cache may form its offer at the edge that begins
+the cycle, before it sees that cycle's response (specification, Coalescing and holds), with tests that
+fail on the RTL of d62a60a. Each entry's candidate is a cell that synthesis keeps (`loe_candidate`), so
+that the functional ECO masks one net an entry: the netlist of commit 13f9e6b had 108 uses of ready and
+needed 214 ECO cells. The base is routed with no violation and closed (setup +7.8 ps at SS, hold
++6.7 ps at FF in the closure ECO's report), and every own check passes on it (select loop 213.4 ps).
+The ECO revision's stage (200 cells) is routing. Neither revision of r21 has been through `signoff`
+yet, so the signed-off figures below are still r20's, which came from the RTL of d62a60a.
+`.ci/run` passed from a clean clone of 56dc9ef in 1,080 s with an empty HOME and a bare PATH.
 
 ## Run r20: the mended RTL laid out again, both revisions signed off
 
