@@ -50,16 +50,16 @@ insertion delay is part of its Liberty view.
      - 178.4 ps
    * - ``clk``
      - ECO
-     - 284.1 ps
-     - 174.9 ps
+     - 288.7 ps
+     - 178.7 ps
    * - ``pclk``
      - base
      - 83.8 ps
      - 50.7 ps
    * - ``pclk``
      - ECO
-     - 80.2 ps
-     - 48.6 ps
+     - 83.9 ps
+     - 50.8 ps
 
 .. list-table:: Port budgets in functional mode
    :header-rows: 1

@@ -309,3 +309,53 @@ sign-off figures.
      - 0 (router); **SIGNOFF PASS**, 29 checks passed (``--record``)
      - 197 cells added, 3 resized (200); 11,232
      - ``r20_mends_relayout.rst``
+   * - r21 base, first draft of the S3 count (four recent stores)
+     - working copy after d62a60a
+     - global route (stopped)
+     - -8.4 (global route)
+     - -176.2
+     - +15.0
+     - n/a
+     - n/a
+     - n/a
+     - ``r21_stale_response.rst``
+   * - r21 base from 13f9e6b, flattened candidate logic
+     - 13f9e6b
+     - detailed route (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a; ECO trial on its global route: 108 uses of ready, 214 cells
+     - n/a
+     - ``r21_stale_response.rst``
+   * - r21 base with the candidate cells, candidate nets dont_touch
+     - 22d3378
+     - global route (stopped, ODB-0373)
+     - -15.9 (clock tree)
+     - -2,703.6
+     - +3.5
+     - n/a
+     - n/a
+     - n/a
+     - ``r21_stale_response.rst``
+   * - r21 base revision
+     - 56dc9ef (working copy)
+     - sign-off
+     - +7.8 (sign-off, SS; -24.0 before the closure ECO)
+     - 0.0
+     - +6.7 (sign-off, FF)
+     - 0
+     - 0 (router); **SIGNOFF OPEN, 27 checks passed; clocks open** (``--record``)
+     - 11,388 (cells)
+     - ``r21_stale_response.rst``
+   * - r21 ECO revision, one mask an entry
+     - 56dc9ef (working copy)
+     - sign-off
+     - +4.9 (sign-off, SS)
+     - 0.0
+     - +6.7 (sign-off, FF)
+     - 0
+     - 0 (router); **SIGNOFF OPEN, 28 checks passed; clocks open** (``--record``)
+     - 131 cells added, 69 resized (200); 11,416
+     - ``r21_stale_response.rst``

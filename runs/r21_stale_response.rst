@@ -53,6 +53,14 @@ eco-trace`` 11 of 11; every base and ECO bench run on the patched RTL 16 of 16; 
 models pass (1,383,163 states in 44 s, 4,440,424 states in 214 s). ``.ci/run`` passed from a clean
 clone of 13f9e6b in 959 s with an empty HOME and a bare PATH.
 
+On the RTL with the candidate cells (22d3378) a new control survivor appeared in the sign-off draw,
+#98, entry 24's full-mask eligibility stuck at 0. The directed case "full block behind single lines"
+(single lines fill entries 0 to 23 at FLUSH_DELAY 63, and a full block on entry 24 must leave ahead of
+them once the near-full drain ends) fails on a copy of the RTL without that term for entry 24 ("ahead
+of only 0 of 24 single lines") and passes on the RTL; the sign-off groups then passed with control 19
+of 20 (survivor 94). ``.ci/run`` passed from a clean clone of 56dc9ef in 1,080 s, beside the base's
+final stages.
+
 Three starts of the layout were stopped before it routed:
 
 - 05:03, on a first draft of the mend that kept four recent stores and a three-bit count. The
@@ -127,8 +135,94 @@ its twin failing on chain 3 alone.
 ECO revision
 ------------
 
-The ECO stage started at 09:47 on the base's routed database: 32 uses of ``ready``, all low masks, no
-data-line term, 131 cells added (one hold buffer among them) and 69 base cells resized on the mask
-paths, 200 in all, with the script's estimate of the worst mask path at +8.7 ps; 2,177 clock wires
-fixed as in the base and 23 clock nets to route again. Its detailed route was running when this record
-was last written.
+The ECO stage (09:47 to 11:01, ``make eco_revision``) found 32 uses of ``ready``, one in each candidate
+cell, all of them 0 while the entry is not ready, so every mask is an OA31 on the candidate net and no
+entry takes a data-line term. With sign-off's parasitics on the base nets the worst mask path read
+-47.8 ps before the resize loop, since each mask now sits between a candidate cell and the age select;
+the loop resized 69 base cells (buffers to stronger SL ones, AO22 and inverters to SL), the last of
+them at +8.3 ps, and stopped with nothing left to change at +8.7 ps on its estimates. The count was
+131 cells added (one hold buffer among them) and 69 resized, 200 of 200, and the legalizer moved 38 of
+the resized cells, which the stage wrote to ``eco_frozen.toml``. The route kept 2,177 of 2,177 clock
+wires fixed as in the base and routed 23 clock nets again: the leaves that gain the ECO's flops
+(``clknet_leaf_47_clk``, the core synchronizer beside ``u_window/entry_valid[16]``, and
+``clknet_2_1__leaf_pclk``, the ``CTRL`` bit) and leaf nets with no wire in the base. The router ended
+with 0 violations after 1 h 4 min (3,476, then 1,077, then 0), 40.8 GB peak; the 608 nets on changed
+cells have no open pin. The ECO final stage (11:04) read setup +4.9 ps and hold +6.7 ps on its own
+extraction.
+
+The ECO revision's checks (10:08 to 11:08, beside the stage): eco-synth; eco-trace 11 of 11 and its
+twin failing; the bench twin 16 of 16 runs as expected (the four ``LOG_FIRST`` runs fail on the base
+RTL); eco-clock-tree on the routed revision (SS skew 101.1 ps, mean arrival 288.7 ps, SRAM pins -60.1
+to -32.8 ps; FF 77.2 ps, 178.7 ps, -40.8 to -14.6 ps); scan shift 16 of 16 chains of the ECO netlist
+(13,732 scan flops).
+
+Sign-off
+--------
+
+``signoff run signoff/charadrius_loe.toml --record --out build/signoff/final -j 7`` (11:08 to 11:36)
+and the ECO revision's run with ``-D frozen_except=build/eco/flow/eco_frozen.toml`` (11:10 to 11:38)
+each passed every check but clocks, which failed on the clock pins' slew at TT:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 1378 s
+           fail slew/func/TT: 82.094 ps (at most 60), u_window/g_entry[18].tag_q[30]$_DFF_P_/CLK; 29 of 13733 pins over
+           fail slew/shift/TT: 82.094 ps (at most 60), u_window/g_entry[18].tag_q[30]$_DFF_P_/CLK; 29 of 13733 pins over
+
+The worst pin sits on ``clknet_2_3_0_u_window/g_entry[18].fields_clk``, a BUFx12 with 13 sinks over
+40 x 14 um below the entry's clock gate; SS and FF pass, and r20's tree read 33.8 ps at worst. Mending
+it means a stronger or nearer buffer in the routed base, and then the ECO stage again on that base,
+which the session could not hold. The item stands in ``signoff/pending`` for both revisions, and both
+runs were repeated with it (base 11:38 to 12:09, ECO revision 11:40 to 12:12):
+
+- base: **SIGNOFF OPEN, 27 checks passed; clocks open**; setup +7.8 ps at SS (``u_apb_regs.u_flush_delay_sync.q[1]$_SDFF_PN0_/QN`` to ``u_media/g_queue[9].tag_q[19]$_DFF_P_/D``), +675.6 ps in shift; hold
+  +6.7 ps at FF, +33.6 ps at SS; IR drop 2.15% (VDD, 15.1 mV) and 1.85% (VSS, 12.9 mV) at 234.4 mW; electrical 13 of 13
+  (0 pins over; worst u_record_store/_18388_/A2 0.2959 ns (at most 0.32)); 78,772 placed cells, 11,388 um2 of standard cells, 668,018 um of wire;
+  bench 16 of 16, gatesim 24 of 24, coverage 100% of lines and 98.9% of branches, mutants 100% and control 95%.
+- ECO revision: **SIGNOFF OPEN, 28 checks passed; clocks open**; setup +4.9 ps at SS (``u_intake/keepout_row[9]$_SDFF_PN0_/QN`` to ``u_txn_table/slot_unpaired[11][27]$_DFFE_PP_/D``), outside the masks;
+  hold +6.7 ps at FF, +33.4 ps at SS; IR drop 2.15% (VDD, 15.1 mV) and 1.85% (VSS, 12.9 mV); frozen 10 of 10 (3 clock-tree and
+  38 placement exceptions); equiv 6 of 6 (592 of 592 outputs proved equal to the netlist synthesized from the changed RTL; 13736 of 13736 registers' next states proved equal to the netlist synthesized from the changed RTL); 11,416 um2 of standard cells, 675,084 um
+  of wire.
+
+``make views`` and ``make eco-views`` (11:18 to 11:22) wrote both revisions' views from the first
+runs' parasitics, one corner a session; the fast Liberty gives ``media_wr_valid`` 408 ps from the clock
+at the smallest load against 679 ps in the slow one.
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - figure
+     - r20
+     - r21
+   * - base setup at SS, hold at FF
+     - +25.0 ps, +3.8 ps
+     - +7.8 ps, +6.7 ps
+   * - ECO setup at SS, hold at FF
+     - +0.7 ps, +4.1 ps
+     - +4.9 ps, +6.7 ps
+   * - uses of ``ready`` masked; ECO cells
+     - 89; 197 added and 3 resized
+     - 32; 131 added and 69 resized
+   * - select loop at SS
+     - 225.6 ps
+     - 213.4 ps
+   * - clock slew at TT, worst
+     - 33.8 ps
+     - 82.1 ps (29 pins over 60 ps)
+   * - IR drop VDD
+     - 1.98%
+     - 2.15%
+   * - detailed route, base; ECO stage
+     - 2 h 20 min; 1 h 15 min
+     - 1 h 28 min; 1 h 4 min
+
+What failed or went unchecked
+-----------------------------
+
+- Clock slew at TT on both revisions (above): neither revision of r21 is signed off.
+- Both verdicts come from ``--record`` runs, in which record is not applicable. No plain run judged
+  record against r21's rows, and ``signoff run --release`` was not run.
+- ``make signoff`` did not run as one command: the base's own checks and the ECO revision's checks
+  ran by hand beside the ECO stage, and the sign-off runs after it.
+- The own clock-tree check measures skew, insertion and the SRAM offsets, not slew, so it passed on a
+  tree that sign-off's clocks check fails.
