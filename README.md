@@ -38,7 +38,9 @@ documents, run records, the picture, `signoff/pending` and `runs/signoff.csv`.
 - Views: `make views` and `make eco-views` wrote both revisions' views from r21's databases (11:18 to
   11:22, one corner a session): GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF of each corner
   and SDC of each mode. They come from databases with the clock-slew item open.
-- `.ci/run` passed from a clean clone of commit 56dc9ef in 1,080 s with an empty HOME and a bare PATH.
+- `.ci/run` passed from a clean clone of commit b24788c with an empty HOME and a bare PATH in 1,412 s, beside
+  a sign-off run, which is over the 20 minutes that CI is given; from 56dc9ef it took 1,080 s beside the
+  base's final stages, and from 13f9e6b 959 s.
 
 ## Targets and results
 
@@ -84,8 +86,9 @@ r21's final databases, after the closure ECO, where every one passes.
 | `make trace` | window grants against the reference model in every vector case | 8 of 8 | `make trace-broken`: the workload grants with the first one a cycle late |
 | `make eco-trace` | window grants of the patched RTL against the reference model in the base and ECO vector cases, and a grant with every drain push | 11 of 11 | `make eco-trace-broken`: the `eco_log_first` grants with the first one a cycle late |
 
-`.ci/run` passed from a clean clone of commit 56dc9ef in 1,080 s on 8 threads, beside the base's
-final stages, with an empty HOME and a bare PATH (`/usr/local/bin:/usr/bin:/bin`). It installs
+`.ci/run` passed from a clean clone of commit b24788c in 1,412 s on 8 threads beside a sign-off run
+(over the 20 minutes given to CI; 1,080 s from 56dc9ef beside the base's final stages), with an empty
+HOME and a bare PATH (`/usr/local/bin:/usr/bin:/bin`). It installs
 Verilator, Icarus and pytest from apt where the machine lacks them.
 
 On r21, on 8 threads: synthesis 2 minutes, placement 12, clock tree 8, global route 25, detailed
