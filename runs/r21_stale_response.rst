@@ -220,8 +220,12 @@ What failed or went unchecked
 -----------------------------
 
 - Clock slew at TT on both revisions (above): neither revision of r21 is signed off.
-- Both verdicts come from ``--record`` runs, in which record is not applicable. No plain run judged
-  record against r21's rows, and ``signoff run --release`` was not run.
+- Both verdicts come from ``--record`` runs, in which record is not applicable. A plain run of the base
+  (``--out build/signoff/final3 -j 6``, 12:14 to 12:49) then judged record against r21's rows: "SIGNOFF
+  OPEN, 28 passed; open: clocks", record 17 of 17. The ECO revision had no plain run, and ``signoff run
+  --release`` was not run.
+- ``.ci/run`` from a clean clone of b24788c passed in 1,412 s, beside that plain run, which is over the
+  20 minutes that CI is given.
 - ``make signoff`` did not run as one command: the base's own checks and the ECO revision's checks
   ran by hand beside the ECO stage, and the sign-off runs after it.
 - The own clock-tree check measures skew, insertion and the SRAM offsets, not slew, so it passed on a

@@ -182,7 +182,9 @@ the RTL of d62a60a.
 Open: clock slew at TT on both revisions (signoff/pending), so neither revision of r21 is signed off;
 release 1.2's revisions (r19) and r20's are the last ones signed off. `make signoff` did not run as one command in r21: the base's own checks ran beside
 the ECO stage and the sign-off runs were started by hand after it, with `--record` (the record gives
-the order). `signoff run --release` was not run on r21, and no release is tagged from it.
+the order). A plain run of the base then judged record against r21's rows (SIGNOFF OPEN, 28 passed,
+record 17 of 17); the ECO revision had no plain run. `signoff run --release` was not run on r21, and no
+release is tagged from it.
 
 Known weaknesses, found by the checks or by reasoning, and not yet closed:
 
