@@ -90,18 +90,21 @@ power-sources-broken: pdn
 check-final: final
 	openroad -python -no_splash -exit scripts/check_floorplan.py build/flow/final.odb --floorplan build/flow/floorplan.odb
 
-# skew and insertion delay at the registers, one corner a session
+# skew and insertion delay at the registers at SS and FF, and the slew at every register clock pin at TT
+# against the 60 ps that sign-off allows on ASAP7; one corner a session
 CLOCK_TREE_LIMITS_slow = CLOCK_TREE_SKEW_PS=150 CLOCK_TREE_INSERTION_PS=600 CLOCK_TREE_MACRO_OFFSET_PS="-110 30"
 CLOCK_TREE_LIMITS_fast = CLOCK_TREE_SKEW_PS=100 CLOCK_TREE_INSERTION_PS=400 CLOCK_TREE_MACRO_OFFSET_PS="-80 20"
+CLOCK_TREE_LIMITS_typ = CLOCK_TREE_SLEW_PS=60
 clock_tree_run = env CLOCK_TREE_DB=$(2)/final.odb CLOCK_TREE_SPEF=$(2)/final.spef CLOCK_TREE_CORNER=$(1) \
 	  CLOCK_TREE_REPORT=$(2)/clock_tree_$(1).rpt $(CLOCK_TREE_LIMITS_$(1)) \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/clock_tree.tcl > $(2)/clock_tree_$(1).log 2>&1 \
 	  || { tail -4 $(2)/clock_tree_$(1).log; false; }
-clock_tree_both = rm -f $(1)/clock_tree_slow.rpt $(1)/clock_tree_fast.rpt; \
+clock_tree_both = rm -f $(1)/clock_tree_slow.rpt $(1)/clock_tree_fast.rpt $(1)/clock_tree_typ.rpt; \
 	status=0; \
 	$(call clock_tree_run,slow,$(1)) || status=1; \
 	$(call clock_tree_run,fast,$(1)) || status=1; \
-	cat $(1)/clock_tree_slow.rpt $(1)/clock_tree_fast.rpt; exit $$status
+	$(call clock_tree_run,typ,$(1)) || status=1; \
+	cat $(1)/clock_tree_slow.rpt $(1)/clock_tree_fast.rpt $(1)/clock_tree_typ.rpt; exit $$status
 clock-tree: final
 	$(call clock_tree_both,build/flow)
 
@@ -109,6 +112,12 @@ clock-tree: final
 .PHONY: eco-clock-tree
 eco-clock-tree: eco_revision
 	$(call clock_tree_both,build/eco/flow)
+
+# the same measure on the final.odb and final.spef in CLOCK_TREE_DIR, as they lie, without building them
+.PHONY: clock-tree-dir
+clock-tree-dir:
+	test -f $(CLOCK_TREE_DIR)/final.odb && test -f $(CLOCK_TREE_DIR)/final.spef
+	$(call clock_tree_both,$(CLOCK_TREE_DIR))
 
 # the same measure on the placed database, which has no tree, must fail
 clock-tree-broken: place

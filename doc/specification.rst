@@ -642,6 +642,18 @@ about 390 ps of mean insertion at SS; the structure here keeps it near
 skew out of the select loop. Gated and ungated registers share no clock path
 in either structure.
 
+Every leaf of the register tree, gated or ungated, is held to a radius of
+20 um: no register clock pin lies farther than that from its leaf buffer, in
+Manhattan distance. The slew at a register clock pin is mostly the RC of its
+leaf's wire, and sign-off allows 60 ps at TT. Below a clock gate the tree
+builder's H-tree stops at 15 sinks a leaf and gives sinks to leaves by count,
+not by place. Where a leaf is over the radius, its register clock pins and
+those of its siblings (the leaves fed by the same net) are clustered again by
+place, each cluster at most 16 pins within 20 um of its centre, and each
+cluster gets a leaf buffer at its centre, so the tree keeps its depth. On a
+routed layout of this block, extracted and timed at TT, leaves of up to 25 um
+read at most 31.5 ps at a register clock pin and wider ones up to 82 ps.
+
 The SRAM clock pins hang on the register tree, each through a buffer of its own
 beside the macro, and are clocked about 50 ps ahead of the registers' mean
 arrival at SS by design. The macros need 50 ps of input hold at every corner, and their
@@ -684,7 +696,9 @@ except the four flops of the two reset synchronizers (``u_core_reset`` and
 ASAP7 scan flop has, and ``scan_mode`` bypasses them.
 
 The clock tree is held to the limits below at the registers' clock pins, with
-extracted parasitics. Skew is the spread of the flops' arrivals. The skew limit
+extracted parasitics. Skew is the spread of the flops' arrivals. Slew is the
+larger of the rising and falling transition at a register clock pin, at TT as
+sign-off judges it. The skew limit
 at SS keeps the tree inside the 200 ps that the period budget leaves for skew
 and estimate error. Each SRAM clock pin is held to a range of offsets from the
 flops' mean arrival around the design value of 50 ps early. A macro may come
@@ -692,20 +706,28 @@ a little after the flops, because the nets within reach of it are few.
 
 .. list-table:: Clock tree limits
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Figure
      - SS
+     - TT
      - FF
    * - skew between register clock pins
      - 150 ps
+     - not held
      - 100 ps
    * - largest insertion delay
      - 600 ps
+     - not held
      - 400 ps
    * - SRAM clock pin against the flops' mean
      - 110 ps early to 30 ps late
+     - not held
      - 80 ps early to 20 ps late
+   * - slew at any register clock pin
+     - not held
+     - 60 ps
+     - not held
 
 
 Memories

@@ -18,6 +18,8 @@ export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/
 MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export SLOW_LIBS = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)) $(MACRO_LIBS)
 export FAST_LIBS = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_FF_nldm_2*.lib*) $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_FF_nldm_2*.lib*)) $(MACRO_LIBS)
+# the typical corner, at which sign-off judges clock slew; read only by the own clock-tree check
+export TYP_LIBS = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_2*.lib*) $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_TT_nldm_2*.lib*)) $(MACRO_LIBS)
 export FLOW_HOME
 export PYTHON_EXE ?= python3
 export KLAYOUT_LAYER_MAP = $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -88,7 +90,7 @@ $(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/scan_swap.stamp stage_force
 	$(call run_stage,place,$< $(FLOW_SCRIPTS)/place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SDC) $(LOOP_SDC) $(FUNC_SDC),,$(call stage_command,place))
 
 $(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/place.stamp stage_force
-	$(call run_stage,cts,$< $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_gate_tree.tcl $(FLOW_SCRIPTS)/scan_order.tcl $(FLOW_SDC) $(LOOP_SDC) $(FUNC_SDC),,$(call stage_command,cts))
+	$(call run_stage,cts,$< $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clock_leaf_bound.tcl $(FLOW_SCRIPTS)/clock_gate_tree.tcl $(FLOW_SCRIPTS)/scan_order.tcl $(FLOW_SDC) $(LOOP_SDC) $(FUNC_SDC),,$(call stage_command,cts))
 
 $(FLOW_BUILD)/groute.stamp: $(FLOW_BUILD)/cts.stamp stage_force
 	$(call run_stage,groute,$< $(FLOW_SCRIPTS)/groute.tcl $(FLOW_SDC) $(LOOP_SDC) $(FUNC_SDC),,$(call stage_command,groute))

@@ -39,6 +39,7 @@ foreach inst [$block getInsts] {
 # move to a tree of their own (clock_gate_tree.tcl).
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets -no_insertion_delay
+source $::env(FLOW_SCRIPTS)/clock_leaf_bound.tcl
 source $::env(FLOW_SCRIPTS)/clock_gate_tree.tcl
 
 # sram clocks
