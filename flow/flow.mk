@@ -133,7 +133,7 @@ view_commands = mkdir -p $(1)/views && sed '/set_driving_cell/d' $(FUNC_SDC) > $
 views: $(FLOW_BUILD)/eco_final.stamp
 	$(call view_commands,$(FLOW_BUILD),$(PROJECT_HOME)/build/signoff/final)
 	ls -l $(FLOW_BUILD)/views
-eco-views: $(ECO_BUILD)/final.stamp
+eco-views: $(ECO_BUILD)/eco_revision_final.stamp
 	$(call view_commands,$(ECO_BUILD),$(PROJECT_HOME)/build/signoff/eco)
 	ls -l $(ECO_BUILD)/views
 
@@ -144,7 +144,7 @@ eco_stage_command = cd $(ECO_BUILD) && $(OPENROAD) $(FLOW_SCRIPTS)/$(1).tcl > $(
 
 .PHONY: eco_log_first eco_revision
 eco_log_first: $(ECO_BUILD)/eco_log_first.stamp
-eco_revision: $(ECO_BUILD)/final.stamp
+eco_revision: $(ECO_BUILD)/eco_revision_final.stamp
 
 $(ECO_BUILD)/eco_log_first.stamp: $(FLOW_BUILD)/eco.stamp stage_force
 	@mkdir -p $(ECO_BUILD)
@@ -154,3 +154,16 @@ $(ECO_BUILD)/eco_log_first.stamp: $(FLOW_BUILD)/eco.stamp stage_force
 $(ECO_BUILD)/final.stamp: $(ECO_BUILD)/eco_log_first.stamp stage_force
 	$(call run_stage,eco_revision_final,$< $(FLOW_SCRIPTS)/final.tcl $(FUNC_SDC),,\
 	  export FINAL_INPUT=eco_log_first.odb && $(call eco_stage_command,final),$(ECO_BUILD)/final.odb)
+
+# the revision's closure on its routed database, by threshold swaps inside the ECO's 200 cells, on the
+# first final stage's extraction; then the final stage again, whose files replace those of the first
+# (the closure's stamp follows the first final stage's, since the SPEF that it reads is rewritten)
+export ECO_CLOSURE_MARGIN_PS = 3.0
+export ECO_CLOSURE_GIVE_BACK_PS = 30.0
+$(ECO_BUILD)/eco_revision_closure.stamp: $(ECO_BUILD)/final.stamp stage_force
+	$(call run_stage,eco_revision_closure,$< $(FLOW_SCRIPTS)/eco_revision_closure.tcl $(FLOW_SCRIPTS)/vt_swap.tcl $(FLOW_SCRIPTS)/hold_check.tcl $(FUNC_SDC),$(ECO_CLOSURE_MARGIN_PS) $(ECO_CLOSURE_GIVE_BACK_PS),\
+	  export ECO_REVISION_SPEF=$(ECO_BUILD)/final.spef && $(call eco_stage_command,eco_revision_closure),$(ECO_BUILD)/eco_revision_closure.odb)
+
+$(ECO_BUILD)/eco_revision_final.stamp: $(ECO_BUILD)/eco_revision_closure.stamp stage_force
+	$(call run_stage,eco_revision_closure_final,$< $(FLOW_SCRIPTS)/final.tcl $(FUNC_SDC),,\
+	  export FINAL_INPUT=eco_revision_closure.odb && $(call eco_stage_command,final),$(ECO_BUILD)/final.odb)
