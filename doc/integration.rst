@@ -37,28 +37,33 @@ from the mean clock arrival at the block's registers, as the constraints and
 sign-off time them, and not from the clock pin. The block's own clock
 insertion delay is part of its Liberty view.
 
-.. list-table:: Mean clock arrival at the registers after the clock pin, on the signed-off databases
+.. list-table:: Mean clock arrival at the registers after the clock pin, from the clock-tree check on run r22's final databases (commit e06439b), extracted
    :header-rows: 1
 
    * - Clock
      - Revision
      - SS
+     - TT
      - FF
    * - ``clk``
      - base
-     - 288.2 ps
-     - 178.4 ps
+     - 286.1 ps
+     - 216.2 ps
+     - 176.2 ps
    * - ``clk``
      - ECO
-     - 288.7 ps
-     - 178.7 ps
+     - 287.4 ps
+     - 217.3 ps
+     - 177.2 ps
    * - ``pclk``
      - base
-     - 83.8 ps
+     - 83.7 ps
+     - 62.7 ps
      - 50.7 ps
    * - ``pclk``
      - ECO
-     - 83.9 ps
+     - 83.8 ps
+     - 62.8 ps
      - 50.8 ps
 
 .. list-table:: Port budgets in functional mode

@@ -1525,7 +1525,7 @@ Wherever the select uses ``ready[i]`` it then uses ``ready[i] & keep[i]``,
 which is ``pick[i]`` in the place of ``cand[i]``. The equivalence proof of
 the ECO netlist against the changed RTL is the check of the whole.
 
-.. list-table:: ECO cells at ``WINDOW_DEPTH`` = 32, as the script builds them on r21's base
+.. list-table:: ECO cells at ``WINDOW_DEPTH`` = 32, as the script and the closure stage build them on r22's base
    :header-rows: 1
    :widths: 76 24
 
@@ -1540,7 +1540,7 @@ the ECO netlist against the changed RTL is the check of the whole.
    * - ``first`` with ``LOG_FIRST`` (OA21) and ``~first`` (OAI21), and one
        buffer for the low masks
      - 3
-   * - masks, one for each use of ``ready[i]`` (all 32 low on r21)
+   * - masks, one for each use of ``ready[i]`` (all 32 low on r22)
      - 32
    * - data-line terms, one for each entry with a high mask that keeps one
      - 0
@@ -1553,8 +1553,12 @@ the ECO netlist against the changed RTL is the check of the whole.
    * - ``LOG_FIRST`` flop and two synchronizer stages
      - 3
    * - base cells resized on the paths through the masks (counted, and
-       listed under ``frozen.except`` where the legalizer moved them)
-     - 69
+       listed under ``frozen.except`` where the legalizer moved them); the
+       script resized 69, and the closure stage gave two of them back
+     - 67
+   * - base cells swapped to SL by the closure stage, on the path from the
+       keep-out row flop of entry 9 that gains an ECO load
+     - 2
 
 The script counts the cells that it adds, moves or resizes on the patched
 database and fails above 200. It keeps one cell of the 200 for the hold
@@ -1565,6 +1569,17 @@ are repaired for slew, and the hold repair on the new scan hops and the
 synchronizer path adds buffers only. The script finds the control and reset
 nets by name: ``ctrl_select`` and ``start`` in ``u_apb_regs`` and the core and
 APB synchronized resets. Every other input of the ECO cells is a flop output.
+
+The script's resize loop times the paths through the masks with the base's
+parasitics on base nets, so a base net that gains an ECO load keeps its old
+load in that view. Once the revision is routed and extracted, a closure stage
+(``flow/scripts/eco_revision_closure.tcl``) swaps L cells on the worst setup
+path at SS to their SL twins, which keep every wire, one at a time, the
+slowest cell first, until the worst path has 3 ps. Each swap counts as a
+resized cell, so where the count would pass 200 the stage first gives back
+one of the script's threshold-only resizes that the legalizer did not move,
+the one with the most setup slack through it and at least 30 ps. The stage
+fails if setup still misses, if the count passes 200 or if hold misses at FF.
 
 
 Model checking

@@ -359,3 +359,23 @@ sign-off figures.
      - 0 (router); **SIGNOFF OPEN, 28 checks passed; clocks open** (``--record``)
      - 131 cells added, 69 resized (200); 11,416
      - ``r21_stale_response.rst``
+   * - r22 base revision, clock leaves held to 20 um
+     - e06439b (working copy)
+     - sign-off
+     - +7.8 (sign-off, SS; -9.2 before the closure ECO)
+     - 0.0
+     - +10.7 (sign-off, FF)
+     - 0
+     - 0 (router); **SIGNOFF FAIL, 27 checks passed; electrical failed** (``--record``: slew 332.0 ps at SS on 12 pins of ``u_window/net8815``), then SIGNOFF OPEN, 28 passed (plain, with the item pending); clocks pass (32.2 ps at TT)
+     - 11,376 (cells)
+     - ``r22_clock_leaves.rst``
+   * - r22 ECO revision, with its closure stage
+     - e06439b and the closure stage (working copy)
+     - sign-off
+     - +5.1 (sign-off, SS; -21.8 before the closure stage)
+     - 0.0
+     - +10.5 (sign-off, FF)
+     - 0
+     - 0 (router); **SIGNOFF PASS, 29 checks passed** (``--record``)
+     - 131 cells added, 69 resized (200); 11,404
+     - ``r22_clock_leaves.rst``
