@@ -370,12 +370,12 @@ sign-off figures.
      - 11,376 (cells)
      - ``r22_clock_leaves.rst``
    * - r22 ECO revision, with its closure stage
-     - e06439b and the closure stage (working copy)
+     - e06439b and 643a8e8's closure stage (working copy)
      - sign-off
      - +5.1 (sign-off, SS; -21.8 before the closure stage)
      - 0.0
      - +10.5 (sign-off, FF)
      - 0
-     - 0 (router); **SIGNOFF PASS, 29 checks passed** (``--record``)
+     - 0 (router); **SIGNOFF PASS, 29 checks passed** (``--record``), then SIGNOFF PASS, 30 passed (plain)
      - 131 cells added, 69 resized (200); 11,404
      - ``r22_clock_leaves.rst``

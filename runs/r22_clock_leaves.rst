@@ -269,8 +269,9 @@ followed:
 - base, ``signoff run signoff/charadrius_loe.toml --out build/signoff/final_plain -j 7`` (18:56 to
   19:26): **SIGNOFF OPEN, 28 checks passed; electrical open**; record 17 of 17 against the rows that the
   ``--record`` run wrote.
-- ECO revision, the same with ``--out build/signoff/eco_plain`` (from 19:08): not ended at the commit
-  that lands this record.
+- ECO revision, ``signoff run signoff/charadrius_loe_eco.toml -D
+  frozen_except=build/eco/flow/eco_frozen.toml --out build/signoff/eco_plain -j 7`` (19:08 to 19:38):
+  **SIGNOFF PASS, 30 checks passed**, record 17 of 17.
 
 .. list-table:: Before and after
    :header-rows: 1
@@ -304,7 +305,7 @@ followed:
      - 2 h 15 min, 37.0 GB
    * - verdicts
      - base OPEN, ECO OPEN (clocks)
-     - base FAIL (``--record``) and OPEN (plain) on electrical; ECO PASS (``--record``)
+     - base FAIL (``--record``) and OPEN (plain) on electrical; ECO PASS (``--record`` and plain)
 
 ``.ci/run`` passed from a clean clone of e06439b with an empty HOME and a bare PATH in 1,144 s, beside
 the base's global route.

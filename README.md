@@ -31,7 +31,8 @@ records, the picture, `signoff/pending` and `runs/signoff.csv`.
   at SS (-9.2 ps before the closure ECO's 29 threshold swaps), hold +10.7 ps at FF, IR drop 2.05% (VDD,
   14.4 mV) and 1.85% (VSS, 12.9 mV). Every own check passes (select loop 223.4 ps against the 150 ps
   reserve; clock tree at TT 32.2 ps at worst, 0 of 13,684 register clock pins over).
-- **ECO revision (`charadrius_loe_eco`, `CTRL.LOG_FIRST`): SIGNOFF PASS, 29 checks passed (`--record` run; its plain run had not ended at this commit).**
+- **ECO revision (`charadrius_loe_eco`, `CTRL.LOG_FIRST`): SIGNOFF PASS, 30 checks passed** in a plain run (record 17 of 17; the
+  `--record` run before it: SIGNOFF PASS, 29 passed).
   The ECO stage on r22's routed base: 32 masks, 131 cells added and 69 resized, 200 of 200; 2,226 of
   2,226 clock wires kept; then the revision's new closure stage, two threshold swaps on the path from
   the keep-out row flop of entry 9 (-21.8 to +5.1 ps), paid for by giving back two of the script's
@@ -197,7 +198,7 @@ On r22: every clock leaf held to a 20 um radius, the clock-tree check's slew at 
 databases, passing on r22's), both revisions laid out again and routed with no violation, setup and
 hold met at every corner on both, clock slew at TT 32.2 ps (base) and 32.0 ps (ECO revision) at sign-off,
 IR drop within 3%, every own check passing, the ECO revision's closure stage within the 200 cells,
-and the ECO revision signed off (SIGNOFF PASS, 29 checks passed, in a `--record` run).
+and the ECO revision signed off (SIGNOFF PASS, 30 checks passed, in a plain run).
 
 Open: the base revision's signal slew at SS (332.0 ps against 320 ps on 12 load pins of
 `u_window/net8815`, in `signoff/pending`), so the base of r22 is not signed off, and the ECO revision,
