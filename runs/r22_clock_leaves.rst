@@ -308,4 +308,4 @@ followed:
      - base FAIL (``--record``) and OPEN (plain) on electrical; ECO PASS (``--record`` and plain)
 
 ``.ci/run`` passed from a clean clone of e06439b with an empty HOME and a bare PATH in 1,144 s, beside
-the base's global route.
+the base's global route, and from a clean clone of d07fb61 in 1,031 s, run alone (19:38 to 19:56).

@@ -50,8 +50,8 @@ records, the picture, `signoff/pending` and `runs/signoff.csv`.
   `--record` runs' parasitics (19:07 to 19:12, one corner a session): GDS, abstract LEF, Liberty at SS
   and FF, netlist, SPEF of each corner and SDC of each mode. The base's come from a database with the
   signal-slew item open.
-- `.ci/run` passed from a clean clone of commit e06439b with an empty HOME and a bare PATH in 1,144 s,
-  beside the base's global route.
+- `.ci/run` passed from a clean clone of commit d07fb61 with an empty HOME and a bare PATH in 1,031 s,
+  run alone (from e06439b: 1,144 s beside the base's global route).
 
 ## Targets and results
 
@@ -98,9 +98,9 @@ r22's final databases, after the closure ECO, where every one passes.
 | `make trace` | window grants against the reference model in every vector case | 8 of 8 | `make trace-broken`: the workload grants with the first one a cycle late |
 | `make eco-trace` | window grants of the patched RTL against the reference model in the base and ECO vector cases, and a grant with every drain push | 11 of 11 | `make eco-trace-broken`: the `eco_log_first` grants with the first one a cycle late |
 
-`.ci/run` passed from a clean clone of commit e06439b in 1,144 s on 8 threads beside the base's
-global route (1,412 s from b24788c beside a sign-off run, over the 20 minutes given to CI), with an
-empty HOME and a bare PATH (`/usr/local/bin:/usr/bin:/bin`). It installs
+`.ci/run` passed from a clean clone of commit d07fb61 in 1,031 s on 8 threads, run alone (from
+e06439b 1,144 s beside the base's global route; from b24788c 1,412 s beside a sign-off run, over the
+20 minutes given to CI), with an empty HOME and a bare PATH (`/usr/local/bin:/usr/bin:/bin`). It installs
 Verilator, Icarus and pytest from apt where the machine lacks them.
 
 On r22, on 8 threads: clock tree 9 minutes, global route 25, detailed route 2 h 18 min (the router
@@ -152,8 +152,8 @@ are read from the flow's platform folder and never copied here.
 | `make place`, `make cts`, `make groute`, `make droute`, `make eco`, `make final` | the flow, stage by stage, under `build/flow/`; a stage runs again only when its inputs' content changes, and `make stage-only-NAME` reruns one stage from the database that the stage before it saved |
 | `make views` | hand-off views of the final database under `build/flow/views/`: GDS, abstract LEF, Liberty at SS and FF (one corner a session), netlist, SPEF of each corner, SDC of each mode |
 | `make scan-shift`, `make xcheck`, `make clock-tree`, `make check-final`, `make power-sources` | own checks: scan shift through every chain of the final netlist, four-state reset check in Icarus, skew and insertion delay at SS and FF and clock-pin slew at TT, floorplan and threshold targets on the final database, feed points against the grid; each has a `-broken` twin that must fail, where one applies (`make clock-tree-dir CLOCK_TREE_DIR=...` runs the clock-tree check on another folder's `final.odb` and `final.spef`) |
-| `make signoff` | both revisions: the base flow to GDS with its closure ECO, the trace, the own checks and its `signoff` run (`make base-signoff`), then the ECO revision's script, trace, bench twin, scan shift and `signoff` run (`make eco-signoff`), and the views of both |
-| `make eco-source`, `make eco-trace`, `make eco-bench-broken`, `make eco-function`, `make eco_revision`, `make eco-views` | the ECO revision: the patch in `eco/` applied to copies of `rtl/` and `tb/`, its trace against the model, its bench runs seen to fail on the base RTL, its function checks, its script on the base routed database, its views |
+| `make signoff` | both revisions: the base flow to GDS with its closure ECO, the trace, the own checks and its `signoff` run (`make base-signoff`), then the ECO revision's script and closure stage, trace, bench twin, scan shift and `signoff` run (`make eco-signoff`), and the views of both |
+| `make eco-source`, `make eco-trace`, `make eco-bench-broken`, `make eco-function`, `make eco_revision`, `make eco-views` | the ECO revision: the patch in `eco/` applied to copies of `rtl/` and `tb/`, its trace against the model, its bench runs seen to fail on the base RTL, its function checks, its script and closure stage on the base routed database, its views |
 | `make release` | the release bars (`signoff run --release`) on both revisions, once both are signed off |
 | `make select-loop`, `make hold-buffers` | the select loop's slack against the ECO's reserve; hold buffers by cause (`scripts/hold_buffers.tcl`) |
 
